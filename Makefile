@@ -1,0 +1,182 @@
+include tools/flow.mk
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth-partition place-partition views-partition synth-top place-top clean FORCE
+
+# Every layout stage is one Tcl script run by the router. It reads the previous
+# stage's database (IN_DB) or the netlist (NETLIST), and writes OUT_DB, a DEF
+# of the same (OUT_DEF), its reports in REPORTS and, after placement, the
+# netlist (OUT_NETLIST). A stage runs again only when the content of one of
+# its inputs or settings changes: each has a .hash stamp that flow/common/stamp
+# rewrites only then.
+BUILD    := build
+STAMP    := flow/common/stamp
+OPENROAD ?= openroad
+
+# KIT
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELLS := $(KIT)/sg13g2_stdcell
+SRAM  := $(KIT)/sg13g2_sram
+
+export TECH_LEF  := $(CELLS)/lef/sg13g2_tech.lef
+export CELL_LEF  := $(CELLS)/lef/sg13g2_stdcell.lef
+export CELL_LIB  := $(CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export RC_SCRIPT := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+export SDC_DIR   := /opt/signoff
+
+# Liberty of one corner, the kit's cells first and the memories after them.
+cell_lib  = $(CELLS)/lib/sg13g2_stdcell_$(1).lib
+sram_lib  = $(foreach macro,$(2),$(SRAM)/lib/$(macro)_$(1).lib)
+libs_slow = $(call cell_lib,slow_1p08V_125C) $(call sram_lib,slow_1p08V_125C,$(1))
+libs_fast = $(call cell_lib,fast_1p32V_m40C) $(call sram_lib,fast_1p32V_m55C,$(1))
+libs_typ  = $(call cell_lib,typ_1p20V_25C) $(call sram_lib,typ_1p20V_25C,$(1))
+
+# Results repeat exactly only at a fixed thread count.
+export SYNTH_THREADS := 4
+export THREADS       := 8
+
+RTL := $(sort $(wildcard rtl/*.sv))
+
+all: place-partition
+
+# PARTITION
+P           := $(BUILD)/gate_partition
+PART_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+PART_SDC    := constraints/gate_partition.sdc
+PART_LEFS   := $(foreach macro,$(PART_MACROS),$(SRAM)/lef/$(macro).lef)
+COMMON      := flow/common/open.tcl flow/common/rules.tcl $(CELL_LIB) $(RC_SCRIPT) tools/flow.mk
+
+# Outline of the north-west copy, memory halo and placement density.
+PART_SETTINGS := PARTITION_WIDTH=1510.08 PARTITION_HEIGHT=952.56 MACRO_HALO=20 PLACE_DENSITY=0.62 \
+                 TOP_ROUTING_LAYER=TopMetal1 SCAN_CHAINS="clk 0 8"
+
+part_env = DESIGN=gate_partition SDC=$(PART_SDC) LIB_FILES="$(call libs_slow,$(PART_MACROS))" \
+           MACRO_LEFS="$(PART_LEFS)" $(PART_SETTINGS)
+
+synth-partition: $(P)/synth.v
+place-partition: $(P)/place.odb
+views-partition: $(P)/views/gate_partition.lef
+
+$(P)/synth.hash: FORCE $(RTL) $(PART_SDC) tools/synth.tcl tools/flow.mk
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(P)/synth.v: $(P)/synth.hash
+	@mkdir -p $(P)/synth
+	DESIGN=gate_partition BLACKBOXES="" RTL_FILES="$(RTL)" SDC=$(PART_SDC) \
+	LIB_FILES="$(call libs_slow,$(PART_MACROS))" STAGES=$(P)/synth/stages \
+	STAT=$(P)/synth/cells.txt TIMING=$(P)/synth/timing.txt NETLIST=$@ \
+	$(SYNTH) > $(P)/synth/log.txt 2>&1 || { tail -20 $(P)/synth/log.txt; exit 1; }
+	@grep -m1 ' cells$$' $(P)/synth/cells.txt
+
+$(P)/floorplan.hash: FORCE $(P)/synth.v flow/partition/floorplan.tcl flow/common/tracks.tcl \
+                     flow/common/scan_swap.tcl $(PART_SDC) $(COMMON)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(PART_SETTINGS)
+
+$(P)/floorplan.odb: $(P)/floorplan.hash
+	@mkdir -p $(P)/floorplan
+	$(part_env) NETLIST=$(P)/synth.v OUT_DB=$@ OUT_DEF=$(P)/floorplan.def REPORTS=$(P)/floorplan \
+	$(PNR) flow/partition/floorplan.tcl > $(P)/floorplan/log.txt 2>&1 || { tail -20 $(P)/floorplan/log.txt; exit 1; }
+
+$(P)/pdn.hash: FORCE $(P)/floorplan.odb flow/partition/pdn.tcl $(PART_SDC) $(COMMON)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(PART_SETTINGS)
+
+$(P)/pdn.odb: $(P)/pdn.hash
+	@mkdir -p $(P)/pdn
+	$(part_env) IN_DB=$(P)/floorplan.odb OUT_DB=$@ OUT_DEF=$(P)/pdn.def REPORTS=$(P)/pdn \
+	$(PNR) flow/partition/pdn.tcl > $(P)/pdn/log.txt 2>&1 || { tail -20 $(P)/pdn/log.txt; exit 1; }
+
+$(P)/place.hash: FORCE $(P)/pdn.odb flow/partition/place.tcl flow/common/scan_stitch.tcl flow/common/picture.tcl \
+                 $(PART_SDC) $(COMMON)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(PART_SETTINGS)
+
+$(P)/place.odb: $(P)/place.hash
+	@mkdir -p $(P)/place
+	$(part_env) IN_DB=$(P)/pdn.odb OUT_DB=$@ OUT_DEF=$(P)/place.def OUT_NETLIST=$(P)/place.v REPORTS=$(P)/place \
+	$(PNR) flow/partition/place.tcl > $(P)/place/log.txt 2>&1 || { tail -20 $(P)/place/log.txt; exit 1; }
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(PART_LEFS)" IN_DEF=$(P)/place.def OUT_IMAGE=$(P)/place.png \
+	$(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(P)/place/picture.log 2>&1
+	@grep -E '^(tns|wns|worst slack)' $(P)/place/log.txt
+
+# The timing views come from an SDC without its driving cells, which would be
+# counted into every arc, and each corner has a session of its own, slow first.
+$(P)/views.hash: FORCE $(P)/place.odb flow/partition/views.tcl $(PART_SDC) $(COMMON)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(PART_SETTINGS)
+
+$(P)/views/gate_partition.lef: $(P)/views.hash
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $(PART_SDC) > $(@D)/nodrive.sdc
+	for corner in slow fast typ; do \
+	  case $$corner in \
+	    slow) libs="$(call libs_slow,$(PART_MACROS))" ;; \
+	    fast) libs="$(call libs_fast,$(PART_MACROS))" ;; \
+	    typ)  libs="$(call libs_typ,$(PART_MACROS))" ;; \
+	  esac; \
+	  $(part_env) LIB_FILES="$$libs" SDC=$(@D)/nodrive.sdc IN_DB=$(P)/place.odb REPORTS=$(@D) CORNER=$$corner \
+	  OUT_LIB=$(@D)/gate_partition_$$corner.lib OUT_LEF=$@ \
+	  $(PNR) flow/partition/views.tcl > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; \
+	done
+
+# TOP
+T          := $(BUILD)/doppler_gapfill
+TOP_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist
+TOP_SDC    := constraints/doppler_gapfill.sdc
+TOP_LEFS   := $(foreach macro,$(TOP_MACROS),$(SRAM)/lef/$(macro).lef) $(P)/views/gate_partition.lef
+
+# Trial outline until it is derived from both levels at RTL freeze: two
+# partitions and a 20.16 um channel wide, two partitions and a 347.76 um strip
+# high. This is 1.35:1, not the 1.6:1 that the outline must reach.
+TOP_SETTINGS := TOP_WIDTH=3040.32 TOP_HEIGHT=2252.88 MACRO_HALO=20 PLACE_DENSITY=0.62 \
+                TOP_ROUTING_LAYER=TopMetal2 SCAN_CHAINS="clk_bf 0 4 clk_core 4 8"
+
+top_env = DESIGN=doppler_gapfill SDC=$(TOP_SDC) MACRO_LEFS="$(TOP_LEFS)" $(TOP_SETTINGS) \
+          LIB_FILES="$(call libs_slow,$(TOP_MACROS)) $(P)/views/gate_partition_slow.lib"
+
+synth-top: $(T)/synth.v
+place-top: $(T)/place.odb
+
+$(T)/synth.hash: FORCE $(RTL) $(TOP_SDC) tools/synth.tcl tools/flow.mk
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(T)/synth.v: $(T)/synth.hash
+	@mkdir -p $(T)/synth
+	DESIGN=doppler_gapfill BLACKBOXES=gate_partition RTL_FILES="$(RTL)" SDC=$(TOP_SDC) \
+	LIB_FILES="$(call libs_slow,$(TOP_MACROS))" STAGES=$(T)/synth/stages \
+	STAT=$(T)/synth/cells.txt TIMING=$(T)/synth/timing.txt NETLIST=$@ \
+	$(SYNTH) > $(T)/synth/log.txt 2>&1 || { tail -20 $(T)/synth/log.txt; exit 1; }
+	@grep -m1 ' cells$$' $(T)/synth/cells.txt
+
+$(T)/floorplan.hash: FORCE $(T)/synth.v flow/top/floorplan.tcl flow/common/tracks.tcl flow/common/scan_swap.tcl \
+                     $(P)/views/gate_partition.lef $(TOP_SDC) $(COMMON)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(P)/views/gate_partition_slow.lib $(TOP_SETTINGS)
+
+$(T)/floorplan.odb: $(T)/floorplan.hash
+	@mkdir -p $(T)/floorplan
+	$(top_env) NETLIST=$(T)/synth.v OUT_DB=$@ OUT_DEF=$(T)/floorplan.def REPORTS=$(T)/floorplan \
+	$(PNR) flow/top/floorplan.tcl > $(T)/floorplan/log.txt 2>&1 || { tail -20 $(T)/floorplan/log.txt; exit 1; }
+
+$(T)/pdn.hash: FORCE $(T)/floorplan.odb flow/top/pdn.tcl $(TOP_SDC) $(COMMON)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SETTINGS)
+
+$(T)/pdn.odb: $(T)/pdn.hash
+	@mkdir -p $(T)/pdn
+	$(top_env) IN_DB=$(T)/floorplan.odb OUT_DB=$@ OUT_DEF=$(T)/pdn.def REPORTS=$(T)/pdn \
+	$(PNR) flow/top/pdn.tcl > $(T)/pdn/log.txt 2>&1 || { tail -20 $(T)/pdn/log.txt; exit 1; }
+
+$(T)/place.hash: FORCE $(T)/pdn.odb flow/top/place.tcl flow/common/scan_stitch.tcl $(TOP_SDC) $(COMMON)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SETTINGS)
+
+$(T)/place.odb: $(T)/place.hash
+	@mkdir -p $(T)/place
+	$(top_env) IN_DB=$(T)/pdn.odb OUT_DB=$@ OUT_DEF=$(T)/place.def OUT_NETLIST=$(T)/place.v REPORTS=$(T)/place \
+	$(PNR) flow/top/place.tcl > $(T)/place/log.txt 2>&1 || { tail -20 $(T)/place/log.txt; exit 1; }
+
+clean:
+	rm -rf $(P) $(T)
+
+FORCE:
