@@ -1,0 +1,82 @@
+include = "signoff/doppler_gapfill.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/doppler_gapfill/synth.v"
+def = "build/doppler_gapfill/final.def"
+gds = "build/doppler_gapfill/final.gds"
+
+# The flow's DEF uses the kit's via rules, which the stock platform LEF lacks.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[macro]]
+name = "gate_partition"
+lef = "build/gate_partition/views/gate_partition.lef"
+gds = "build/gate_partition/final.gds"
+lib = { slow = "build/gate_partition/views/gate_partition_slow.lib", typical = "build/gate_partition/views/gate_partition_typ.lib", fast = "build/gate_partition/views/gate_partition_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# The partition's memories, for its RTL inside the top's simulation
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/doppler_gapfill.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/doppler_gapfill.shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stream_input/write_gray*", "u_config_decoder/u_fifo_read_side/read_gray*"]
+reason = "FIFO pointers in Gray code, one bit changing per write or read, each bit through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_decoder/u_fifo_read_side/flush_request*", "u_stream_input/flush_ack*"]
+reason = "flush request and acknowledge of the reset handshake, levels held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync/stage*", "u_bf_reset_sync/stage*"]
+reason = "each domain's synchronized reset enters the other clock as a level that blocks the FIFO before its pointers are cleared"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stream_input/fifo_words*"]
+reason = "a FIFO word is read only once the synchronized write pointer shows it written, so it has been stable for two core cycles"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_bf_n"]
+reason = "asserted asynchronously and released through reset_sync of its own clock"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_bf_n"]
+reason = "in scan test the reset synchronizers are bypassed and the tester changes the resets only while both clocks are stopped"
+
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+reason = "scan data changes only in shift mode; the functional SDC cuts the scan inputs"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"

@@ -1,0 +1,52 @@
+include = "signoff/gate_partition.limits.toml"
+design = "designs/gate_partition.json"
+
+[files]
+synth = "build/gate_partition/synth.v"
+def = "build/gate_partition/final.def"
+gds = "build/gate_partition/final.gds"
+
+# The flow's DEF uses the kit's via rules, which the stock platform LEF lacks.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gate_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gate_partition.shift.sdc"]
+
+# Port budgets of the partition: the capturing side has 2.0 ns from the pin to
+# its register, and the launching side the rest of the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 6.51]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 38.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
