@@ -302,6 +302,16 @@ registered at the pin, and every output comes straight from a register.
      - the pointer latched at the window's first request (slot of the oldest
        sample)
 
+Timing seen at these ports:
+
+* ``win_req_ready`` drops for a cycle when a sample write takes the memory of
+  the requested gate, and while up to three requests wait for that memory.
+* A read response comes 5 cycles after its request is accepted, later when
+  sample writes take the memory.
+* ``refill_busy`` rises 2 cycles after the gap start reaches the pins.
+* Commands before ``init_done`` rises, and gap starts while ``refill_busy`` is
+  high, are ignored. A fill count above 32 counts as 32.
+
 The top never sends a gap start while any partition has ``refill_busy`` high,
 never sends a sample for a pending gate, and has at most one window open per
 partition. ``win_rsp_valid`` has no back-pressure: the top takes every
@@ -338,10 +348,10 @@ Requests that meet
        each history memory: sample write, then window read, then commit write,
        then estimator read. A request that loses waits for the next cycle.
    * - window read of gate g and the commit of g's predictions
-     - a commit of g does not start between g's first and last window request;
-       a window read of g that arrives during g's commit waits until the
-       commit ends. The window therefore holds either the 64 samples before
-       the gap or the samples with all F predictions in place, never a mix.
+     - the window holds either the 64 samples before the gap or the samples
+       with all F predictions in place, never a mix. A commit of g waits while
+       a window of g is open, and a window read of g that meets g's commit
+       (even in the cycle the commit is decided) waits until the commit ends.
    * - window read of gate g and a sample write to g
      - the sample lands at the latched P, the slot of the oldest sample, which
        the first request reads (the oldest word is read first). The window
