@@ -1,4 +1,4 @@
 SYNTH = gatesyn tools/synth.tcl
 PNR   = laypnr -no_init -no_splash -exit
 SIM   = poppy sim
-EQUIV = eqcheck --config
+EQUIV = python3 tools/equiv.py
