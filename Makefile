@@ -3,7 +3,8 @@ include tools/flow.mk
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth-partition place-partition views-partition synth-top place-top clean FORCE
+.PHONY: all synth-partition place-partition views-partition synth-top place-top equiv-partition \
+        early-partition early-top check-floorplan-partition check-floorplan-top model-test bench ci clean FORCE
 
 # Every layout stage is one Tcl script run by the router. It reads the previous
 # stage's database (IN_DB) or the netlist (NETLIST), and writes OUT_DB, a DEF
@@ -91,7 +92,7 @@ $(P)/pdn.odb: $(P)/pdn.hash
 	$(PNR) flow/partition/pdn.tcl > $(P)/pdn/log.txt 2>&1 || { tail -20 $(P)/pdn/log.txt; exit 1; }
 
 $(P)/place.hash: FORCE $(P)/pdn.odb flow/partition/place.tcl flow/common/scan_stitch.tcl flow/common/picture.tcl \
-                 $(PART_SDC) $(COMMON)
+                 flow/common/gates.tcl $(PART_SDC) $(COMMON)
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(PART_SETTINGS)
 
 $(P)/place.odb: $(P)/place.hash
@@ -168,7 +169,8 @@ $(T)/pdn.odb: $(T)/pdn.hash
 	$(top_env) IN_DB=$(T)/floorplan.odb OUT_DB=$@ OUT_DEF=$(T)/pdn.def REPORTS=$(T)/pdn \
 	$(PNR) flow/top/pdn.tcl > $(T)/pdn/log.txt 2>&1 || { tail -20 $(T)/pdn/log.txt; exit 1; }
 
-$(T)/place.hash: FORCE $(T)/pdn.odb flow/top/place.tcl flow/common/scan_stitch.tcl $(TOP_SDC) $(COMMON)
+$(T)/place.hash: FORCE $(T)/pdn.odb flow/top/place.tcl flow/common/scan_stitch.tcl flow/common/gates.tcl \
+                 $(TOP_SDC) $(COMMON)
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SETTINGS)
 
 $(T)/place.odb: $(T)/place.hash
@@ -176,7 +178,102 @@ $(T)/place.odb: $(T)/place.hash
 	$(top_env) IN_DB=$(T)/pdn.odb OUT_DB=$@ OUT_DEF=$(T)/place.def OUT_NETLIST=$(T)/place.v REPORTS=$(T)/place \
 	$(PNR) flow/top/place.tcl > $(T)/place/log.txt 2>&1 || { tail -20 $(T)/place/log.txt; exit 1; }
 
+# EQUIVALENCE
+# The partition's placed netlist, scan chains stitched, against the RTL with
+# scan_en held low. The scan outputs are left out of the comparison, since the
+# RTL ties them and layout drives them from the chains.
+equiv-partition: $(P)/equiv.passed
+
+$(P)/equiv.passed: $(P)/place.odb $(RTL) tools/equiv.py tools/flow.mk
+	$(EQUIV) --top gate_partition --netlist $(P)/place.v --stages $(P)/synth/stages --work $(P)/equiv \
+	  --clock clk --hold scan_en=0 --inserted-output scan_out --budget 1800 --threads $(THREADS) \
+	  $(addprefix --lib ,$(call libs_slow,$(PART_MACROS))) $(RTL) > $(P)/equiv.log 2>&1 \
+	  || { tail -20 $(P)/equiv.log; exit 1; }
+	@cat $(P)/equiv.log
+	@touch $@
+
+# EARLY SIGN-OFF
+# Constraints of each level before routing: the partition on the DEF that the
+# flow placed, the top on its netlist with the partition's timing views.
+# Only a partial verdict passes, since that is the best an early run gives.
+check_verdict = case "$$(tail -n 1 $(1))" in "SIGNOFF PARTIAL "*|"SIGNOFF OPEN "*) ;; *) exit 1 ;; esac
+
+early-partition: $(P)/place.odb
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/gate_partition.toml --early $(P)/place.def --out $(BUILD)/signoff/gate_partition.early \
+	  -j $(THREADS) > $(BUILD)/signoff/gate_partition.early.log 2>&1 || true
+	@grep -E '^(FAIL|ERROR|SIGNOFF) ' $(BUILD)/signoff/gate_partition.early.log || true
+	@$(call check_verdict,$(BUILD)/signoff/gate_partition.early.log)
+
+early-top: $(T)/synth.v $(P)/views/gate_partition.lef
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/doppler_gapfill.toml --early $(T)/synth.v --out $(BUILD)/signoff/doppler_gapfill.early \
+	  -j $(THREADS) > $(BUILD)/signoff/doppler_gapfill.early.log 2>&1 || true
+	@grep -E '^(FAIL|ERROR|SIGNOFF) ' $(BUILD)/signoff/doppler_gapfill.early.log || true
+	@$(call check_verdict,$(BUILD)/signoff/doppler_gapfill.early.log)
+
+# FLOORPLAN CHECKS
+check-floorplan-partition: $(P)/place.odb
+	IN_DB=$(P)/place.odb $(PART_SETTINGS) $(PNR) scripts/check_floorplan.tcl > $(P)/check_floorplan.log 2>&1 \
+	  || { cat $(P)/check_floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL|all|[0-9]+ of)' $(P)/check_floorplan.log
+
+check-floorplan-top: $(T)/place.odb
+	IN_DB=$(T)/place.odb $(TOP_SETTINGS) $(PNR) scripts/check_floorplan.tcl > $(T)/check_floorplan.log 2>&1 \
+	  || { cat $(T)/check_floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL|all|[0-9]+ of)' $(T)/check_floorplan.log
+
+# REFERENCE MODEL
+# The model's own test passes only when its last line counts no failure.
+VERILATOR ?= verilator
+MODEL     := $(BUILD)/model
+
+model-test:
+	@mkdir -p $(MODEL)
+	$(VERILATOR) --binary -j 4 -Wno-WIDTH --top-module model_tb -Mdir $(MODEL) \
+	  tb/gapfill_model_pkg.sv tb/model_tb.sv > $(MODEL)/build.log 2>&1 || { tail -20 $(MODEL)/build.log; exit 1; }
+	$(MODEL)/Vmodel_tb +verilator+quiet > $(MODEL)/run.log 2>&1 || { tail -20 $(MODEL)/run.log; exit 1; }
+	@awk '!/^- /{last = $$0} END {print last}' $(MODEL)/run.log > $(MODEL)/result.txt
+	@cat $(MODEL)/result.txt
+	@grep -Eq '^[0-9]+ passed, 0 failed$$' $(MODEL)/result.txt
+
+# BENCH
+# The testbench and its mutants at both levels. Every run goes ahead, and any
+# verdict but partial or open fails the target.
+bench:
+	@mkdir -p $(BUILD)/signoff
+	@failed=0; \
+	for name in doppler_gapfill gate_partition; do \
+	  out=$(BUILD)/signoff/$$name.bench; \
+	  echo "signoff run signoff/$$name.toml --only lock,design,bench,mutants --out $$out"; \
+	  signoff run signoff/$$name.toml --only lock,design,bench,mutants --out $$out -j $(THREADS) > $$out.log 2>&1 || true; \
+	  grep -E '^(FAIL|ERROR) |^        (fail|error) ' $$out.log || true; \
+	  tail -n 1 $$out.log; \
+	  ( $(call check_verdict,$$out.log) ) || failed=1; \
+	done; \
+	exit $$failed
+
+# CI
+# Every step runs, also after one has failed, with its output in build/ci.
+CI_STEPS := model-test bench place-partition equiv-partition early-partition check-floorplan-partition \
+            synth-top early-top
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	    result=PASS; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); tail -n 30 $(BUILD)/ci/$$step.log; \
+	  fi; \
+	  echo "$$result $$step $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 clean:
-	rm -rf $(P) $(T)
+	rm -rf $(P) $(T) $(MODEL) $(BUILD)/signoff $(BUILD)/ci
 
 FORCE:

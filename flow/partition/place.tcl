@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] .. common gates.tcl]
 source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] .. common rules.tcl]
 
@@ -7,6 +8,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # SCAN CHAINS
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 global_placement -incremental -density $::env(PLACE_DENSITY)
+check_gates "global placement" 0
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
@@ -14,7 +16,6 @@ repair_design
 repair_timing -setup
 detailed_placement
 optimize_mirroring
-check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
@@ -27,6 +28,8 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+check_gates "detailed placement" 1
 
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] .. common gates.tcl]
 source [file join [file dirname [info script]] .. common open.tcl]
 source [file join [file dirname [info script]] .. common rules.tcl]
 
@@ -8,13 +9,13 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # SCAN CHAINS
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 global_placement -incremental -density $::env(PLACE_DENSITY)
+check_gates "global placement" 0
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
 detailed_placement
 optimize_mirroring
-check_placement -verbose
 
 # REPORTS
 # The partitions are timed by their Liberty views, so paths inside them are
@@ -29,6 +30,8 @@ report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 report_checks -path_delay max -through [get_pins u_partition_*/*] -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+check_gates "detailed placement" 1
 
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)
