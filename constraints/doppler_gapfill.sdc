@@ -105,10 +105,13 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 if {$sdc_mode eq "flow"} {
-  # The flow leaves the test inputs free so that shift paths get hold repair. They are static
-  # during capture and reach both clocks, so they are bounded like the resets.
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {scan_en test_mode}]
-  set_false_path -hold -from [get_ports {scan_en test_mode}]
+  # The flow leaves the test inputs free so that shift paths get hold repair. They reach
+  # registers of both clocks, so each clock gets the shift-mode input share on them.
+  set test_inputs [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_outside -max [expr {$input_share * $core_period}] $test_inputs
+  set_input_delay {*}$core_outside -min 0.0 $test_inputs
+  set_input_delay {*}$bf_outside -max [expr {$input_share * $bf_period}] -add_delay $test_inputs
+  set_input_delay {*}$bf_outside -min 0.0 -add_delay $test_inputs
 }
 
 # CLOCK CROSSINGS

@@ -149,7 +149,9 @@ per gate; a[i] stands for ``a[i] * 2^(e-13)``.
   ``a'[m] = (k[m] + 2^(e-1)) >>> e`` (k[m] itself when e = 0).
 
 After normalizing, every part is at most 8192 in magnitude, so a sum stays
-below 19,777 and fits 16 bits. e ends between 0 and 8 for any |k| <= 1.
+below 19,777 and fits 16 bits. e ends between 0 and 8 for any |k| <= 1 (at
+most 5 was seen in simulation), and the RTL holds it below 11 so that the
+extrapolation shift sh stays positive.
 
 Extrapolation
 ~~~~~~~~~~~~~
@@ -202,6 +204,403 @@ below the leading one (``(p >> (m-10)) & 1023`` for m >= 10, and
 ``(p << (10-m)) & 1023`` below that). The value is ``1024 m + frac`` (at most
 50,175), and the bin sent is ``max(value - LOG_OFFSET, 0)``.
 
+Burg estimator
+--------------
+
+``burg_estimator`` refits one gate at a time. It takes the gate's 32 newest
+samples, writes the eight reflection coefficients to the coefficient memory
+as each is found, and leaves the F predictions in the error memory until the
+sequencer commits them in one burst. It owns the ``MAC_LANES`` complex lanes,
+the reciprocal and both ports of the error memory. ``forward_extrapolator``
+sits inside it and runs the step-up and the predictions on the same lanes.
+
+The numerics are those of the section Numerics, bit for bit. The only
+multipliers are the lanes' 4 x ``MAC_LANES`` signed 16x14 multipliers. The
+reciprocal is a divider and uses none.
+
+Job interface
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - port
+     - dir
+     - meaning
+   * - ``start``, ``gate[4:0]``, ``fill[5:0]``
+     - in
+     - one-cycle pulse with the local gate and F (1 to 32), taken only while
+       ``busy`` is low
+   * - ``busy``
+     - out
+     - high from the cycle after ``start`` until the last prediction is taken
+   * - ``sample_valid``, ``sample_data[31:0]``, ``sample_ready``
+     - in, in, out
+     - x[0] to x[31], oldest first, I in 31:16 and Q in 15:0; a beat moves
+       when valid and ready are both high
+   * - ``staged``
+     - out
+     - all F predictions are in the error memory
+   * - ``commit``
+     - in
+     - one-cycle pulse while ``staged`` is high
+   * - ``pred_valid``, ``pred_data[31:0]``, ``pred_last``, ``pred_ready``
+     - out, out, out, in
+     - predictions 0 to F-1 in order, ``pred_last`` on prediction F-1; data
+       and valid are held while ``pred_ready`` is low
+
+With two lanes ``sample_ready`` is high for all of the sample phase. With one
+lane it is high at most every second cycle, since each sample's two sum
+operations share lane 0.
+
+Memories
+~~~~~~~~
+
+The coefficient memory holds k[m] of local gate g at address 8g + m - 1, with
+kI in bits 29:16 and kQ in bits 13:0, each sign-extended to 16 bits. The
+step-up reads every k back from there.
+
+The error memory is split in areas of 32 words. Word n of an area holds the
+error, sample or prediction with index n, I in 31:16 and Q in 15:0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - addresses
+     - content
+   * - 0x00 to 0x1F
+     - samples x[0] to x[31], which are also f and b of order 0
+   * - 0x20 to 0x3F
+     - staged predictions 0 to 31
+   * - 0x40 to 0x5F, 0x60 to 0x7F
+     - f and b of orders 1, 3, 5 and 7
+   * - 0x80 to 0x9F, 0xA0 to 0xBF
+     - f and b of orders 2, 4 and 6
+
+An order reads the areas of the order before and writes its own, so no
+update overwrites an error that is still to be read. Port A carries the
+sample writes, the f reads and writes and the prediction writes. Port B
+carries the b reads and writes and the commit reads. A read is made two
+cycles before its data is used.
+
+Lanes
+~~~~~
+
+A lane registers its operands, forms four products in the next cycle and two
+sums in the one after, so a result is ready three cycles after launch. The
+sums are ``p0 + p1`` and ``p2 + p3``. For the two update kinds an addend
+``v * 2^13 + 2^12`` is added as well, so bits 28:13 of the sum are
+``v + rnd13(product)``. Negated operands keep every product within 16x14:
+a 14-bit k or a negated r14 value fits its side, which -8192 would not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - operation
+     - result
+     - use
+   * - update f
+     - ``f[n] + rnd13(k * b[n-1])``
+     - limited to 16 bits, written to memory, r14 kept for the sums
+   * - update b
+     - ``b[n-1] + rnd13(conj(k) * f[n])``
+     - as above
+   * - correlation
+     - ``r14(f[n]) * conj(r14(b[n-1]))``
+     - added to C (36 bits per part)
+   * - energy
+     - ``|r14(f[n])|^2``, ``|r14(b[n-1])|^2``
+     - both added to D (36 bits)
+   * - quotient
+     - ``|c14| * R`` for each part
+     - k, limited and signed
+   * - step-up
+     - ``a[i] + rnd13(k[m] * conj(a[m-i]))``
+     - written to the coefficient bank
+   * - prediction
+     - ``-a[i] * r14(z[32+t-i])``
+     - added to the prediction sum
+
+Each operation carries a tag (kind, pair index, last) through the lane, and
+the result stage acts on the tag alone. The estimator and the extrapolator
+never launch in the same cycle.
+
+Schedule
+~~~~~~~~
+
+Samples. Each accepted sample is written to the error memory and rounded to
+14 bits. From x[1] on, the pair (x[n], x[n-1]) gives one correlation and one
+energy operation, so the first-order sums are complete four cycles after
+x[31].
+
+Passes. Pass m updates the error pairs n = m to 31 with k[m] and forms the
+sums of order m + 1 on the way. With two lanes a pair takes two cycles: both
+updates in the first and the sums of an earlier pair in the second. With one
+lane it takes four. The sums of pair n use the r14 of f[n] and b[n-1] as they
+leave the result stage, so the errors are never read back for them. Pair m
+gives no sums, since f[m] of order m is not used again. The last
+accumulation of a pass comes seven cycles after its last update with two
+lanes and nine with one.
+
+Turnaround. From the last accumulation (T0) to the first update of the next
+pass takes 14 cycles, within the 15 allowed. The turnaround that finds k[m]
+runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cycle
+     - work
+   * - T0
+     - last sum added to C and D
+   * - T1
+     - magnitudes of C, energy shifts of 32, 16 and 8; the extrapolator
+       reads k[m-1] from the coefficient memory
+   * - T2
+     - shifts of 4, 2 and 1, d15 and both c14 magnitudes; quotient bit 14 is
+       set where d is exactly 2^33
+   * - T3 to T9
+     - radix-4 division, two quotient bits a cycle; step-up of order m - 1
+       launched on the free lanes from T4
+   * - T10
+     - ``|c14| * R`` launched on lane 0
+   * - T12
+     - first error pair of the next pass read from both ports
+   * - T13
+     - k limited to -8191 .. 8191 and signed
+   * - T14
+     - k written to the coefficient memory; first update of the next pass
+       launched
+
+Step-up. Order m of the step-up needs k[m] and the coefficients of order
+m - 1 only, so it runs in the turnaround after pass m, on lanes that are idle
+from T1 to T9. Operations are launched in pairs (i, m - i), whose updates read
+only a[i] and a[m - i], so the bank is updated in place. Only order 8 is
+left for the end. The first prediction is launched 11 cycles after k[8] is
+written with two lanes, and 14 cycles after with one.
+
+Predictions. The eight terms of a prediction are launched oldest first, two
+lanes at a time, so only the newest term waits for the prediction before it.
+With two lanes that term is launched in the cycle the previous prediction
+leaves its final stage, and a prediction takes four cycles. With one lane it
+takes eight. The final stage shifts and limits the sum to the prediction and
+rounds that to its r14 value in the same cycle. Predictions are written to
+the staged area as they are made.
+
+Commit. On ``commit`` the predictions are read from port B into a
+four-entry buffer, which covers the two reads in flight when ``pred_ready``
+drops. The first beat is valid four cycles after ``commit``.
+
+Cycles per gate
+~~~~~~~~~~~~~~~
+
+We measured these at the unit's ports with the SRAM models attached, with F =
+32, no stalls and ``commit`` given in the first cycle of ``staged``. The
+sequencer's own cycles and any hold for a window read come on top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - step
+     - ``MAC_LANES`` = 2
+     - ``MAC_LANES`` = 1
+   * - samples in, first-order sums complete
+     - 36
+     - 67
+   * - turnarounds, 8 x 14
+     - 112
+     - 112
+   * - passes 1 to 7 (196 error pairs)
+     - 427
+     - 819
+   * - step-up of order 8
+     - 11
+     - 14
+   * - 32 predictions
+     - 134
+     - 262
+   * - commit and 32 beats
+     - 36
+     - 36
+   * - total, ``start`` to the last beat
+     - 756
+     - 1,310
+
+With two lanes a gate takes 756 of its 900 cycles. One lane misses the 900 by
+410, as expected. The plan's 24 cycles for the first-order sums cannot hold,
+since the samples arrive one a cycle.
+
+Coefficient limit
+~~~~~~~~~~~~~~~~~
+
+``floor(|c14| * R / 2^13)`` exceeds 8191 only when the normalized energy d is
+exactly 2^33 and one part of C is exactly D / 2. Real samples do not reach
+this at order 1, so the unit test forces the lattice sums at the first
+turnaround to check the limit.
+
+History writer and sequencer
+----------------------------
+
+The history writer owns both history memories of a partition. Every access
+to them goes through it: the zero-fill after reset, sample writes, the top's
+window reads, the commit of a gate's predictions and the estimator's reads of
+the 32 samples before the gap. It also keeps the 32 write pointers, 6 bits
+each and 0 after reset. The sequencer takes the gates of a refill in order and
+starts the estimator, the sample stream and the commit for each one.
+
+Memory arbitration
+~~~~~~~~~~~~~~~~~~
+
+Each history memory serves one access per cycle, and each is arbitrated on its
+own with a fixed priority:
+
+#. sample write
+#. window read
+#. commit write
+#. estimator read
+
+Every request comes from a register, so the priority logic in front of the
+macro inputs stays at about ten gate levels. A sample write is issued in the
+cycle after the command reaches the pin register and never waits. A request
+that loses keeps its place and tries again in the next cycle.
+
+Zero-fill
+~~~~~~~~~
+
+After ``rst_n`` is released, both memories are written with zeros, one word
+per cycle at addresses 0 to 511. ``init_done`` rises 512 cycles after the
+release. Until then ``win_req_ready`` is low, and commands are ignored.
+
+Sample writes
+~~~~~~~~~~~~~
+
+A sample for gate g goes to memory ``g[4]``, word ``32 x g[3:0] + P[5:1]``,
+with the write mask on the half that ``P[0]`` selects. P advances in the same
+cycle.
+
+Window reads
+~~~~~~~~~~~~
+
+Requests enter a queue of three entries and are read from its head only. This
+keeps the arbitration on registered inputs. ``win_req_ready`` is a register,
+so it is high only while the queue has room for the request in the pin
+register, for one more that may be accepted as ready falls, and for the next.
+With the memory otherwise idle, a window of 32 requests streams without a
+gap. A sample write that takes the memory holds the head for a cycle, and
+ready can then drop for a cycle.
+
+* The first read of a window latches the gate's pointer. Word offset w reads
+  word ``(P/2 + w) mod 32``.
+* Responses come in request order. The latched pointer travels with each read
+  to ``win_rsp_ptr``, so windows sent back to back keep their own pointers.
+
+Commit
+~~~~~~
+
+A commit writes the F predictions of the gate in work into slots P to
+P + F - 1, two to a word. The predictions arrive through a two-entry buffer
+whose ready output is a register, so the estimator can send one per cycle.
+A prediction for an even slot is held until its pair arrives, unless it is the
+last. When P is odd, the first word is written with the mask on its high half.
+When P + F is odd, the last word is written with the mask on its low half. The
+pointer moves to P + F in the cycle of the last write.
+
+Estimator reads
+~~~~~~~~~~~~~~~
+
+The sample stream reads the words holding slots P - 32 to P - 1. That is 16
+words, or 17 when P is odd. In that case only the high half of the first word
+and the low half of the last word are used. Words land in a two-word buffer
+and go to the estimator oldest first, one sample per beat. A read is issued
+only when the buffer has room for it, counting the reads still in flight.
+
+Windows and commits of one gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window is open from the cycle its first request reaches the pin register
+until its last read is issued. The tail of one window and the start of the
+next can both be inside the partition, so two open windows are tracked. Two
+rules keep a window whole:
+
+* The sequencer does not start the commit of a gate while a window of that
+  gate is open.
+* From the commit pulse until the pointer has moved, a read of the gate in
+  commit waits at the head of the queue.
+
+A window therefore holds its gate as it was either before the whole commit or
+after it. A first request that reaches the pin register in the cycle the
+sequencer decides to commit falls under the second rule and reads the gate
+after the commit.
+
+Sequencer
+~~~~~~~~~
+
+A gap start with F > 0 raises ``refill_busy`` and clears ``refill_count``. An F
+above 32 in ``cmd_data[5:0]`` counts as 32. Then, for gate 0 to 31 in order,
+the sequencer does the following:
+
+#. When the estimator is idle, it pulses ``start`` to the estimator and to the
+   sample stream together.
+#. It waits for ``staged`` and for no open window of the gate.
+#. It pulses ``commit`` to the estimator and to the history writer.
+#. When the writer reports the commit done, it sets ``refill_count`` to g + 1.
+
+``refill_busy`` falls when ``refill_count`` reaches 32. A gap start that
+arrives while ``refill_busy`` is high is ignored. The estimator stays busy
+until its last prediction has been taken, so the next gate cannot start
+during a commit. Only 2 cycles pass between one gate's commit done and the
+next gate's start.
+
+Timing at the partition ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below were measured in simulation of the partition with the
+estimator RTL, without sample traffic or window reads unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - event
+     - 2 lanes
+     - 1 lane
+   * - gap start at the pins to ``refill_busy`` high
+     - 2
+     - 2
+   * - window request accepted to its response
+     - 5
+     - 5
+   * - window of 32 requests, first accepted to last response
+     - 36
+     - 36
+   * - start to the 32nd sample beat
+     - 35
+     - 65
+   * - start to ``staged``, F = 32
+     - 723
+     - 1,277
+   * - commit pulse to commit done, F = 32
+     - 37
+     - 37
+   * - one gate, start to commit done, F = 32
+     - 761
+     - 1,315
+   * - 32 gates, gap start to ``refill_busy`` low, F = 32
+     - 24,418
+     - 42,146
+
+In the commit, the estimator delivers its first prediction 4 cycles after the
+pulse and its 32nd prediction 35 cycles after the pulse. The writer's last
+write follows 1 cycle later. A window of the gate in work can delay its
+commit by up to one window, 36 cycles when the memory is quiet. This keeps a
+gate within the 900-cycle budget with two lanes. With one lane, the refill
+misses the budget, as the plan expects.
+
 Throughput
 ----------
 
@@ -235,6 +634,9 @@ inside the 29,375 cycles of 0.25 ms).
 
 The order turnaround, from the last accumulation of one order to the first
 error update of the next, takes at most 15 cycles, the reciprocal included.
+The measured schedule is in the sections Burg estimator and History writer
+and sequencer: 756 cycles a gate at two lanes and 1,310 at one, at the
+estimator's ports.
 
 The testbench measures both figures at the ports:
 

@@ -19,6 +19,10 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The FFT buffer, for the top's RTL in the bench that tests the partition in place
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gate_partition.func.sdc"]

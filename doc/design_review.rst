@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and read only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets. A second review of the plan added four
+cases, listed after the first ten. Each row names the test or run that covers
+it. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 8 24 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - One-sided reset corrupts the FIFO
+     - ``rst_core_n`` falls while beats flow and ``s_axis_tready`` stays high
+       for two or three ``clk_bf`` edges, so those beats are lost. A
+       beamformer reset at pointers 17/17 makes the Gray pointer jump three
+       bits, and the core can replay a stale gap start.
+     - high
+     - Each FIFO side is reset by both resets, blocked first and cleared only
+       once both sides are blocked (specification, Resets).
+       ``s_axis_tready`` comes from a ``clk_bf`` register.
+     - bench ``resets`` (each reset alone at its minimum length, stepped
+       through every cycle of a transfer, scoreboard on accepted and
+       delivered beats); ``crossings`` in sign-off
+   * - Window read races the refill of the same gate
+     - A line 1,000 cycles after the gap start loads gate 88 while its
+       predictions are being written, so the FFT sees future samples in its
+       oldest slots.
+     - high
+     - Atomic window read: the pointer is latched at the first request, and a
+       commit of that gate waits for the last request. Predictions are staged
+       and committed in one burst (second review, case 1).
+     - bench ``race``
+   * - Gap start reaches one partition only
+     - A gap start with gate field 0 reaches partition 0 only, and gates 32 to
+       127 are never refilled.
+     - high
+     - One gap start goes to all four partitions whatever its gate field.
+     - bench ``workload`` (gate field nonzero, all 128 gates checked within
+       29,375 cycles)
+   * - Metal1 rails cannot all reach the grid past the reserved tracks
+     - One rail in four lies on a reserved Metal5 track, so a via stack at its
+       height is blocked and one supply net is left open.
+     - high
+     - Metal4 vertical straps joined to every rail; Metal5 straps and their
+       vias only between reserved tracks, at both levels.
+     - CI placement run of the partition (an unconnected supply fails it),
+       ``signoff run --early``, ``grid`` and ``ir`` at sign-off
+   * - Direct-form predictor overflows 14-bit coefficients
+     - Direct-form coefficients reach 17 in magnitude on broad-band gates, and
+       fixed 14-bit or 16-bit formats overflow.
+     - medium
+     - 16-bit coefficients with a per-gate exponent, samples on the 14-bit
+       side (specification, Step-up to direct form).
+     - model sweep (``model_tb``); bench ``numerics`` (broad-band gate with
+       coefficients above 8)
+   * - Operand rounding lets the reflection coefficient exceed one
+     - Errors of 5 and 6 rounded differently give k = -1.18, and a full-scale
+       tone at -PRF/4 gives k = +j, one code past Q1.13, which wraps.
+     - medium
+     - Both operands of all three sums rounded alike; every rounding in the
+       reciprocal form toward a smaller magnitude; each part of k limited to
+       +-8191.
+     - model sweep (``model_tb``, asserting each part in +-8191 and
+       kI^2 + kQ^2 <= 2^26); bench ``numerics``
+   * - History keeps stale samples after a core reset
+     - Gate 5's pointer was 41 before a core reset, so later windows are
+       rotated and a gap 10 samples later fits 22 stale samples.
+     - medium
+     - Zero-fill of both history memories after the core reset;
+       ``s_axis_tready`` stays low until it ends.
+     - bench ``resets`` (core reset alone, then a gap start 10 samples later,
+       against a model with zero history); four-state simulation from
+       power-up
+   * - FFT buffer in the strip centre cuts off one partition row
+     - One centred 784 um buffer covers all partition pin gaps and blocks
+       Metal1 to Metal4 there.
+     - medium
+     - One FFT buffer on each side of the centre, pins facing it, nothing in
+       front of the pin gaps.
+     - placed-design check (macro positions against the pin gaps); top global
+       route at zero overflow (not yet run)
+   * - Skew budget does not close with an SRAM clock advance
+     - 0.3 ns advance plus 0.27 ns of gated-tree skew plus 0.04 ns of abstract
+       error is 0.61 ns, over 0.6 ns.
+     - medium
+     - No intended advance. 0.25 ns inside a partition, 0.2 ns top to
+       partition, 0.15 ns at the top's clusters. SRAM input hold by repair.
+     - flat skew script after the clock trees (not yet run)
+   * - Outline from the partitions alone starves the strip
+     - Taking the width from the partitions leaves the strip 0.65 mm2 and the
+       top's logic at 71%.
+     - medium
+     - The outline is derived from both levels' placed cell areas.
+     - outline derivation in the specification, placed-design check of the
+       strip, ``signoff run --early`` on the placed top
+   * - Window read starting during a refill returns predictions as oldest
+       samples (second review, case 1)
+     - Sixteen predictions are written before the window's first read, which
+       then sees them as the oldest samples.
+     - high
+     - Predictions are staged in the error memory and committed with the
+       pointer update in one burst, which a window read of that gate waits
+       for, and which waits for an open window.
+     - bench ``race``
+   * - A real sample that arrives before its gate is refilled is misplaced
+       (second review, case 2)
+     - A one-sample gap: the next real sample of gate 31 arrives while gate 31
+       is still queued and lands in the prediction's slot.
+     - high
+     - The configuration decoder holds a sample for a pending gate in the
+       FIFO until that gate is committed; ``s_axis_tready`` carries the
+       stall.
+     - bench ``short_gap``; bench ``workload`` (every gate's first sample
+       after the gap waits for its commit)
+   * - Resetting one domain asynchronously changes FIFO signals that the
+       running domain samples (second review, case 3)
+     - A beamformer reset clears both pointers asynchronously just before a
+       core edge, and the core sees a word that was never written.
+     - high
+     - Each reset's assertion is synchronized into the other clock, where the
+       FIFO is blocked by a register before its pointers are cleared.
+     - bench ``resets``; ``crossings`` in sign-off
+   * - Full-scale input overflows the 16-bit errors and the 14-bit operands
+       (second review, case 4)
+     - A full-scale step gives a forward error of -58,065, and a clipped
+       32767 rounds to 8192 and wraps.
+     - medium
+     - Saturation of error updates and predictions, and a limit of 8191 on the
+       14-bit rounding, in the RTL and the model.
+     - model sweep (``model_tb``); bench ``numerics``
