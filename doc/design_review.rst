@@ -36,7 +36,9 @@ it. Bench runs are named by their ``+test=`` argument.
      - Atomic window read: the pointer is latched at the first request, and a
        commit of that gate waits for the last request. Predictions are staged
        and committed in one burst (second review, case 1).
-     - bench ``race``
+     - bench ``race`` (line 1,000 cycles after the gap start, a sample in
+       each cycle of a window read); bench ``stepping`` (gap start stepped
+       against the line start in 64-cycle steps)
    * - Gap start reaches one partition only
      - A gap start with gate field 0 reaches partition 0 only, and gates 32 to
        127 are never refilled.
