@@ -85,7 +85,7 @@ module forward_extrapolator #(
   logic [MAC_LANES-1:0] tag_valid [3];
   logic [2:0]         tag_dest [3][MAC_LANES];
 
-  // HELPERS
+  // FUNCTIONS
   function automatic logic signed [15:0] saturate16(input logic signed [37:0] value);
     if (value > 38'sd32767) begin
       return 16'sh7fff;

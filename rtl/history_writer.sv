@@ -148,7 +148,7 @@ module history_writer (
   logic        buffer_push;
   logic [1:0]  buffer_after_pop;
   logic [1:0]  stream_outstanding;
-  logic        stream_issue;
+  logic        stream_launch;
 
   // READ PIPELINES
   logic       window_stage1_valid;
@@ -171,7 +171,7 @@ module history_writer (
   assign buffer_push        = stream_stage2_valid;
   assign buffer_after_pop   = buffer_count - {1'b0, buffer_pop};
   assign stream_outstanding = {1'b0, stream_stage1_valid} + {1'b0, stream_stage2_valid};
-  assign stream_issue       = (words_left != 5'd0) & ((3'(buffer_after_pop) + 3'(stream_outstanding)) < 3'd2);
+  assign stream_launch       = (words_left != 5'd0) & ((3'(buffer_after_pop) + 3'(stream_outstanding)) < 3'd2);
 
   // ARBITRATION
   // Fixed priority on each memory: sample write, window read, commit write,
@@ -193,7 +193,7 @@ module history_writer (
       sample_request[m] = init_done & sample_valid & (sample_gate[4] == m[0]);
       window_request[m] = init_done & head_valid & ~read_hold & (head_gate[4] == m[0]);
       commit_request[m] = commit_pending & (job_gate[4] == m[0]);
-      stream_request[m] = stream_issue & (job_gate[4] == m[0]);
+      stream_request[m] = stream_launch & (job_gate[4] == m[0]);
       sample_grant[m]   = sample_request[m];
       window_grant[m]   = window_request[m] & ~sample_request[m];
       commit_grant[m]   = commit_request[m] & ~sample_request[m] & ~window_request[m];
@@ -309,7 +309,7 @@ module history_writer (
 
   // OPEN WINDOWS
   // A window is open from the arrival of its first request at the pin
-  // register until its last read is issued. The tail of one window and the
+  // register until its last read is launched. The tail of one window and the
   // start of the next can both be inside, so two are tracked. A first request
   // that meets a commit decision in its pin register cycle is held behind
   // the commit by the read hold, so the window still sees the gate either
