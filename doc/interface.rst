@@ -212,9 +212,13 @@ released through a two-stage synchronizer of their own domain. In
 The minimum lengths, the sequence inside the FIFO and the outcome of each
 reset alone are given in the specification, section Resets.
 
-* No port accepts a transfer while the logic behind it is in reset:
-  ``s_axis_tready`` is low while either domain is in reset or the history
-  zero-fill runs, and ``m_axis_tvalid`` is low while the core is in reset.
+* No port accepts a transfer while the logic behind it is in reset.
+  ``m_axis_tvalid`` is low while the core is in reset. ``s_axis_tready`` is a
+  ``clk_bf`` register: it falls at once with ``rst_bf_n``, and from the third
+  ``clk_bf`` edge after ``rst_core_n`` falls (the fourth if a synchronizer
+  goes metastable). Beats taken before that edge are lost with the FIFO. It
+  stays low until both resets have ended and every partition's zero-fill is
+  done.
 * A core reset clears all core registers, the FIFO and every gate's history
   (zero-fill of both history memories of each partition, 512 cycles) and write
   pointer. Registers return to their reset values.

@@ -601,6 +601,231 @@ commit by up to one window, 36 cycles when the memory is quiet. This keeps a
 gate within the 900-cycle budget with two lanes. With one lane, the refill
 misses the budget, as the plan expects.
 
+Top-level logic
+---------------
+
+The top runs the input stream in ``clk_bf`` and everything else in ``clk_core``.
+Packets cross from one clock to the other through a 32-word FIFO, are decoded
+one a cycle in ``config_decoder``, and leave as commands to the partitions. Once
+a line has started, ``history_arbiter`` reads the windows of gates 0 to 127 in
+turn, ``fft64`` windows and transforms each of them over its two buffers, and
+``log_power`` and ``spectrum_output`` send the 64 bins.
+
+Input FIFO
+~~~~~~~~~~
+
+The FIFO holds 32 words of 42 bits, ``s_axis_tuser`` in bits 41:32 and
+``s_axis_tdata`` in bits 31:0. ``s_axis_tlast`` is not stored. The port
+registers take the stream every ``clk_bf`` cycle together with a flag for an
+accepted beat, and the word is written one cycle later. Every word has its own
+clock gate, so the storage has no enable multiplexer.
+
+* ``s_axis_tready`` is a register. It is high only while the FIFO has room for
+  the word in the port register, the beat that may be accepted at the current
+  edge and one more.
+* The pointers are six bits in Gray code. Each crosses to the other clock
+  through a two-stage synchronizer.
+* The read side moves words into two head registers, from which the decoder
+  takes one packet a cycle. The read side loads only on its own registered
+  state, so a reset of the decoder cannot move the read pointer by itself.
+* A held packet (see the interface note) stays in the head registers and blocks
+  the packets behind it until the FIFO fills and ``s_axis_tready`` falls.
+
+After a gap start with F > 0 the decoder counts every gate as pending for
+8 cycles. A partition must therefore show ``refill_busy`` at its pin within
+7 cycles of the ``cmd_valid`` that carries the gap start.
+
+.. list-table:: Signals between the clocks
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - signal
+     - direction
+     - crossing
+   * - ``write_gray[5:0]``
+     - ``clk_bf`` to ``clk_core``
+     - Gray code, two-stage synchronizer
+   * - ``read_gray[5:0]``
+     - ``clk_core`` to ``clk_bf``
+     - Gray code, two-stage synchronizer
+   * - FIFO words
+     - ``clk_bf`` to ``clk_core``
+     - read only after the write pointer has passed the synchronizer, so they
+       need a maximum delay of one ``clk_core`` period and no synchronizer
+   * - ``flush_request``
+     - ``clk_core`` to ``clk_bf``
+     - single bit from a register, two-stage synchronizer
+   * - ``flush_ack``, ``flush_due``
+     - ``clk_bf`` to ``clk_core``
+     - single bits from registers, two-stage synchronizers
+   * - core reset, beamformer reset
+     - both ways
+     - the synchronized reset of one domain, through a two-stage synchronizer
+       in the other
+
+Resets
+~~~~~~
+
+Each domain has its own reset, asserted asynchronously and released on the
+second edge of its own clock. The registers that control the FIFO (pointers,
+head registers and the flush handshake) are cleared asynchronously only when
+both resets are low together, which is the case at power-up. A reset of one
+domain alone reaches the FIFO through a flush handshake instead, so the running
+domain never sees a FIFO signal change asynchronously to its clock. The core
+side leads the handshake.
+
+#. Block. The write side lowers ``s_axis_tready`` as soon as it sees either
+   reset through its synchronizers, and a beamformer reset clears the ready
+   register at once. The write side also raises ``flush_due``. The read side
+   stops loading packets as soon as it sees either reset or ``flush_due``.
+#. Flush. The read side raises ``flush_request``. The write side answers with
+   ``flush_ack`` once ``s_axis_tready`` is low and its last beat is written. The
+   read side then empties the FIFO by moving its read pointer onto the
+   synchronized write pointer and clears its head registers. It keeps doing so
+   for at least four cycles, so that the write side sees the new read pointer
+   before it opens, and for as long as ``flush_due`` is high. The write side
+   lowers ``flush_due`` only once it sees ``flush_request`` with both resets
+   over.
+#. Release. When both resets have ended, ``flush_due`` is low and all four
+   partitions show ``init_done``, the read side lowers ``flush_request``. The
+   write side opens and lowers ``flush_ack``, and then the read side opens.
+
+The write pointer only ever counts up. The core therefore sees it change one
+bit at a time even across a beamformer reset, and only the read pointer jumps,
+while the write side is blocked. A reset that arrives during the release leaves
+``flush_due`` high, so the write side lowers ``flush_ack`` without opening and
+the read side starts a new flush. No beat accepted after a reset has ended is
+ever flushed.
+
+Both clocks must run during and after a reset. The minimum lengths follow from
+the synchronizers.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - reset
+     - minimum low time
+     - reason
+   * - ``rst_core_n``
+     - 3 ``clk_core`` cycles (25.5 ns, 2.1 ``clk_bf`` cycles)
+     - The read side closes on the third ``clk_core`` edge after the reset
+       falls (the fourth if its synchronizer goes metastable). The decoder
+       leaves reset two edges after the release, which is then the fifth edge
+       or later.
+   * - ``rst_bf_n``
+     - 2 ``clk_bf`` cycles (25 ns, 3 ``clk_core`` cycles)
+     - The write side blocks on the third or fourth ``clk_bf`` edge, and the
+       ready register is held clear until the second edge after the release.
+   * - both, at power-up
+     - an overlap of 3 ``clk_core`` and 2 ``clk_bf`` cycles
+     - The FIFO control registers are cleared only while both are low.
+
+.. list-table:: Ports around a reset
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - reset
+     - after it falls
+     - after it rises (measured, ``clk_core`` cycles)
+   * - ``rst_core_n``
+     - ``s_axis_tready`` low from the third ``clk_bf`` edge (fourth with a
+       metastable synchronizer). Beats accepted before that are in the FIFO and
+       are lost with it. ``m_axis_tvalid`` low at once.
+     - ``s_axis_tready`` high again about 10 cycles after the last partition
+       shows ``init_done``, 524 cycles after the release in simulation (2 for
+       the synchronizer and 512 for the zero-fill of the history memories).
+   * - ``rst_bf_n``
+     - ``s_axis_tready`` low at once. Packets already taken by the decoder are
+       unaffected, and packets still in the FIFO or its head registers are
+       lost.
+     - ``s_axis_tready`` high again after 17 cycles (about 12 ``clk_bf``
+       cycles).
+
+Window reads
+~~~~~~~~~~~~
+
+The arbiter reads one gate at a time in 32 requests, ``win_req_first`` on the
+first and ``win_req_last`` on the 32nd. Request r (0 to 31) carries word offset
+``8 (r mod 4) + r / 4``, so the offsets run 0, 8, 16, 24, 1, 9, 17, 25 and so
+on. Every group of four words then holds the inputs of two first-stage
+butterflies, and the oldest word is read first.
+
+* The responses land in 12 words, three groups of four. A request is presented
+  only against a free word, and the FFT frees a group once it has taken its
+  eight samples.
+* Gate 0 is requested when the line starts. The first request of every later
+  gate waits for the FFT's fetch signal, given 11 cycles before the end of the
+  previous gate's third stage, and for the last response of the previous
+  window. At most one window is therefore open, and it stays open for about
+  56 cycles (69 with 30% of the requests stalled).
+* Each history bus has one register at the top. The word is taken from the bus
+  of the partition that holds the gate.
+
+FFT schedule
+~~~~~~~~~~~~
+
+A buffer word holds one complex point: I in bits 47:24 and Q in bits 23:0, two's
+complement, with bits 63:48 written as zero. The address is the point's index in
+the in-place order of the transform, so after the third stage bin k sits at the
+address whose base-4 digits are those of k reversed.
+
+The butterfly takes one point a cycle and gives one output a cycle. The two
+buffers swap roles from gate to gate (r alternates between 0 and 1).
+
+.. list-table:: One gate in the FFT
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - step
+     - buffers
+     - cycles
+   * - load, window and first stage
+     - history words to r
+     - 64 and 9 to drain
+   * - second stage
+     - r to 1 - r
+     - 64 and 9 to drain
+   * - third stage
+     - 1 - r to r
+     - 64
+   * - read-out to the log-power stage
+     - r
+     - 64, during the next gate's load
+
+* A stage reads only after the last write of the stage before it, which comes
+  9 cycles after its last read.
+* The next gate's load needs no such wait, since it writes the buffer that the
+  third stage has finished reading.
+* The second stage writes the buffer that is being read out, so it starts only
+  once the read-out has launched its last read.
+* A bin is read out only against a credit for one of 17 places in the output
+  stage (16 in its queue and the port register), so back-pressure on
+  ``m_axis_tready`` stalls the read-out and then the next gate without loss.
+
+That gives 210 cycles a gate. The unit bench measured 213 cycles between the
+first bins of consecutive gates when the partitions take every request at once,
+214 to 217 with 10% of the requests stalled and 226 with 30% stalled and a
+slower response, all within 256. A line takes about 26,900 cycles from its
+first to its last bin, and its first bin leaves about 240 cycles after the line
+start is decoded.
+
+The twiddle multiply uses three products, ``I = Wr (yI + yQ) - yQ (Wr + Wi)``
+and ``Q = Wr (yI + yQ) + yI (Wi - Wr)``, and W^0 and W^16 = -j need none. Only
+the first two stages multiply, and there the windowed input limits the
+operands.
+
+* A windowed sample lies in -65,536 to 65,534, so each part of a first-stage sum
+  y stays within 2^18.
+* A twiddle has |Wr| + |Wi| of at most 23,170, so a first-stage output has
+  parts of at most 370,720. Each part of a second-stage y is then at most
+  1,482,880 (below 2^21), and yI + yQ at most 2,965,760 (below 2^22).
+* Every twiddle that is multiplied has parts of at most 16,305 (below 2^14).
+
+The same bound gives third-stage parts of at most 8,388,264, so sat24 never
+acts. The third stage and the log-power stage still keep the full 24 bits, and
+sat24 is applied as the specification states.
+
 Throughput
 ----------
 
