@@ -52,7 +52,7 @@ PART_LEFS   := $(foreach macro,$(PART_MACROS),$(SRAM)/lef/$(macro).lef)
 COMMON      := flow/common/open.tcl flow/common/rules.tcl $(CELL_LIB) $(RC_SCRIPT) tools/flow.mk
 
 # Outline of the north-west copy, memory halo and placement density.
-PART_SETTINGS := PARTITION_WIDTH=1510.08 PARTITION_HEIGHT=952.56 MACRO_HALO=20 PLACE_DENSITY=0.62 \
+PART_SETTINGS := PARTITION_WIDTH=1719.84 PARTITION_HEIGHT=907.20 MACRO_HALO=20 PLACE_DENSITY=0.62 \
                  TOP_ROUTING_LAYER=TopMetal1 SCAN_CHAINS="clk 0 8"
 
 part_env = DESIGN=gate_partition SDC=$(PART_SDC) LIB_FILES="$(call libs_slow,$(PART_MACROS))" \
@@ -128,10 +128,10 @@ TOP_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist
 TOP_SDC    := constraints/doppler_gapfill.sdc
 TOP_LEFS   := $(foreach macro,$(TOP_MACROS),$(SRAM)/lef/$(macro).lef) $(P)/views/gate_partition.lef
 
-# Trial outline until it is derived from both levels at RTL freeze: two
-# partitions and a 20.16 um channel wide, two partitions and a 347.76 um strip
-# high. This is 1.35:1, not the 1.6:1 that the outline must reach.
-TOP_SETTINGS := TOP_WIDTH=3040.32 TOP_HEIGHT=2252.88 MACRO_HALO=20 PLACE_DENSITY=0.62 \
+# Outline derived from the placed trial runs of both levels (specification,
+# Floorplan): two partitions and a 20.16 um channel wide, two partitions and a
+# 347.76 um strip high, 1.6:1.
+TOP_SETTINGS := TOP_WIDTH=3459.84 TOP_HEIGHT=2162.16 MACRO_HALO=20 PLACE_DENSITY=0.62 \
                 TOP_ROUTING_LAYER=TopMetal2 SCAN_CHAINS="clk_bf 0 4 clk_core 4 8"
 
 top_env = DESIGN=doppler_gapfill SDC=$(TOP_SDC) MACRO_LEFS="$(TOP_LEFS)" $(TOP_SETTINGS) \

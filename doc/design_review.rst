@@ -137,3 +137,12 @@ it. Bench runs are named by their ``+test=`` argument.
      - Saturation of error updates and predictions, and a limit of 8191 on the
        14-bit rounding, in the RTL and the model.
      - model sweep (``model_tb``); bench ``numerics``
+   * - A 1.6:1 partition cannot fit a 1.6:1 die (found at the trial
+       floorplan)
+     - Partitions of 1510 x 952 um (1.6:1) give a die of 3040 x 2328 um with
+       the strip, a ratio of 1.31.
+     - medium
+     - The ratio binds the die. The partition takes the width its memory rows
+       and cells need, and its height from the die (floorplan, Outline):
+       1719.84 x 907.20 um in a 3459.84 x 2162.16 um die.
+     - placed-design check (outline ratio of the top)

@@ -1,0 +1,146 @@
+Floorplan and clocking
+======================
+
+The die is a rectangle 1.6 times as wide as it is tall. The four partitions sit
+2x2, with a strip of top-level logic across the full width between the north
+and south rows. The beamformer stream and the clocks enter on the west edge,
+and the spectrum leaves on the east edge.
+
+Outline
+-------
+
+We derived the outline from placed trial runs of both levels, taken at
+8.51 ns with the real RTL (two MAC lanes). The tree and the repairs still to
+come were counted as 17.5% more cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - step
+     - arithmetic
+     - result
+   * - partition cells at the end
+     - 485,405 um2 x 1.175
+     - 570,351 um2
+   * - partition free area at 56%
+     - 570,351 / 0.56
+     - 1,018,484 um2
+   * - partition core, with memories, halos and blockages
+     - 1,018,484 + 513,242
+     - 1.53 mm2
+   * - top cells at the end
+     - 490,255 um2 x 1.175
+     - 576,050 um2
+   * - strip free area at 56%
+     - 576,050 / 0.56
+     - 1,028,660 um2
+   * - strip height, W = 3459.84 um
+     - (1,028,660 + 172,085) / W + 7.56, on the 15.12 um grid
+     - 347.76 um
+   * - die height
+     - W / 1.6, then 2 partitions and the strip on the grid
+     - 2162.16 um
+   * - partition
+     - (2162.16 - 347.76) / 2 high, (3459.84 - 20.16) / 2 wide
+     - 1719.84 x 907.20 um
+
+The die is 3459.84 x 2162.16 um (7.48 mm2, ratio 1.600), with a 347.76 um
+strip and 20.16 um channels. The plan estimated about 6.0 mm2. The difference
+comes from the cell counts, which are well above the plan's estimates (26,652
+for the partition and 23,900 for the top at the trial runs).
+
+The partition is 1.9:1, not 1.6:1. A 1.6:1 partition cannot sit 2x2 in a
+1.6:1 die with a strip between the rows, since two partitions are then
+already 1.6 partition heights tall for 1.6 partition widths. The ratio
+therefore binds the die, and the partition takes the width that its memory
+rows and its cell area need.
+
+Partition
+---------
+
+The partition is drawn for the north-west place and copied R0 (north-west), MY
+(north-east), MX (south-west) and R180 (south-east). Its height is a multiple
+of 15.12 um, the least common multiple of the 3.78 um row and the 1.68 um
+period of reserved tracks, and its width is on the 0.48 um site grid.
+
+* The memories stand in two rows along the long edges, pins facing the logic
+  band between them. The north row holds the error memory at the west end and
+  history memory 1 at the east end (R0, pins down). The south row holds the
+  coefficient memory at the west end and history memory 0 next to it (MX,
+  pins up).
+* Every memory has a 20 um halo, kept free of cells.
+* The interface pins are on the south (strip-facing) edge in the gap east of
+  history memory 0, near the inner corner, on Metal4.
+* The MAC lanes and the sequencer are placed by the placer in the logic band.
+
+Power grid
+----------
+
+* Partition: Metal1 rails; Metal4 vertical straps (1.2 um, pitch 50.4 um) joined
+  to every rail; Metal5 horizontal straps (0.9 um, pitch 16.8 um) centred
+  midway between two reserved tracks, over the memories and the logic, landing
+  on the memories' Metal4 supply pins; TopMetal1 vertical straps (4 um, pitch
+  60.48 um) as the partition's supply pins. No via stack reaches Metal5 at a
+  rail's own height, since one rail in four lies on a reserved track.
+* Top: TopMetal2 horizontal straps over the whole die as the block's supply
+  pins, joined to the partitions' TopMetal1 pins, and a strip grid built like
+  the partition's. The TopMetal2 straps are 4 um wide, so the kit's 5 um rule
+  for lines over 5 um wide does not arise between them.
+* Static IR drop is 3% per rail in total, shared as 2% inside a partition and
+  1% at the top.
+
+Manufacturability rules
+-----------------------
+
+The rule script reads the installed kit at build time and applies these at
+both levels:
+
+* one site of placement padding on each side of every flip-flop and every cell
+  with five or more signal pins, the list taken from the kit's Liberty
+* every fourth Metal5 track obstructed for block routing, counted from the die
+  origin of the top with phase 2 (y = 0.84 + 1.68 k um). With partition heights
+  and offsets on the 15.12 um grid, the MX and R180 copies map the phase onto
+  itself.
+* clock nets above the leaf level routed on Metal4 and Metal5 only
+
+Clocks
+------
+
+``clk_core`` enters at the west end of the strip. Its trunk runs on Metal4 and
+Metal5 to the strip centre and then to the four partition clock pins and the
+top's own clusters. The top's tree allows for the latency that each
+partition's timing view gives. ``clk_bf`` serves only the input side at the
+west end of the strip.
+
+The 0.6 ns skew limit holds over all sinks of a domain, partition registers
+and memory clock pins included, at every corner. We plan it as 0.25 ns inside
+a partition, 0.2 ns for the balance between the top and the partitions over
+corners, and 0.15 ns for the top's own clusters. Memory clock pins get no
+intended advance.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - path
+     - budget at the slow corner
+   * - memory read to its register
+     - 8.51 less 0.26 uncertainty, 6.82 derated access and 0.30 scan-flop
+       setup leaves 1.13 ns for wire and skew
+   * - partition output to the top's capture register
+     - 2.0 ns from the partition pin; the partition gets the rest of the
+       period
+   * - top output to a partition input register
+     - 2.0 ns from the partition pin to its register; the top gets the rest
+   * - beamformer inputs and ``s_axis_tready``
+     - 5.6 ns outside, 12.5 ns period
+   * - spectrum outputs and ``m_axis_tready``
+     - 3.4 ns outside, 8.51 ns period
+   * - FIFO words, Gray pointers, flush handshake, resets
+     - at most 8.0 ns, without clock latency, with no hold check
+   * - scan shift ports
+     - 45% of the shift period in, 40% out
