@@ -80,3 +80,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tlast"]
+reason = "every packet is one beat, so TLAST carries nothing (interface note, Input packets)"
+
+# Power from the workload run, from the gap start to the end of the line
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
