@@ -112,16 +112,22 @@ if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_outside -min 0.0 $test_inputs
   set_input_delay {*}$bf_outside -max [expr {$input_share * $bf_period}] -add_delay $test_inputs
   set_input_delay {*}$bf_outside -min 0.0 -add_delay $test_inputs
+
+  # Each clock's share on the test inputs is meant for that clock's own registers.
+  # Pairing one clock's input delay with the other clock's registers times a
+  # crossing that a static input does not make.
+  set_false_path -from [get_clocks clk_bf] -through $test_inputs -to [get_clocks clk_core]
+  set_false_path -from [get_clocks clk_core] -through $test_inputs -to [get_clocks clk_bf]
 }
 
 # CLOCK CROSSINGS
 # Gray pointers, reset handshakes and status levels enter the other clock only
-# through the first stage of a synchronizer, the core's in the decoder and the
-# beamformer's in the stream input. The clocks have no phase relation, so each
+# through the first stage of a synchronizer, the core's in the FIFO read side
+# and the beamformer's in the stream input. The clocks have no phase relation, so each
 # path is bounded below one core period without clock latency, and the hold
 # check is dropped.
-set core_synchronizers [get_pins {u_config_decoder/*_sync/stage*/D}]
-set bf_synchronizers [get_pins {u_stream_input/*_sync/stage*/D}]
+set core_synchronizers [get_pins {u_config_decoder/u_fifo_read_side/u_*/stage*/D}]
+set bf_synchronizers [get_pins {u_stream_input/u_*/stage*/D}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_bf] -to $core_synchronizers
 set_false_path -hold -from [get_clocks clk_bf] -to $core_synchronizers
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $bf_synchronizers

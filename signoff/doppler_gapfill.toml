@@ -44,7 +44,7 @@ reason = "FIFO pointers in Gray code, one bit changing per write or read, each b
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_decoder/u_fifo_read_side/flush_request*", "u_stream_input/flush_ack*"]
+from = ["u_config_decoder/u_fifo_read_side/flush_request*", "u_stream_input/flush_ack*", "u_stream_input/flush_due*"]
 reason = "flush request and acknowledge of the reset handshake, levels held until the other side answers"
 
 [[crossing]]
