@@ -1,0 +1,164 @@
+include tools/sim.mk
+
+.PHONY: checks check-rules-partition check-rules-top check-skew-partition check-skew-top check-flat-timing \
+        check-tm2-top check-xprop check-scan-partition check-scan-top
+
+# Each check reads what the flow and the sign-off runs have left in build/ and
+# builds nothing. Its log is in build/checks, and the lines of its own are
+# printed. A check whose inputs are missing fails.
+CHECKS_DIR    := $(BUILD)/checks
+CHECK_THREADS := 4
+PYTHON_LAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+# Prints a check's own lines, or the end of its log when it stopped before
+# its verdict.
+show_check = grep -E '^(PASS|FAIL) |^  [^ ]|(passed|failed)$$' $(1) || tail -n 20 $(1)
+
+# Sign-off runs whose extracted parasitics and netlists the flat checks read.
+# Corners are named after the cell library there.
+SIGNOFF_PARTITION ?= $(BUILD)/signoff/gate_partition
+SIGNOFF_TOP       ?= $(BUILD)/signoff/doppler_gapfill
+corner_slow := slow_1p08V_125C
+corner_fast := fast_1p32V_m40C
+
+# ROUTED DATABASES
+RULES_DB_PARTITION     ?= $(P)/final.odb
+RULES_PADDED_PARTITION ?= $(P)/final/padded_cells.txt
+RULES_DB_TOP           ?= $(T)/final.odb
+RULES_PADDED_TOP       ?= $(T)/final/padded_cells.txt
+
+check-rules-partition:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	IN_DB=$(RULES_DB_PARTITION) FLOW_PADDED=$(RULES_PADDED_PARTITION) LIB_FILES="$(call libs_slow,$(PART_MACROS))" \
+	$(PNR) scripts/check_routed_rules.tcl > $(CHECKS_DIR)/rules_partition.log 2>&1 || status=1; \
+	$(call show_check,$(CHECKS_DIR)/rules_partition.log); \
+	exit $$status
+
+check-rules-top:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	IN_DB=$(RULES_DB_TOP) FLOW_PADDED=$(RULES_PADDED_TOP) \
+	LIB_FILES="$(call libs_slow,$(TOP_MACROS)) $(P)/views/gate_partition_slow.lib" \
+	$(PNR) scripts/check_routed_rules.tcl > $(CHECKS_DIR)/rules_top.log 2>&1 || status=1; \
+	$(call show_check,$(CHECKS_DIR)/rules_top.log); \
+	exit $$status
+
+# FLAT TIMING AND SKEW
+# Each corner has a session of its own, with both modes timed in it. At the
+# top every partition copy takes the partition's netlist and parasitics.
+flat_partition_design   := gate_partition
+flat_partition_macros    = $(PART_MACROS)
+flat_partition_netlists ?= $(SIGNOFF_PARTITION)/layout/final.v
+flat_partition_spef      = . $(SIGNOFF_PARTITION)/parasitics/$(1).spef
+flat_partition_modes    := func constraints/gate_partition.func.sdc shift constraints/gate_partition.shift.sdc
+
+flat_top_design   := doppler_gapfill
+flat_top_macros    = $(PART_MACROS) $(TOP_MACROS)
+flat_top_netlists ?= $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_PARTITION)/layout/final.v
+flat_top_spef      = . $(SIGNOFF_TOP)/parasitics/$(1).spef \
+                     $(foreach index,0 1 2 3,u_partition_$(index) $(SIGNOFF_PARTITION)/parasitics/$(1).spef)
+flat_top_modes    := func constraints/doppler_gapfill.func.sdc shift constraints/doppler_gapfill.shift.sdc
+
+# $(1) script, $(2) level, $(3) corner, $(4) log
+flat_run = THREADS=$(CHECK_THREADS) CORNER=$(3) LIB_FILES="$(call libs_$(3),$(flat_$(2)_macros))" \
+           DESIGN=$(flat_$(2)_design) NETLISTS="$(flat_$(2)_netlists)" \
+           SPEF_FILES="$(call flat_$(2)_spef,$(corner_$(3)))" MODES="$(flat_$(2)_modes)" \
+           $(PNR) scripts/$(1) > $(4) 2>&1 || status=1; \
+           $(call show_check,$(4));
+
+check-skew-partition:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	$(call flat_run,check_skew.tcl,partition,slow,$(CHECKS_DIR)/skew_partition_slow.log) \
+	$(call flat_run,check_skew.tcl,partition,fast,$(CHECKS_DIR)/skew_partition_fast.log) \
+	exit $$status
+
+check-skew-top:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	$(call flat_run,check_skew.tcl,top,slow,$(CHECKS_DIR)/skew_top_slow.log) \
+	$(call flat_run,check_skew.tcl,top,fast,$(CHECKS_DIR)/skew_top_fast.log) \
+	exit $$status
+
+check-flat-timing:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	$(call flat_run,check_flat_timing.tcl,top,slow,$(CHECKS_DIR)/flat_timing_slow.log) \
+	$(call flat_run,check_flat_timing.tcl,top,fast,$(CHECKS_DIR)/flat_timing_fast.log) \
+	exit $$status
+
+# TOPMETAL2 SPACING
+# A DEF is streamed with the LEF files given, a GDS is read as it is.
+TM2_LAYOUT ?= $(T)/final.gds
+
+check-tm2-top:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	$(PYTHON_LAYOUT) scripts/check_tm2_spacing.py $(TM2_LAYOUT) $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(TOP_LEFS)) \
+	  > $(CHECKS_DIR)/tm2_top.log 2>&1 || status=1; \
+	$(call show_check,$(CHECKS_DIR)/tm2_top.log); \
+	exit $$status
+
+# SIMULATIONS
+SIM_MODELS = $(CELLS)/verilog/sg13g2_stdcell.v $(CELLS)/verilog/sg13g2_udp.v \
+             $(foreach macro,$(PART_MACROS) $(TOP_MACROS),$(SRAM)/verilog/$(macro).v) \
+             $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+check-xprop:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	$(XPROP_SIM) $(SIM_MODELS) $(RTL) tb/xprop_tb.sv > $(CHECKS_DIR)/xprop.log 2>&1 || status=1; \
+	$(call show_check,$(CHECKS_DIR)/xprop.log); \
+	exit $$status
+
+# The chains are those that the stitch wrote after placement. Later stages
+# add no scan flop and keep the order.
+SCAN_NETLIST_PARTITION ?= $(P)/final.v
+SCAN_CHAINS_PARTITION  ?= $(P)/place/scan_chains.txt
+SCAN_NETLIST_TOP       ?= $(T)/final.v
+SCAN_CHAINS_TOP        ?= $(T)/place/scan_chains.txt
+
+check-scan-partition:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	python3 scripts/scan_bench.py --netlist $(SCAN_NETLIST_PARTITION) --top gate_partition \
+	  --chains $(SCAN_CHAINS_PARTITION) --clock clk --tie scan_en=1 --tie test_mode=1 --tie rst_n=1 \
+	  --output $(CHECKS_DIR)/scan_partition_tb.sv > $(CHECKS_DIR)/scan_partition.log 2>&1 \
+	&& $(SCAN_SIM) $(SIM_MODELS) $(SCAN_NETLIST_PARTITION) $(CHECKS_DIR)/scan_partition_tb.sv \
+	  >> $(CHECKS_DIR)/scan_partition.log 2>&1 || status=1; \
+	$(call show_check,$(CHECKS_DIR)/scan_partition.log); \
+	exit $$status
+
+check-scan-top:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	python3 scripts/scan_bench.py --netlist $(SCAN_NETLIST_TOP) --top doppler_gapfill --chains $(SCAN_CHAINS_TOP) \
+	  $(foreach first,12 20 28 36,--inner-chains $(SCAN_CHAINS_PARTITION):$(first)) \
+	  --clock clk_core --clock clk_bf --tie scan_en=1 --tie test_mode=1 --tie rst_core_n=1 --tie rst_bf_n=1 \
+	  --output $(CHECKS_DIR)/scan_top_tb.sv > $(CHECKS_DIR)/scan_top.log 2>&1 \
+	&& $(SCAN_SIM) $(SIM_MODELS) $(SCAN_NETLIST_TOP) $(SCAN_NETLIST_PARTITION) $(CHECKS_DIR)/scan_top_tb.sv \
+	  >> $(CHECKS_DIR)/scan_top.log 2>&1 || status=1; \
+	$(call show_check,$(CHECKS_DIR)/scan_top.log); \
+	exit $$status
+
+# ALL CHECKS
+# Every check runs, also after one has failed.
+CHECKS := check-rules-partition check-rules-top check-skew-partition check-skew-top check-flat-timing \
+          check-tm2-top check-xprop check-scan-partition check-scan-top
+
+checks:
+	@passed=0; failed=0; \
+	for check in $(CHECKS); do \
+	  start=$$(date +%s); \
+	  echo "$$check"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
+	    result=PASS; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  echo "$$result $$check $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
