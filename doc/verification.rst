@@ -15,7 +15,8 @@ Numerics, on integers:
 * the helpers ``r14``, ``rnd13``, ``sat16``, ``sat24`` and the truncated
   reciprocal ``K(C, D)`` (``reflection``)
 * ``burg_fit`` (order 8 over the 32 newest samples), ``step_up`` (16-bit
-  direct form with the per-gate exponent) and ``extrapolate``
+  direct form with the per-gate exponent, one order at a time in
+  ``step_up_order``) and ``extrapolate``
 * ``refill_ring``, which fits a gate's ring, writes F predictions from the
   pointer on and advances the pointer
 * ``window_value``, ``fft64``, ``log_bin`` and ``spectrum``, which returns the
@@ -117,6 +118,14 @@ The run fails on any mismatch, a bin with no line started, a misplaced
 port that takes a transfer while the logic behind it is in reset, or a
 timeout. The last line is ``BENCH PASS`` or ``BENCH FAIL``.
 
+The workload run also holds the refill to its timing. One gate may take at
+most 900 cycles, and the commits of consecutive gates of partition 0 may lie
+at most 766 cycles apart. That is the specification's schedule of 763 cycles
+(761 from start to commit done and 2 to the next start) plus 3 cycles, because
+a commit is seen at ``s_axis`` only to within one ``clk_bf`` period. A commit
+that takes one prediction every second cycle instead of every cycle shows as
+794 cycles here and fails.
+
 Resets are applied at the minimum lengths of the specification, section
 Resets: 3 ``clk_core`` cycles for the core, 2 ``clk_bf`` cycles for the
 beamformer side, and the longer of the two together. The checks are:
@@ -132,6 +141,15 @@ beamformer side, and the longer of the two together. The checks are:
 * A beamformer reset loses only packets still in the FIFO. Samples that may be
   in flight are kept as unresolved versions, settled by a later line, and the
   landed ones of each reset must come before every lost one.
+* A second beamformer reset that falls during the release of the first starts
+  a new flush. We step it in 4 ns steps over the first 188 ns after the
+  release, which covers the cycles where the write side is still acknowledging
+  and where the read side waits for the acknowledge to fall. After each pair
+  ``s_axis`` must take a beat within 40 cycles (15 to 22 were seen), and that
+  sample must land.
+* The first half of every power-up reset is given with ``test_mode`` high,
+  where the reset synchronizers are bypassed. Both ports must be closed from
+  the third ``clk_core`` edge on.
 
 Runs
 ----
@@ -146,42 +164,46 @@ Runs
      - seconds
    * - ``+test=workload``
      - 64 samples per gate, gap start with gate field 0x55, one held sample
-       per gate, line after the refill; figures and the 29,375-cycle limit
+       per gate, line after the refill; figures, the gate limit and schedule
+       and the 29,375-cycle limit
      - 64,589
-     - 1.7
+     - 1.1
    * - ``+test=resets +domain=core``
      - 24 core resets stepped through a transfer in mid-traffic, during lines,
        refills and changed registers; gates 0 and 1 read back after each; a
        gap start 10 samples after a reset, then a full line
      - 141,305
-     - 2.8
+     - 2.6
    * - ``+test=resets +domain=bf``
      - 24 beamformer resets stepped through a transfer during lines, 12 of them
-       during a refill with held samples; two resolving lines
-     - 115,543
-     - 1.8
+       during a refill with held samples; 48 pairs of resets, the second
+       stepped across the release of the first; two resolving lines
+     - 121,680
+     - 2.0
    * - ``+test=resets +domain=both``
      - as the core run, both resets together
      - 112,436
-     - 1.8
+     - 2.0
    * - ``+test=backpressure``
      - random ready, stalls of 3,000 and 5,000 cycles, a stall on the last beat,
        a line start during a line, samples arriving during a line
      - 111,658
-     - 1.7
+     - 2.1
    * - ``+test=race``
-     - a line 1,000 cycles after the gap start; a sample for each gate stepped
-       in 2-cycle steps across its window read
-     - 97,114
-     - 3.0
+     - a line 1,000 cycles after the gap start; one more sample for the odd
+       gates, so half the windows are read from an odd pointer; a sample for
+       each gate stepped in 2-cycle steps across its window read
+     - 97,209
+     - 1.6
    * - ``+test=stepping``
      - gap start stepped against the line start in 9 steps of 64 cycles
      - 282,785
-     - 4.5
+     - 4.7
    * - ``+test=numerics``
      - tones at 0, +-PRF/4, PRF/2, the 5/6 pattern, an all-zero gate, eight-tone
-       gates (coefficients above 8), full-scale step, clipped inputs,
-       low-level noise; lines with the Hann window and with a rectangular
+       gates (coefficients above 8), full-scale steps on I and on both parts,
+       clipped inputs, low-level noise, eight tone sets for the step-up
+       normalization; lines with the Hann window and with a rectangular
        window and LOG_OFFSET 30000
      - 97,008
      - 1.8
@@ -189,23 +211,189 @@ Runs
      - one-sample gap, next samples two pulses later while the last gates are
        still queued
      - 69,993
-     - 1.4
+     - 1.2
    * - ``+test=configuration``
      - register widths, unknown addresses and packet types, gap lengths 0, 1,
        33 and 255, FILL_LIMIT 0, 5 and 63, a second gap start during a refill,
        register writes and merged line starts during a line
      - 133,929
-     - 2.7
+     - 2.2
 
-The ten runs take about 24 s together on one core. The workload run gives
+The ten runs took 21.2 s together in the sign-off bench check of the top,
+and 30.6 s in that of the partition while the machine was more heavily loaded.
+The seconds above are those of the top's check. The workload run gives
 ``refill_cycles`` 779, ``spectrum_cycles`` 211, and all 128 gates committed
 24,676 cycles after the last pre-gap sample. It also prints
 ``workload_start_ns`` and ``workload_end_ns`` around the refill and the line,
 for the power window.
+
+Mutants
+-------
+
+The sign-off mutants check draws 30 mutants over all modules and 20 more in
+control logic at each level. The partition is tested in place by the top's
+testbench, with the mutant in all four partitions. We answered the survivors
+of the first draw with the stimulus below, then took a second draw (seed 2)
+with the old and the new testbench to see that the tests were not fitted to
+one draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 29 29
+
+   * - level
+     - draw
+     - old testbench
+     - new testbench
+   * - ``gate_partition``
+     - all, seed 1
+     - 25 of 30 (83.3%)
+     - 27 of 30 (90%)
+   * - ``gate_partition``
+     - control, seed 1
+     - 13 of 20 (65%)
+     - 15 of 20 (75%)
+   * - ``doppler_gapfill``
+     - all, seed 1
+     - 27 of 30 (90%)
+     - 27 of 30 (90%)
+   * - ``doppler_gapfill``
+     - control, seed 1
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+   * - ``gate_partition``
+     - all, seed 2
+     - 27 of 30 (90%)
+     - 27 of 30 (90%)
+   * - ``gate_partition``
+     - control, seed 2
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+   * - ``doppler_gapfill``
+     - all, seed 2
+     - 23 of 30 (76.7%)
+     - 23 of 30 (76.7%)
+   * - ``doppler_gapfill``
+     - control, seed 2
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+
+The bars are 85% and 70%. Four survivors of the first draw now fail a run:
+
+* The prediction buffer's ready compared with 0 instead of 1. The commit then
+  takes a prediction every second cycle, and the workload's gate schedule
+  check sees 794 cycles between commits.
+* ``refill_count`` not set at commit done. Held samples then wait for the
+  whole refill, and the workload's 900-cycle gate limit sees 24,432 cycles.
+* The saturation of the Q part of the b update lost. Gate 8 of the numerics
+  run steps from (30000, 30000) to (-30000, -30000), which saturates all four
+  error updates.
+* A window read that takes the live write pointer instead of the latched one.
+  This shows only when a sample write moves an odd pointer during the window,
+  so the race run now reads half of its windows from an odd pointer.
+
+The numerics run also carries eight tone sets in gates 9 to 16. In each, one
+part of a[2] to a[5] is alone beyond 15 bits before some normalization of the
+step-up, so that part alone decides the shift of 2. A set-up check fails the
+run if a set loses that property. No mutant of the first draw needed them,
+because the one drawn there tests a[8], but they cover the same test on the
+other entries.
+
+The remaining survivors change no port value that the interface note allows
+to differ, so no test can catch them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why no port shows it
+   * - the 15-bit test of a[8] in the normalization ignores the I part
+     - a[8] is loaded after the last normalization of a gate and cleared at
+       the next start, so it is zero at every normalization
+   * - ``norm_shift`` loaded in every phase, or in every phase but
+       ``FE_NORMALIZE``
+     - with two lanes the bank changes first three cycles after the first
+       launch of an order, after its last launch has read the shift
+   * - ``newest_q`` loaded at every history shift
+     - it is used only by the first prediction, in the cycle of that load,
+       and the next gate reloads it from its own samples first
+   * - ``launch_kind`` set to a step outside ``FE_LAUNCH``
+     - such tags carry no valid lane and are not predictions, so nothing acts
+       on them
+   * - ``last_operand_i`` or ``last_operand_q`` not held or not loaded
+     - with two lanes the newest term always takes the bypass from the final
+       stage
+   * - ``order`` bit 3 toggled while the extrapolator is idle
+     - ``order`` is loaded with every step and not read while idle
+   * - ``tag_index``, ``window_stage1_valid`` or ``cmd_gap_q`` not reset
+     - each is qualified by a register that is reset, or loads a quiet value
+       at the first edge of the 3-cycle reset
+   * - a history or FFT buffer enabled in idle cycles, a read data register
+       loaded after writes or not held between reads
+     - every consumer takes read data exactly two cycles after its own read
+   * - zero-fill address bit 8 inverted for the second history memory
+     - the same words are cleared in another order, and commands wait for
+       ``init_done``
+   * - the remainder of the reciprocal kept dividing
+     - the next start reloads it, and the quotient is not affected
+   * - the second open-window entry ignored for the commit hold
+     - the top opens a window only after the last response of the one before;
+       even so, the read hold would keep the whole window after the commit
+   * - the coefficient address select inverted, or ``job_gate`` of the
+       estimator never loaded
+     - the write and read addresses agree at each access, and a gate reads
+       back only its own coefficients
+   * - ``job_start`` decoded in ``PH_DRAIN`` as well, ``job_fill`` loaded
+       while idle without a start
+     - no start comes while the estimator is busy, and the sequencer's fill
+       count does not change during a refill
+   * - ``sample_request`` raised before ``init_done``
+     - the zero-fill owns the memories until then, and the top sends nothing
+       before it
+   * - a sample buffer entry cleared without a take
+     - with two lanes the estimator takes every sample as soon as it is valid
+   * - an extra error read after the last pair of a pass
+     - every other pair reads in that slot too, so the pending error write
+       waits one cycle as it does there, and the data read is never used
+   * - the FFT's ``written`` flag decoded with the load branch in every state
+     - outside ``LOAD`` that branch only holds the flag, as the other states
+       do, and the second stage still clears it (the workload run gives the
+       same 211-cycle spectrum interval with this mutant)
+
+At the top the draw of seed 2 fails the all-modules bar with either testbench.
+Its seven survivors are in the table above. The check could not try them for
+equivalence or for unused reads at that level, because it cannot model the
+memories there, while at the partition level such mutants are set aside.
+
+Coverage
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level
+     - lines
+     - branches
+   * - ``gate_partition``
+     - 99.4% (960 of 966)
+     - 98.4% (371 of 377)
+   * - ``doppler_gapfill``
+     - 97.7% (1,661 of 1,700)
+     - 94.8% (714 of 753)
+
+The reset sweep at the release and the power-up in test mode were added for
+coverage. What is left cannot be reached from the ports: the half-way step of
+the sums and the fill counts of 0 and above 32 inside the estimator (the
+sequencer never starts such a gate), an unused phase code, the busy test of
+the sequencer's launch (the estimator is always idle by then) and 33 twiddle
+ROM entries that no stage indexes.
 
 What is not covered
 -------------------
 
 * A tone gate read before or after its refill can give the same magnitudes, so
   lines that overlap a refill check such gates more weakly.
-* Scan and ``test_mode`` are held at 0.
+* Scan is held at 0, and ``test_mode`` is high only during the first half of
+  the power-up reset.

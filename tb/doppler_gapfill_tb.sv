@@ -13,8 +13,21 @@ module doppler_gapfill_tb;
   localparam int READY_DROP_EDGES = 4;
   localparam int ZERO_FILL_CYCLES = 512;
   localparam int REFILL_LIMIT_CYCLES = 29375;
+  localparam int GATE_LIMIT_CYCLES = 900;
   localparam int SPECTRUM_LIMIT_CYCLES = 256;
   localparam int REFILL_WAIT_CYCLES = 30000;
+
+  // Commits of consecutive gates follow the measured schedule of the specification: 761 cycles
+  // from start to commit done and 2 to the next start. Seen at s_axis, a commit time is known to
+  // one clk_bf period, so an interval may read up to 3 cycles long.
+  localparam int GATE_SCHEDULE_CYCLES = 763;
+  localparam int SCHEDULE_MARGIN_CYCLES = 3;
+
+  // Second beamformer resets are stepped this far apart across the release of the first one, and
+  // the input must open again within the limit (the specification measures 17 cycles).
+  localparam int RELEASE_STEPS = 48;
+  localparam real RELEASE_STEP_NS = 4.0;
+  localparam int REOPEN_LIMIT_CYCLES = 40;
 
   // A sample accepted this close before a line start may still be on its way to the first windows.
   localparam real RACE_NS = 1000.0;
@@ -137,6 +150,7 @@ module doppler_gapfill_tb;
   localparam int SIGNAL_CONSTANT = 6;
   localparam int SIGNAL_ALTERNATE = 7;
   localparam int SIGNAL_NOISE = 8;
+  localparam int SIGNAL_TONES = 9;
 
   int signal_kind[128];
   real signal_frequency[128][6];
@@ -164,6 +178,24 @@ module doppler_gapfill_tb;
     signal_frequency[gate][0] = frequency;
     signal_phase[gate][0] = TWO_PI * uniform();
     signal_level[gate] = level;
+  endfunction
+
+  // A step from (level_i, level_q) to its negative at pulse 48.
+  function automatic void set_step(int gate, real level_i, real level_q);
+    signal_kind[gate] = SIGNAL_STEP;
+    signal_amplitude[gate][0] = level_i;
+    signal_amplitude[gate][1] = level_q;
+  endfunction
+
+  // Up to six tones on bins of the 64-point FFT, counted from pulse 32, without noise. Each
+  // tone is given as its bin, its amplitude and its phase.
+  function automatic void set_tones(int gate, real tones[18]);
+    signal_kind[gate] = SIGNAL_TONES;
+    for (int tone = 0; tone < 6; tone++) begin
+      signal_frequency[gate][tone] = tones[3 * tone] / 64.0;
+      signal_amplitude[gate][tone] = tones[3 * tone + 1];
+      signal_phase[gate][tone] = tones[3 * tone + 2];
+    end
   endfunction
 
   function automatic cplx_t gate_value(int gate, int n);
@@ -197,7 +229,19 @@ module doppler_gapfill_tb;
         end
         v = '{round_real(re), round_real(im)};
       end
-      SIGNAL_STEP: v = (n < 48) ? '{30000, 0} : '{-30000, 0};
+      SIGNAL_STEP: begin
+        v = '{round_real(signal_amplitude[gate][0]), round_real(signal_amplitude[gate][1])};
+        if (n >= 48) v = '{-v.i, -v.q};
+      end
+      SIGNAL_TONES: begin
+        re = 0.0;
+        im = 0.0;
+        for (int tone = 0; tone < 6; tone++) begin
+          re += signal_amplitude[gate][tone] * $cos(TWO_PI * signal_frequency[gate][tone] * (n - 32) + signal_phase[gate][tone]);
+          im += signal_amplitude[gate][tone] * $sin(TWO_PI * signal_frequency[gate][tone] * (n - 32) + signal_phase[gate][tone]);
+        end
+        v = '{sat16(longint'(round_real(re))), sat16(longint'(round_real(im)))};
+      end
       SIGNAL_CONSTANT: v = (signal_level[gate] > 0.0) ? '{32767, 32767} : '{-32768, -32768};
       SIGNAL_ALTERNATE: v = (n % 2) ? '{-32768, 32767} : '{32767, -32768};
       SIGNAL_NOISE: begin
@@ -890,9 +934,15 @@ module doppler_gapfill_tb;
     for (int gate = 1; gate < 32; gate++) begin
       interval = commit_ns[gate] - commit_ns[gate - 1];
       if (interval > longest) longest = interval;
+      if (interval > (GATE_SCHEDULE_CYCLES + SCHEDULE_MARGIN_CYCLES) * core_period_ns)
+        fail($sformatf("gate %0d committed %0d cycles after gate %0d, schedule %0d; rule: Specification, Timing at the partition ports",
+                       gate, int'($ceil(interval / core_period_ns)), gate - 1, GATE_SCHEDULE_CYCLES));
     end
     $display("INFO FIFO holds %0d beats behind a held sample", capacity);
     $display("FIGURE refill_cycles %0d", int'($ceil(longest / core_period_ns)));
+    if (longest > GATE_LIMIT_CYCLES * core_period_ns)
+      fail($sformatf("refill of one gate took %0d cycles, limit %0d; rule: Specification, Throughput",
+                     int'($ceil(longest / core_period_ns)), GATE_LIMIT_CYCLES));
     $display("INFO all 128 gates committed %0d cycles after the last pre-gap sample",
              int'($ceil((commit_ns[127] - last_pregap_ns) / core_period_ns)));
     if (commit_ns[127] - last_pregap_ns > REFILL_LIMIT_CYCLES * core_period_ns)
@@ -1025,11 +1075,33 @@ module doppler_gapfill_tb;
       end
       wait_sent();
       wait_cycles(400);
+      if (round == 1) run_release_resets(pool);
       run_line();
       check_prefix();
     end
     $display("INFO beamformer resets: %0d samples in flight landed, %0d were lost", landed_samples, lost_samples);
     if (lost_samples == 0) fail("no beamformer reset caught a sample in the FIFO");
+  endtask
+
+  // A second beamformer reset falls at a step across the release of the first, where the flush
+  // must start again. After each pair one sample is offered, and it must be taken soon and land.
+  task automatic run_release_resets(ref int pool[$]);
+    int gate;
+    real release_ns;
+    for (int step = 0; step < RELEASE_STEPS; step++) begin
+      bf_reset(bf_reset_ns(), 100 + step);
+      #(step * RELEASE_STEP_NS * 1ns);
+      bf_reset(bf_reset_ns(), 100 + step);
+      release_ns = now_ns();
+      gate = pool.pop_front();
+      send_sample(gate, gate_value(gate, pulse_count[gate]++));
+      wait_sent();
+      if (accept_ns_log[accept_ns_log.size() - 1] - release_ns > REOPEN_LIMIT_CYCLES * core_period_ns)
+        fail($sformatf("s_axis took its first beat %0d cycles after a beamformer reset that fell %.0f ns into the release of another, limit %0d",
+                       int'($ceil((accept_ns_log[accept_ns_log.size() - 1] - release_ns) / core_period_ns)),
+                       step * RELEASE_STEP_NS, REOPEN_LIMIT_CYCLES));
+      #(2.0 * SETTLE_NS * 1ns);
+    end
   endtask
 
   // BACK-PRESSURE
@@ -1089,6 +1161,11 @@ module doppler_gapfill_tb;
     run_line();
     wait_cycles(REFILL_WAIT_CYCLES - 28000);
 
+    // Odd gates take one more sample, so that their windows below are read from an odd pointer,
+    // where a sample write moves the word that holds the oldest sample.
+    for (int gate = 1; gate < 128; gate += 2) send_sample(gate, gate_value(gate, pulse_count[gate]++));
+    wait_sent();
+
     // calibration line, then a sample for each gate stepped across its window read
     send(3, 0, 0);
     expected_lines++;
@@ -1140,6 +1217,43 @@ module doppler_gapfill_tb;
 
   // NUMERICS THROUGH THE BLOCK
 
+  // The 32 newest samples of a gate as the model holds them now.
+  function automatic void newest_samples(int gate, output cplx_t x[32]);
+    for (int n = 0; n < 32; n++)
+      x[n] = ring_store[gate][slot(version_last[gate])][(pointer_store[gate][slot(version_last[gate])] + 32 + n) % 64];
+  endfunction
+
+  // Coefficient parts that are alone beyond 15 bits before a normalization of the step-up, so
+  // that they alone decide its widest shift. Bit 2i is the I part of a[i+1], bit 2i+1 its Q part.
+  function automatic int lone_wide_parts(cplx_t k[8]);
+    cplx_t a[8];
+    int e;
+    int count;
+    int part;
+    int found;
+    for (int i = 0; i < 8; i++) a[i] = '{0, 0};
+    a[0] = k[0];
+    e = 0;
+    found = 0;
+    for (int m = 2; m <= 8; m++) begin
+      count = 0;
+      part = 0;
+      for (int i = 0; i < m - 1; i++) begin
+        if (a[i].i < -16384 || a[i].i > 16383) begin
+          count++;
+          part = 2 * i;
+        end
+        if (a[i].q < -16384 || a[i].q > 16383) begin
+          count++;
+          part = 2 * i + 1;
+        end
+      end
+      if (count == 1) found |= 1 << part;
+      step_up_order(a, e, k[m-1], m);
+    end
+    return found;
+  endfunction
+
   task automatic run_numerics();
     real frequencies[4] = '{0.0, 0.25, -0.25, 0.5};
     real noise_levels[8] = '{0.5, 1.0, 2.0, 4.0, 8.0, 16.0, 64.0, 128.0};
@@ -1150,6 +1264,19 @@ module doppler_gapfill_tb;
     int e;
     int eight_tone_gate;
     real largest;
+
+    // Tone sets in which the I part of a[2], then its Q part, then those of a[3], a[4] and a[5],
+    // is alone beyond 15 bits before some normalization of the step-up
+    real tone_sets[8][18] = '{
+      '{-21.0,  500.0, 3.0,  17.0, 1500.0, 4.25,  0.0, 0.0, 0.0,  0.0, 0.0, 0.0,  0.0, 0.0, 0.0,  0.0, 0.0, 0.0},
+      '{ 15.0, 3500.0, 1.0,  31.0, 2000.0, 4.0,   0.0, 0.0, 0.0,  0.0, 0.0, 0.0,  0.0, 0.0, 0.0,  0.0, 0.0, 0.0},
+      '{-18.0, 3000.0, 0.25, 22.0, 2000.0, 4.25,  0.0, 2000.0, 2.75,  0.0, 0.0, 0.0,  0.0, 0.0, 0.0,  0.0, 0.0, 0.0},
+      '{  7.0, 2500.0, 4.25, -14.0, 2500.0, 2.5,  26.0, 2500.0, 3.75,  0.0, 0.0, 0.0,  0.0, 0.0, 0.0,  0.0, 0.0, 0.0},
+      '{ -9.0, 1000.0, 3.75, -29.0, 500.0, 4.5,  -31.0, 2500.0, 2.0,  16.0, 2500.0, 5.5,  26.0, 2000.0, 4.5,  21.0, 3000.0, 1.5},
+      '{-15.0, 1500.0, 3.5, -28.0, 3500.0, 2.5,  -4.0, 4000.0, 2.75,  1.0, 3000.0, 4.5,  -11.0, 1000.0, 3.25,  0.0, 0.0, 0.0},
+      '{  9.0, 2500.0, 3.5,   0.0, 3000.0, 1.5,  15.0, 2000.0, 5.25,  29.0, 500.0, 1.25,  -18.0, 1000.0, 2.75,  4.0, 4000.0, 4.5},
+      '{ 18.0, 4000.0, 4.0, -31.0, 1000.0, 1.25,  6.0, 3000.0, 3.0,  -2.0, 4000.0, 4.5,  11.0, 4000.0, 5.25,  -10.0, 3000.0, 2.5}
+    };
 
     band_gates(0, 128, 0.005, 0.25);
     for (int special = 0; special < 32; special++) begin
@@ -1163,7 +1290,7 @@ module doppler_gapfill_tb;
         signal_phase[gate][0] = 0.0;
         eight_tone_gate = gate;
       end
-      else if (special == 11) set_signal(gate, SIGNAL_STEP, 0.0, 0.0);
+      else if (special == 11) set_step(gate, 30000.0, 0.0);
       else if (special == 12) set_signal(gate, SIGNAL_CONSTANT, 0.0, 1.0);
       else if (special == 13) set_signal(gate, SIGNAL_CONSTANT, 0.0, -1.0);
       else if (special == 14) set_signal(gate, SIGNAL_ALTERNATE, 0.0, 0.0);
@@ -1171,13 +1298,25 @@ module doppler_gapfill_tb;
       else if (special < 24) set_signal(gate, SIGNAL_NOISE, 0.0, noise_levels[special - 16]);
       else set_signal(gate, SIGNAL_EIGHT_TONES, 0.02 + 0.015 * uniform(), 0.0);
     end
+
+    // a full-scale step on both parts drives all four error updates into saturation
+    set_step(8, 30000.0, 30000.0);
+    for (int set = 0; set < 8; set++) set_tones(9 + set, tone_sets[set]);
+
     ready_percent = 100;
     idle_percent = 0;
     fill_history(64);
 
+    for (int set = 0; set < 8; set++) begin
+      newest_samples(9 + set, x);
+      burg_fit(x, k);
+      if (((lone_wide_parts(k) >> (set + 2)) & 1) == 0)
+        fail($sformatf("testbench set-up: the %s part of a[%0d] of gate %0d is never alone beyond 15 bits",
+                       (set % 2) ? "Q" : "I", set / 2 + 2, 9 + set));
+    end
+
     // the eight-tone gate must carry direct-form coefficients above 8
-    for (int n = 0; n < 32; n++)
-      x[n] = ring_store[eight_tone_gate][slot(version_last[eight_tone_gate])][(pointer_store[eight_tone_gate][slot(version_last[eight_tone_gate])] + 32 + n) % 64];
+    newest_samples(eight_tone_gate, x);
     burg_fit(x, k);
     step_up(k, a, e);
     largest = 0.0;
@@ -1335,11 +1474,20 @@ module doppler_gapfill_tb;
       end
     join_none
 
-    // power-up reset of both domains, long enough for any start state
+    // Power-up reset of both domains, long enough for any start state. Its first half is given in
+    // scan test mode, where the reset synchronizers are bypassed, and both ports must already be
+    // closed there.
     #(3.0 * 1ns);
+    test_mode = 1'b1;
     rst_core_n = 1'b0;
     rst_bf_n = 1'b0;
-    #(20.0 * bf_period_ns * 1ns);
+    repeat (3) @(posedge clk_core);
+    while (now_ns() < 3.0 + 10.0 * bf_period_ns) begin
+      @(posedge clk_core);
+      if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) fail("a port is open during the power-up reset in test mode");
+    end
+    test_mode = 1'b0;
+    #((3.0 + 20.0 * bf_period_ns - now_ns()) * 1ns);
     started = 1;
     rst_bf_n = 1'b1;
     rst_core_n = 1'b1;

@@ -161,37 +161,40 @@ package gapfill_model_pkg;
     return shift;
   endfunction
 
-  function automatic void step_up(input cplx_t k[8], output cplx_t a[8], output int e);
+  // One order m of the step-up: normalize a[1..m-1], update them with k[m] and append a[m].
+  function automatic void step_up_order(inout cplx_t a[8], inout int e, input cplx_t km, input int m);
     /*verilator no_inline_task*/
     cplx_t previous[8];
     int shift;
 
+    shift = normalize_shift(a, m - 1);
+    for (int i = 0; i < m - 1; i++) begin
+      a[i].i = a[i].i >>> shift;
+      a[i].q = a[i].q >>> shift;
+    end
+    e += shift;
+
+    previous = a;
+    for (int i = 1; i < m; i++) begin
+      a[i-1].i = previous[i-1].i + int'(rnd13(longint'(km.i) * previous[m-i-1].i
+                                             + longint'(km.q) * previous[m-i-1].q));
+      a[i-1].q = previous[i-1].q + int'(rnd13(longint'(km.q) * previous[m-i-1].i
+                                             - longint'(km.i) * previous[m-i-1].q));
+    end
+    if (e == 0) begin
+      a[m-1] = km;
+    end else begin
+      a[m-1].i = (km.i + (1 <<< (e - 1))) >>> e;
+      a[m-1].q = (km.q + (1 <<< (e - 1))) >>> e;
+    end
+  endfunction
+
+  function automatic void step_up(input cplx_t k[8], output cplx_t a[8], output int e);
+    /*verilator no_inline_task*/
     for (int i = 0; i < 8; i++) a[i] = '{0, 0};
     a[0] = k[0];
     e = 0;
-
-    for (int m = 2; m <= 8; m++) begin
-      shift = normalize_shift(a, m - 1);
-      for (int i = 0; i < m - 1; i++) begin
-        a[i].i = a[i].i >>> shift;
-        a[i].q = a[i].q >>> shift;
-      end
-      e += shift;
-
-      previous = a;
-      for (int i = 1; i < m; i++) begin
-        a[i-1].i = previous[i-1].i + int'(rnd13(longint'(k[m-1].i) * previous[m-i-1].i
-                                               + longint'(k[m-1].q) * previous[m-i-1].q));
-        a[i-1].q = previous[i-1].q + int'(rnd13(longint'(k[m-1].q) * previous[m-i-1].i
-                                               - longint'(k[m-1].i) * previous[m-i-1].q));
-      end
-      if (e == 0) begin
-        a[m-1] = k[m-1];
-      end else begin
-        a[m-1].i = (k[m-1].i + (1 <<< (e - 1))) >>> e;
-        a[m-1].q = (k[m-1].q + (1 <<< (e - 1))) >>> e;
-      end
-    end
+    for (int m = 2; m <= 8; m++) step_up_order(a, e, k[m-1], m);
   endfunction
 
   // EXTRAPOLATION
