@@ -3,7 +3,8 @@ include tools/flow.mk
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth-partition place-partition views-partition synth-top place-top equiv-partition \
+.PHONY: all synth-partition place-partition cts-partition route-partition gds-partition views-partition \
+        synth-top place-top equiv-partition \
         early-partition early-top check-floorplan-partition check-floorplan-top model-test bench ci clean FORCE
 
 # Every layout stage is one Tcl script run by the router. It reads the previous
@@ -27,6 +28,8 @@ export TECH_LEF  := $(CELLS)/lef/sg13g2_tech.lef
 export CELL_LEF  := $(CELLS)/lef/sg13g2_stdcell.lef
 export CELL_LIB  := $(CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export RC_SCRIPT := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+KIT_TECH  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 export SDC_DIR   := /opt/signoff
 
 # Liberty of one corner, the kit's cells first and the memories after them.
@@ -60,6 +63,9 @@ part_env = DESIGN=gate_partition SDC=$(PART_SDC) LIB_FILES="$(call libs_slow,$(P
 
 synth-partition: $(P)/synth.v
 place-partition: $(P)/place.odb
+cts-partition: $(P)/cts.odb
+route-partition: $(P)/route.odb
+gds-partition: $(P)/final.gds
 views-partition: $(P)/views/gate_partition.lef
 
 $(P)/synth.hash: FORCE $(RTL) $(PART_SDC) tools/synth.tcl tools/flow.mk
@@ -103,9 +109,72 @@ $(P)/place.odb: $(P)/place.hash
 	$(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(P)/place/picture.log 2>&1
 	@grep -E '^(tns|wns|worst slack)' $(P)/place/log.txt
 
+# From the clock tree on, each stage times the slow and the fast corner together.
+# Setup is repaired with 0.2 ns in hand, since extracted wires read up to 0.2 ns
+# worse than the global route's estimate. Hold is repaired with a margin too,
+# since the memories' inputs need about 0.9 ns of hold at the slow corner and
+# routing moves it.
+PART_BACK := SETUP_MARGIN=0.2 HOLD_MARGIN=0.1 CTS_ARGS="$(CTS_ARGS)" \
+             ROUTE_ADJUSTMENTS="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15" \
+             FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
+BACK_COMMON := flow/common/open_corners.tcl flow/common/stage_report.tcl flow/common/tree_constraints.tcl \
+               $(call cell_lib,fast_1p32V_m40C)
+
+part_back_env = DESIGN=gate_partition SDC=$(PART_SDC) LIB_FILES= MACRO_LEFS="$(PART_LEFS)" RCX_RULES=$(RCX_RULES) \
+                SLOW_LIB_FILES="$(call libs_slow,$(PART_MACROS))" FAST_LIB_FILES="$(call libs_fast,$(PART_MACROS))" \
+                $(PART_SETTINGS) $(PART_BACK)
+
+$(P)/cts.hash: FORCE $(P)/place.odb flow/partition/cts.tcl $(PART_SDC) $(COMMON) $(BACK_COMMON)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(PART_SETTINGS) $(PART_BACK)
+
+$(P)/cts.odb: $(P)/cts.hash
+	@mkdir -p $(P)/cts
+	$(part_back_env) IN_DB=$(P)/place.odb OUT_DB=$@ OUT_DEF=$(P)/cts.def REPORTS=$(P)/cts \
+	$(PNR) flow/partition/cts.tcl > $(P)/cts/log.txt 2>&1 || { tail -20 $(P)/cts/log.txt; exit 1; }
+	@grep -E '^(slow|fast) ' $(P)/cts/log.txt
+
+$(P)/grt.hash: FORCE $(P)/cts.odb flow/partition/grt.tcl $(PART_SDC) $(COMMON) $(BACK_COMMON)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(PART_SETTINGS) $(PART_BACK)
+
+$(P)/grt.odb: $(P)/grt.hash
+	@mkdir -p $(P)/grt
+	$(part_back_env) IN_DB=$(P)/cts.odb OUT_DB=$@ OUT_DEF=$(P)/grt.def REPORTS=$(P)/grt \
+	$(PNR) flow/partition/grt.tcl > $(P)/grt/log.txt 2>&1 || { tail -20 $(P)/grt/log.txt; exit 1; }
+	@grep -E '^(slow|fast|overflow) ' $(P)/grt/log.txt
+
+$(P)/route.hash: FORCE $(P)/grt.odb flow/partition/route.tcl $(PART_SDC) $(COMMON) $(BACK_COMMON)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(PART_SETTINGS) $(PART_BACK)
+
+$(P)/route.odb: $(P)/route.hash
+	@mkdir -p $(P)/route
+	$(part_back_env) IN_DB=$(P)/grt.odb OUT_DB=$@ OUT_DEF=$(P)/route.def REPORTS=$(P)/route \
+	$(PNR) flow/partition/route.tcl > $(P)/route/log.txt 2>&1 || { tail -20 $(P)/route/log.txt; exit 1; }
+	@grep -E '^(slow|fast|router|antenna) ' $(P)/route/log.txt
+
+# The final stage fills the rows and writes the database, DEF, netlist, SDC and
+# parasitics that sign-off and the timing views read. The GDS is the DEF
+# streamed with the kit's layer map, with the kit's cell and memory layouts
+# merged in.
+$(P)/final.hash: FORCE $(P)/route.odb flow/partition/finish.tcl $(PART_SDC) $(COMMON) $(BACK_COMMON)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(PART_SETTINGS) $(PART_BACK)
+
+$(P)/final.odb: $(P)/final.hash
+	@mkdir -p $(P)/final
+	$(part_back_env) IN_DB=$(P)/route.odb OUT_DB=$@ OUT_DEF=$(P)/final.def OUT_NETLIST=$(P)/final.v \
+	OUT_SDC=$(P)/final.sdc OUT_SPEF=$(P)/final.spef REPORTS=$(P)/final \
+	$(PNR) flow/partition/finish.tcl > $(P)/final/log.txt 2>&1 || { tail -20 $(P)/final/log.txt; exit 1; }
+	@grep -E '^(slow|fast|cells|wire) ' $(P)/final/log.txt
+
+$(P)/final.gds: $(P)/final.odb flow/common/stream.py
+	KIT_TECH=$(KIT_TECH) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(PART_LEFS)" IN_DEF=$(P)/final.def \
+	GDS_FILES="$(CELLS)/gds/sg13g2_stdcell.gds $(foreach macro,$(PART_MACROS),$(SRAM)/gds/$(macro).gds)" \
+	OUT_GDS=$@ OUT_IMAGE=$(P)/final.png \
+	klayout -b -r flow/common/stream.py > $(P)/final/stream.log 2>&1 || { tail -20 $(P)/final/stream.log; exit 1; }
+	@tail -n 3 $(P)/final/stream.log
+
 # The timing views come from an SDC without its driving cells, which would be
 # counted into every arc, and each corner has a session of its own, slow first.
-$(P)/views.hash: FORCE $(P)/place.odb flow/partition/views.tcl $(PART_SDC) $(COMMON)
+$(P)/views.hash: FORCE $(P)/final.odb flow/partition/views.tcl flow/common/tree_constraints.tcl $(PART_SDC) $(COMMON)
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(PART_SETTINGS)
 
 $(P)/views/gate_partition.lef: $(P)/views.hash
@@ -117,7 +186,8 @@ $(P)/views/gate_partition.lef: $(P)/views.hash
 	    fast) libs="$(call libs_fast,$(PART_MACROS))" ;; \
 	    typ)  libs="$(call libs_typ,$(PART_MACROS))" ;; \
 	  esac; \
-	  $(part_env) LIB_FILES="$$libs" SDC=$(@D)/nodrive.sdc IN_DB=$(P)/place.odb REPORTS=$(@D) CORNER=$$corner \
+	  $(part_env) LIB_FILES="$$libs" SDC=$(@D)/nodrive.sdc IN_DB=$(P)/final.odb IN_SPEF=$(P)/final.spef \
+	  REPORTS=$(@D) CORNER=$$corner \
 	  OUT_LIB=$(@D)/gate_partition_$$corner.lib OUT_LEF=$@ \
 	  $(PNR) flow/partition/views.tcl > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; \
 	done
@@ -273,7 +343,26 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SIGN-OFF
+.PHONY: signoff
+# Rebuilds both levels to GDS from the committed files and runs the sign-off
+# command on each, the partition first because the top's check of levels reads
+# its run, then the project's own checks. Every step runs even when one fails.
+signoff: gds-partition views-partition gds-top
+	@mkdir -p $(BUILD)/signoff
+	@failed=0; \
+	for name in gate_partition doppler_gapfill; do \
+	  signoff run signoff/$$name.toml --out $(BUILD)/signoff/$$name -j $(THREADS) > $(BUILD)/signoff/$$name.log 2>&1 \
+	    || failed=1; \
+	  grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) ' $(BUILD)/signoff/$$name.log || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory checks || failed=1; \
+	test $$failed -eq 0
+
 clean:
-	rm -rf $(P) $(T) $(MODEL) $(BUILD)/signoff $(BUILD)/ci
+	rm -rf $(P) $(T) $(MODEL) $(BUILD)/signoff $(BUILD)/ci $(BUILD)/checks
 
 FORCE:
+
+include flow/top/stages.mk
+include scripts/checks.mk

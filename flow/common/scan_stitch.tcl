@@ -103,6 +103,32 @@ proc output_net {inst} {
   return $net
 }
 
+# A scan output was driven from a tie cell, through buffers, before stitching.
+# Once the port moves to its chain that path drives nothing, and in a written
+# netlist its net would keep the port's name and fight the chain.
+proc remove_dead_path {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    set next "NULL"
+    if {$driver ne ""} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -176,6 +202,7 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
       $out_port disconnect
     }
     $out_port connect $previous
+    remove_dead_path $tied
   }
 }
 close $order_file
