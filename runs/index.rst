@@ -73,6 +73,42 @@ means the stage was not reached.
      - 
      - 
      - 23,900 cells at synthesis, 490,255 um2 placed
+   * - 07
+     - partition, working tree of 03:17 (outline 1719.84 x 907.20 um)
+     - GDS, full sign-off run (29 passed, record error)
+     - +0.201 (sign-off)
+     - 0
+     - +0.053 (sign-off, fast)
+     - 
+     - 0
+     - 468,210 um2 of cells
+   * - 08
+     - partition, working tree of 03:40
+     - GDS, full sign-off run (28 passed; structure failed, record error)
+     - +0.334 (sign-off)
+     - 0
+     - +0.063 (sign-off, fast)
+     - 75 tracks over the adjusted capacity at global route
+     - 0
+     - 31,386 cells, 469,532 um2, 45.9%
+   * - 09
+     - top, working tree of 04:00, with the run 08 partition
+     - GDS; sign-off slack, electrical, clocks, parasitics, antenna, routing
+     - +0.936 (sign-off)
+     - 0
+     - +0.038 (sign-off, fast)
+     - 1 track at global route
+     - 0 (router)
+     - 28,447 cells, strip 49.0%
+   * - 10
+     - both levels, ``7bd21c7``
+     - GDS; partition SIGNOFF PASS; top full run stopped (rtl error, lvs failed on a GDS fault since fixed)
+     - partition +0.201, top +0.650 (flow)
+     - 0
+     - partition +0.039 (sign-off, fast), top +0.073 (flow, fast)
+     - partition 70 tracks over the adjusted capacity, top 3
+     - 0 (partition DRC deck); top not run
+     - partition 31,524 cells, 470,449 um2; top 28,487 cells, 506,252 um2
 
 Records
 -------
@@ -81,3 +117,6 @@ Records
 
    01-first-placement
    02-mac-lanes
+   03-partition-back-end
+   04-top-back-end
+   05-signoff-7bd21c7

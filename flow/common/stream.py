@@ -4,7 +4,10 @@ import sys
 import pya
 
 tech_dir = os.environ["KIT_TECH"]
-lef_files = [os.environ["TECH_LEF"], os.environ["CELL_LEF"]] + os.environ["MACRO_LEFS"].split()
+# The DEF reader looks for relative LEF paths beside the DEF, so every path is
+# made absolute. A block whose abstract is not found comes in unsized, and its
+# mirrored copies then land one block width or height off.
+lef_files = [os.path.abspath(path) for path in [os.environ["TECH_LEF"], os.environ["CELL_LEF"]] + os.environ["MACRO_LEFS"].split()]
 
 # DEF WITH THE KIT'S LAYER MAP
 # Only what the map names is streamed: the reserved-track obstructions, cell
