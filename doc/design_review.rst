@@ -87,14 +87,16 @@ it. Bench runs are named by their ``+test=`` argument.
      - One FFT buffer on each side of the centre, pins facing it, nothing in
        front of the pin gaps.
      - placed-design check (macro positions against the pin gaps); top global
-       route at zero overflow (not yet run)
+       route of runs 09 and 10 (1 and 3 tracks of overflow, detailed route
+       clean)
    * - Skew budget does not close with an SRAM clock advance
      - 0.3 ns advance plus 0.27 ns of gated-tree skew plus 0.04 ns of abstract
        error is 0.61 ns, over 0.6 ns.
      - medium
      - No intended advance. 0.25 ns inside a partition, 0.2 ns top to
        partition, 0.15 ns at the top's clusters. SRAM input hold by repair.
-     - flat skew script after the clock trees (not yet run)
+     - flat skew script and the top's clock report after the trees (run 10:
+       0.229 ns slow, 0.097 ns fast over all ``clk_core`` sinks)
    * - Outline from the partitions alone starves the strip
      - Taking the width from the partitions leaves the strip 0.65 mm2 and the
        top's logic at 71%.
