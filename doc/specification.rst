@@ -83,7 +83,7 @@ Memories
 Every macro sits behind a wrapper (``sram_512x64``, ``sram_256x32``,
 ``sram_2p_256x32``, ``sram_64x64``) that ties ``A_DLY`` and ``B_DLY`` high,
 ties the BIST port off, and registers the read data in the cycle it leaves the
-macro. A read issued in cycle t is therefore available from a register in
+macro. A read made in cycle t is therefore available from a register in
 cycle t+2.
 
 Numerics
@@ -93,7 +93,7 @@ All values are two's complement integers. A complex value has an I (real) and
 a Q (imaginary) part, and every operation below is applied to both parts unless
 it says otherwise. ``>>>`` is an arithmetic right shift (floor).
 
-Helpers:
+Functions used below:
 
 * ``sat16(v)`` limits v to -32768 .. 32767, ``sat24(v)`` to -2^23 .. 2^23-1.
 * ``r14(v) = min((v + 2) >>> 2, 8191)`` rounds a 16-bit part to 14 bits. The
@@ -465,7 +465,7 @@ own with a fixed priority:
 #. estimator read
 
 Every request comes from a register, so the priority logic in front of the
-macro inputs stays at about ten gate levels. A sample write is issued in the
+macro inputs stays at about ten gate levels. A sample write is made in the
 cycle after the command reaches the pin register and never waits. A request
 that loses keeps its place and tries again in the next cycle.
 
@@ -516,14 +516,14 @@ Estimator reads
 The sample stream reads the words holding slots P - 32 to P - 1. That is 16
 words, or 17 when P is odd. In that case only the high half of the first word
 and the low half of the last word are used. Words land in a two-word buffer
-and go to the estimator oldest first, one sample per beat. A read is issued
+and go to the estimator oldest first, one sample per beat. A read is made
 only when the buffer has room for it, counting the reads still in flight.
 
 Windows and commits of one gate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A window is open from the cycle its first request reaches the pin register
-until its last read is issued. The tail of one window and the start of the
+until its last read is made. The tail of one window and the start of the
 next can both be inside the partition, so two open windows are tracked. Two
 rules keep a window whole:
 

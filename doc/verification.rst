@@ -12,7 +12,7 @@ Reference model
 ``gapfill_model_pkg`` repeats every step of the specification, section
 Numerics, on integers:
 
-* the helpers ``r14``, ``rnd13``, ``sat16``, ``sat24`` and the truncated
+* the functions ``r14``, ``rnd13``, ``sat16``, ``sat24`` and the truncated
   reciprocal ``K(C, D)`` (``reflection``)
 * ``burg_fit`` (order 8 over the 32 newest samples), ``step_up`` (16-bit
   direct form with the per-gate exponent, one order at a time in
