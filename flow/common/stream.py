@@ -54,7 +54,11 @@ via_layer = layout.find_layer(19, 0)
 if via_layer is None or top.begin_shapes_rec(via_layer).at_end():
     sys.exit("the GDS has no Via1 shapes: the DEF's vias were not resolved")
 
-layout.write(os.environ["OUT_GDS"])
+# No time stamps, so that the same layout always gives the same file and a
+# sign-off run of a block still matches its GDS after a rebuild.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(os.environ["OUT_GDS"], save)
 print(f"{top.name}: {layout.cells()} cells, {len(list(top.each_inst()))} instances in the top cell")
 
 # PICTURE
