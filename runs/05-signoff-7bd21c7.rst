@@ -37,9 +37,19 @@ Diagnosis of ``lvs``: the GDS merge passed the partition's LEF by a relative
 path, which the DEF reader looks for beside the DEF. The block came in
 unsized, so its MY, MX and R180 copies were turned about their own origin and
 landed one block width or height off. Fix: the stream script makes every LEF
-path absolute. The regenerated GDS has the four copies at their DEF places;
-LVS and DRC of the top were started on it and had not finished when these
-records were written.
+path absolute. The regenerated GDS has the four copies at their DEF places,
+and LVS of the top on it (run 11) passed 11 of 12 items::
+
+    OPEN  lvs          11 of 12 items passed, 671 s
+            error inside/gate_partition: nothing shows that this macro is clean: give its SPICE as
+            netlist, or give its gds and sign that off first
+
+The one item left is the partition's own sign-off: the merge had written the
+partition's GDS again, with a new time stamp, after the partition's passing
+run, so that run no longer matches the file. The stream script now writes no
+time stamps, so a rebuild of the same layout gives the same file. Both levels
+need their sign-off runs again on the rebuilt GDS; the top's DRC did not run
+in this session.
 
 Diagnosis of ``rtl``: the check's own reading of the top's RTL leaves a
 memory cell unmapped and its second reader does not parse the estimator. It

@@ -109,6 +109,15 @@ means the stage was not reached.
      - partition 70 tracks over the adjusted capacity, top 3
      - 0 (partition DRC deck); top not run
      - partition 31,524 cells, 470,449 um2; top 28,487 cells, 506,252 um2
+   * - 11
+     - top, ``df8fd29`` (GDS merged with absolute LEF paths)
+     - LVS only: 11 of 12 items pass; the partition's passing run no longer matches its rewritten GDS
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
 
 Records
 -------
