@@ -26,7 +26,8 @@ Figures come from commit `7bd21c7` (run 10 in `runs/index.rst`) unless the
 row names another run. The design is **not signed off**. The partition's full
 sign-off run of that commit gave SIGNOFF PASS (29 checks). The top's full run
 was stopped after an LVS failure that came from a fault of the GDS merge,
-since fixed; its rerun has not finished. Every open item stands in
+since fixed; LVS of the corrected GDS (run 11) passed 11 of 12 items, the
+last one waiting for the partition's sign-off run on its rebuilt GDS. Every open item stands in
 `signoff/pending` (runs/05-signoff-7bd21c7.rst).
 
 | target | limit | measured | source |
@@ -79,8 +80,8 @@ Open (each with its figure in `signoff/pending`):
   one 15.12 um step in the strip and in each partition.
 - Cell counts well above the plan's estimates.
 - The top's full sign-off run: rtl (the check cannot read the top's RTL),
-  and lvs, drc, levels, power, ir and gatesim still to run on the corrected
-  GDS.
+  and drc, levels, power, ir and gatesim still to run on the corrected GDS,
+  after the partition's run on its rebuilt GDS.
 
 ## Building and testing
 
