@@ -196,8 +196,12 @@ module history_arbiter (
     end
   end
 
+  // Each slot is a register of its own behind its clock gate, joined into the
+  // array by assignment, so that no reader takes the array for a memory with
+  // one write clock a word.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    logic slot_clock;
+    logic        slot_clock;
+    logic [63:0] word_q;
 
     clock_gate u_clock_gate (
       .clk     (clk),
@@ -207,8 +211,10 @@ module history_arbiter (
     );
 
     always_ff @(posedge slot_clock) begin
-      slot_data[slot] <= response_data;
+      word_q <= response_data;
     end
+
+    assign slot_data[slot] = word_q;
   end
 
   // OLDEST GROUP
