@@ -117,12 +117,17 @@ $(P)/place.odb: $(P)/place.hash
 PART_BACK := SETUP_MARGIN=0.2 HOLD_MARGIN=0.1 CTS_ARGS="$(CTS_ARGS)" \
              ROUTE_ADJUSTMENTS="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15" \
              FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
+# A command of the router's own keeps the upper clock nets on Metal4 and
+# Metal5, since the router takes nets into clock gates and partitions for
+# leaves. Without the file the router chooses their layers.
+NET_LAYERS := $(wildcard tools/net_layers.tcl)
+
 BACK_COMMON := flow/common/open_corners.tcl flow/common/stage_report.tcl flow/common/tree_constraints.tcl \
-               $(call cell_lib,fast_1p32V_m40C)
+               flow/common/clock_nets.tcl $(call cell_lib,fast_1p32V_m40C) $(NET_LAYERS)
 
 part_back_env = DESIGN=gate_partition SDC=$(PART_SDC) LIB_FILES= MACRO_LEFS="$(PART_LEFS)" RCX_RULES=$(RCX_RULES) \
                 SLOW_LIB_FILES="$(call libs_slow,$(PART_MACROS))" FAST_LIB_FILES="$(call libs_fast,$(PART_MACROS))" \
-                $(PART_SETTINGS) $(PART_BACK)
+                NET_LAYERS_HOOK="$(NET_LAYERS)" $(PART_SETTINGS) $(PART_BACK)
 
 $(P)/cts.hash: FORCE $(P)/place.odb flow/partition/cts.tcl $(PART_SDC) $(COMMON) $(BACK_COMMON)
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(PART_SETTINGS) $(PART_BACK)

@@ -13,6 +13,7 @@ detailed_placement
 # The router's own options, among them its skew bound, come in CTS_ARGS.
 clock_tree_synthesis -sink_clustering_size 8 {*}$::env(CTS_ARGS)
 report_cts
+source [file join [file dirname [info script]] .. common clock_nets.tcl]
 source [file join [file dirname [info script]] .. common tree_constraints.tcl]
 
 # REPAIR

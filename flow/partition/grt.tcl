@@ -32,6 +32,8 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+source [file join [file dirname [info script]] .. common clock_nets.tcl]
+
 # GLOBAL ROUTE
 # Metal2 and Metal3 carry most pin access, so they keep more room for the
 # detailed router than the upper layers. The reserved Metal5 tracks are

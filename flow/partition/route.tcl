@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] .. common rules.tcl]
 source [file join [file dirname [info script]] .. common stage_report.tcl]
 source [file join [file dirname [info script]] .. common tree_constraints.tcl]
 
+source [file join [file dirname [info script]] .. common clock_nets.tcl]
+
 # DETAILED ROUTE
 # The guides of the global route are not kept in the database, so the global
 # route runs again with the same adjustments before the detailed router.

@@ -43,20 +43,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# TRUNK LAYERS
-# The router keeps its clock layers only on nets that reach no clock pin of a
-# register or macro, so the nets into clock gates and partitions are given
-# Metal4 and Metal5 one by one. That takes a command of the router's own,
-# kept with the tools.
-set upper_nets [upper_clock_nets]
-if {$::env(NET_LAYERS_HOOK) ne ""} {
-  source $::env(NET_LAYERS_HOOK)
-  keep_nets_on_layers $upper_nets Metal4-Metal5
-  puts "upper clock nets kept on Metal4 and Metal5: [llength $upper_nets]"
-} else {
-  puts "upper clock nets left to the router's own layer choice: [llength $upper_nets]"
-}
-
+source [file join [file dirname [info script]] .. common clock_nets.tcl]
 source [file join [file dirname [info script]] .. common tree_constraints.tcl]
 
 # REPAIR

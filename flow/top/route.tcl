@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] .. common tree_constraints.tcl]
 source [file join [file dirname [info script]] clock.tcl]
 source [file join [file dirname [info script]] figures.tcl]
 
+source [file join [file dirname [info script]] .. common clock_nets.tcl]
+
 # DETAILED ROUTE
 # The guides of the global route are not kept in the database, so the global
 # route runs again with the same adjustments before the detailed router. The

@@ -12,11 +12,6 @@ KIT_TECH  ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 TOP_THREADS := 6
 $(T)/floorplan.odb $(T)/pdn.odb $(T)/place.odb: private THREADS := $(TOP_THREADS)
 
-# A command of the router's own keeps the upper clock nets on Metal4 and
-# Metal5, since the router takes nets into clock gates and partitions for
-# leaves. Without the file the router chooses their layers.
-TOP_NET_LAYERS := $(wildcard tools/net_layers.tcl)
-
 # Hold is repaired with a margin, since the FFT buffers' inputs need about
 # 0.9 ns of hold at the slow corner and routing moves it. The skew bound is the
 # top's own share of the domain's 0.6 ns. Global routing keeps less in reserve
@@ -27,7 +22,7 @@ TOP_BACK := CTS_MAX_SKEW=0.15 PARTITION_CLOCK_BUFFER=sg13g2_buf_2 SETUP_MARGIN=0
             FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 TOP_BACK_COMMON := flow/common/open_corners.tcl flow/common/stage_report.tcl flow/common/tree_constraints.tcl \
                    flow/top/clock.tcl flow/top/figures.tcl $(call cell_lib,fast_1p32V_m40C) \
-                   $(P)/views/gate_partition.lef $(TOP_NET_LAYERS)
+                   $(P)/views/gate_partition.lef flow/common/clock_nets.tcl $(NET_LAYERS)
 
 # The partition's timing views come with its abstract and have no rule of
 # their own, so they are hashed beside it.
@@ -36,7 +31,7 @@ TOP_VIEWS := $(P)/views/gate_partition_slow.lib $(P)/views/gate_partition_fast.l
 top_back_env = DESIGN=doppler_gapfill SDC=$(TOP_SDC) LIB_FILES= MACRO_LEFS="$(TOP_LEFS)" RCX_RULES=$(RCX_RULES) \
                SLOW_LIB_FILES="$(call libs_slow,$(TOP_MACROS)) $(word 1,$(TOP_VIEWS))" \
                FAST_LIB_FILES="$(call libs_fast,$(TOP_MACROS)) $(word 2,$(TOP_VIEWS))" \
-               NET_LAYERS_HOOK="$(TOP_NET_LAYERS)" THREADS=$(TOP_THREADS) $(TOP_SETTINGS) $(TOP_BACK)
+               NET_LAYERS_HOOK="$(NET_LAYERS)" THREADS=$(TOP_THREADS) $(TOP_SETTINGS) $(TOP_BACK)
 
 cts-top: $(T)/cts.odb
 route-top: $(T)/route.odb
