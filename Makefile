@@ -55,7 +55,7 @@ PART_LEFS   := $(foreach macro,$(PART_MACROS),$(SRAM)/lef/$(macro).lef)
 COMMON      := flow/common/open.tcl flow/common/rules.tcl $(CELL_LIB) $(RC_SCRIPT) tools/flow.mk
 
 # Outline of the north-west copy, memory halo and placement density.
-PART_SETTINGS := PARTITION_WIDTH=1719.84 PARTITION_HEIGHT=907.20 MACRO_HALO=20 PLACE_DENSITY=0.62 \
+PART_SETTINGS := PARTITION_WIDTH=1634.88 PARTITION_HEIGHT=861.84 MACRO_HALO=20 PLACE_DENSITY=0.62 \
                  TOP_ROUTING_LAYER=TopMetal1 SCAN_CHAINS="clk 0 8"
 
 part_env = DESIGN=gate_partition SDC=$(PART_SDC) LIB_FILES="$(call libs_slow,$(PART_MACROS))" \
@@ -203,10 +203,10 @@ TOP_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist
 TOP_SDC    := constraints/doppler_gapfill.sdc
 TOP_LEFS   := $(foreach macro,$(TOP_MACROS),$(SRAM)/lef/$(macro).lef) $(P)/views/gate_partition.lef
 
-# Outline derived from the placed trial runs of both levels (specification,
+# Outline derived from the routed runs of both levels (specification,
 # Floorplan): two partitions and a 20.16 um channel wide, two partitions and a
-# 347.76 um strip high, 1.6:1.
-TOP_SETTINGS := TOP_WIDTH=3459.84 TOP_HEIGHT=2162.16 MACRO_HALO=20 PLACE_DENSITY=0.62 \
+# 332.64 um strip high, 1.6:1.
+TOP_SETTINGS := TOP_WIDTH=3289.92 TOP_HEIGHT=2056.32 MACRO_HALO=20 PLACE_DENSITY=0.62 \
                 TOP_ROUTING_LAYER=TopMetal2 SCAN_CHAINS="clk_bf 0 4 clk_core 4 8"
 
 top_env = DESIGN=doppler_gapfill SDC=$(TOP_SDC) MACRO_LEFS="$(TOP_LEFS)" $(TOP_SETTINGS) \
@@ -313,15 +313,15 @@ model-test:
 	@grep -Eq '^[0-9]+ passed, 0 failed$$' $(MODEL)/result.txt
 
 # BENCH
-# The testbench and its mutants at both levels. Every run goes ahead, and any
-# verdict but partial or open fails the target.
+# The testbench, its mutants and its coverage at both levels. Every run goes
+# ahead, and any verdict but partial or open fails the target.
 bench:
 	@mkdir -p $(BUILD)/signoff
 	@failed=0; \
 	for name in doppler_gapfill gate_partition; do \
 	  out=$(BUILD)/signoff/$$name.bench; \
-	  echo "signoff run signoff/$$name.toml --only lock,design,bench,mutants --out $$out"; \
-	  signoff run signoff/$$name.toml --only lock,design,bench,mutants --out $$out -j $(THREADS) > $$out.log 2>&1 || true; \
+	  echo "signoff run signoff/$$name.toml --only lock,design,bench,mutants,coverage --out $$out"; \
+	  signoff run signoff/$$name.toml --only lock,design,bench,mutants,coverage --out $$out -j $(THREADS) > $$out.log 2>&1 || true; \
 	  grep -E '^(FAIL|ERROR) |^        (fail|error) ' $$out.log || true; \
 	  tail -n 1 $$out.log; \
 	  ( $(call check_verdict,$$out.log) ) || failed=1; \

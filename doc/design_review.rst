@@ -146,5 +146,5 @@ it. Bench runs are named by their ``+test=`` argument.
      - medium
      - The ratio binds the die. The partition takes the width its memory rows
        and cells need, and its height from the die (floorplan, Outline):
-       1719.84 x 907.20 um in a 3459.84 x 2162.16 um die.
+       1634.88 x 861.84 um in a 3289.92 x 2056.32 um die.
      - placed-design check (outline ratio of the top)

@@ -9,9 +9,11 @@ and the spectrum leaves on the east edge.
 Outline
 -------
 
-We derived the outline from placed trial runs of both levels, taken at
-8.51 ns with the real RTL (two MAC lanes). The tree and the repairs still to
-come were counted as 17.5% more cell area.
+The outline was first derived from placed trial runs, with the tree and the
+repairs still to come counted as 17.5% more cell area. The routed runs of both
+levels (run 10) grew by 4% instead, and left the partition at 46.0% and the
+strip at 49.0%. We derived the outline again from the routed cell areas of run
+10, so that both land at 56% when the cell area repeats.
 
 .. list-table::
    :header-rows: 1
@@ -20,35 +22,44 @@ come were counted as 17.5% more cell area.
    * - step
      - arithmetic
      - result
-   * - partition cells at the end
-     - 485,405 um2 x 1.175
-     - 570,351 um2
+   * - partition cells, routed
+     - run 10
+     - 470,449 um2
    * - partition free area at 56%
-     - 570,351 / 0.56
-     - 1,018,484 um2
-   * - partition core, with memories, halos and blockages
-     - 1,018,484 + 513,242
-     - 1.53 mm2
-   * - top cells at the end
-     - 490,255 um2 x 1.175
-     - 576,050 um2
+     - 470,449 / 0.56
+     - 840,088 um2
+   * - partition memories, halos and edge rows
+     - 1,560,238 - 1,023,131 in run 10
+     - 537,107 um2
+   * - partition area needed
+     - 840,088 + 537,107
+     - 1.377 mm2
+   * - strip cells, routed
+     - run 10
+     - 506,252 um2
    * - strip free area at 56%
-     - 576,050 / 0.56
-     - 1,028,660 um2
-   * - strip height, W = 3459.84 um
-     - (1,028,660 + 172,085) / W + 7.56, on the 15.12 um grid
-     - 347.76 um
-   * - die height
-     - W / 1.6, then 2 partitions and the strip on the grid
-     - 2162.16 um
+     - 506,252 / 0.56
+     - 904,021 um2
+   * - strip rows needed, with the FFT buffers, halos and keep-outs
+     - 904,021 + 143,361 (run 10), over the die width, plus 7.56 um
+     - 326 um
+   * - die, 1.6:1, on the 15.12 um grid
+     - 136 x 15.12 high, two partitions and a 20.16 um channel wide
+     - 3289.92 x 2056.32 um
    * - partition
-     - (2162.16 - 347.76) / 2 high, (3459.84 - 20.16) / 2 wide
-     - 1719.84 x 907.20 um
+     - 57 x 15.12 high, (3289.92 - 20.16) / 2 wide
+     - 1634.88 x 861.84 um
+   * - strip
+     - 2056.32 - 2 x 861.84
+     - 332.64 um
 
-The die is 3459.84 x 2162.16 um (7.48 mm2, ratio 1.600), with a 347.76 um
-strip and 20.16 um channels. The plan estimated about 6.0 mm2. The difference
-comes from the cell counts, which are well above the plan's estimates (26,652
-for the partition and 23,900 for the top at the trial runs).
+The die is 3289.92 x 2056.32 um (6.765 mm2, ratio 1.59991), with a 332.64 um
+strip and 20.16 um channels. With run 10's cell areas this gives 54.0% in the
+partition (1,409,007 um2 less 537,107) and 54.7% in the strip. A partition one
+grid step taller would leave the strip at 61%, and one step lower would need a
+strip of 347.76 um and a wider die. The plan estimated about 6.0 mm2. The
+difference comes from the cell counts, which are well above the plan's
+estimates (28,091 for the partition and 23,110 for the top at synthesis).
 
 The partition is 1.9:1, not 1.6:1. A 1.6:1 partition cannot sit 2x2 in a
 1.6:1 die with a strip between the rows, since two partitions are then
