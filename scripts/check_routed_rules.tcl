@@ -362,8 +362,10 @@ check padding {
 # is a leaf net and may use any layer, which is also how the router splits
 # them. Every other clock net must keep its wires on Metal4 and above, and so
 # must a net into a partition's clock pin, since the partition's own tree
-# hangs below it. Stubs that join a pin to its via stack inside the cell's
-# footprint, or on the port's own shape, are allowed.
+# hangs below it. Stubs that join a pin to its via stack are allowed where
+# they lie inside the cell's footprint grown by 0.5 um, or on the port's own
+# shape. The router's pin access jogs on Metal3 reach up to 0.1 um past a
+# cell's edge, and 0.5 um is about one Metal2 or Metal3 pitch.
 proc library_pin {master pin} {
   global library_pins
   set key "$master/$pin"
@@ -467,9 +469,11 @@ check clock-trunks {
       continue
     }
     set allowed {}
+    set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
     foreach iterm [$net getITerms] {
       set box [[$iterm getInst] getBBox]
-      lappend allowed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend allowed [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
     }
     foreach bterm [$net getBTerms] {
       foreach bpin [$bterm getBPins] {

@@ -1,7 +1,8 @@
 include tools/sim.mk
 
 .PHONY: checks check-rules-partition check-rules-top check-skew-partition check-skew-top check-flat-timing \
-        check-tm2-top check-xprop check-scan-partition check-scan-top
+        check-tm2-top check-xprop check-scan-partition check-scan-top check-floorplan-routed-partition \
+        check-floorplan-routed-top
 
 # Each check reads what the flow and the sign-off runs have left in build/ and
 # builds nothing. Its log is in build/checks, and the lines of its own are
@@ -42,6 +43,25 @@ check-rules-top:
 	LIB_FILES="$(call libs_slow,$(TOP_MACROS)) $(P)/views/gate_partition_slow.lib" \
 	$(PNR) scripts/check_routed_rules.tcl > $(CHECKS_DIR)/rules_top.log 2>&1 || status=1; \
 	$(call show_check,$(CHECKS_DIR)/rules_top.log); \
+	exit $$status
+
+# ROUTED FLOORPLAN
+# The placed-design check again on the routed databases, where utilization is
+# judged within 3 points of 56%.
+check-floorplan-routed-partition:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	IN_DB=$(RULES_DB_PARTITION) $(PART_SETTINGS) \
+	$(PNR) scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan_partition.log 2>&1 || status=1; \
+	$(call show_check,$(CHECKS_DIR)/floorplan_partition.log); \
+	exit $$status
+
+check-floorplan-routed-top:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	IN_DB=$(RULES_DB_TOP) $(TOP_SETTINGS) \
+	$(PNR) scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan_top.log 2>&1 || status=1; \
+	$(call show_check,$(CHECKS_DIR)/floorplan_top.log); \
 	exit $$status
 
 # FLAT TIMING AND SKEW
@@ -145,8 +165,9 @@ check-scan-top:
 
 # ALL CHECKS
 # Every check runs, also after one has failed.
-CHECKS := check-rules-partition check-rules-top check-skew-partition check-skew-top check-flat-timing \
-          check-tm2-top check-xprop check-scan-partition check-scan-top
+CHECKS := check-rules-partition check-rules-top check-floorplan-routed-partition check-floorplan-routed-top \
+          check-skew-partition check-skew-top check-flat-timing check-tm2-top check-xprop check-scan-partition \
+          check-scan-top
 
 checks:
 	@passed=0; failed=0; \
