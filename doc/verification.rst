@@ -390,6 +390,18 @@ sequencer never starts such a gate), an unused phase code, the busy test of
 the sequencer's launch (the estimator is always idle by then) and 33 twiddle
 ROM entries that no stage indexes.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1861a41``. The last change before it came from
+the top's sign-off run 10, whose RTL check could not map the history
+arbiter's slot words, written through one gated clock each, as a memory. With
+each slot word in a register of its own the check passes (7 of 8 items, the
+eighth being the stale open item). From the freeze on, a change of the RTL is
+an ECO, with its patch in ``eco/`` and a sign-off configuration of its own, and
+CI runs coverage beside the bench and the mutants at both levels. The outline
+froze with the RTL (floorplan note, Outline).
+
 What is not covered
 -------------------
 
