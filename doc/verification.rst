@@ -390,6 +390,51 @@ sequencer never starts such a gate), an unused phase code, the busy test of
 the sequencer's launch (the estimator is always idle by then) and 33 twiddle
 ROM entries that no stage indexes.
 
+Project checks
+--------------
+
+The sign-off command covers the testbench, equivalence, timing, layout and the
+decks. ``make checks`` runs the checks that it leaves to the project, on the
+routed databases and on the sign-off runs' netlists and parasitics. Each
+prints a PASS or FAIL line of its own and fails when an input is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - check
+     - what is measured
+     - target
+   * - ``check-rules-partition``, ``check-rules-top``
+     - reserved Metal5 tracks free of block wires, padding of every listed
+       cell, clock nets above the leaf level on Metal4 and Metal5
+     - specification, Manufacturability rules
+   * - ``check-floorplan-routed-partition``, ``check-floorplan-routed-top``
+     - utilization of the partition and of the strip, channels, outline,
+       ratio, pin sides, chains
+     - 56% within 3 points, channels at most 40 um, 1.6:1
+   * - ``check-skew-partition``, ``check-skew-top``
+     - clock arrival spread over every sink of a domain, flat, at both
+       corners and in both modes
+     - 0.6 ns
+   * - ``check-flat-timing``
+     - setup and hold of the top with every partition copy's netlist and
+       parasitics, at both corners and in both modes
+     - no negative slack
+   * - ``check-tm2-top``
+     - TopMetal2 lines over 5 um wide beside another for over 50 um
+     - 5 um apart
+   * - ``check-xprop``
+     - control outputs and partition controls after reset, in four-state
+       simulation
+     - never unknown
+   * - ``check-scan-partition``, ``check-scan-top``
+     - a pattern flushed through every chain of the final netlist
+     - every bit out after the chain's length
+
+The SDC sets no slew limit on clock paths, so no clock-slew check of our own
+is needed. The sign-off command judges the kit's slew limits on every pin.
+
 RTL freeze
 ----------
 

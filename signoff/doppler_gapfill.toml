@@ -1,6 +1,10 @@
 include = "signoff/doppler_gapfill.limits.toml"
 design = "design.json"
 
+# The whole die with four partitions inside: every tool gets three times its
+# usual time.
+patience = 3
+
 [files]
 synth = "build/doppler_gapfill/synth.v"
 def = "build/doppler_gapfill/final.def"
