@@ -11,7 +11,13 @@ module doppler_gapfill_tb;
   // s_axis_tready may stay high for this many clk_bf edges into a core reset, and the beats it
   // takes then are lost with the FIFO.
   localparam int READY_DROP_EDGES = 4;
+
+  // With the input idle and the FIFO empty, a core reset alone reaches s_axis_tready through the
+  // two-stage synchronizer of the write side, so the ready register still takes 1 at the first
+  // and second clk_bf edges after rst_core_n falls.
+  localparam int READY_HOLD_EDGES = 2;
   localparam int ZERO_FILL_CYCLES = 512;
+  localparam int OPEN_LIMIT_CYCLES = 540;        // power-up release to s_axis_tready, 524 measured
   localparam int REFILL_LIMIT_CYCLES = 29375;
   localparam int GATE_LIMIT_CYCLES = 900;
   localparam int SPECTRUM_LIMIT_CYCLES = 256;
@@ -28,6 +34,11 @@ module doppler_gapfill_tb;
   localparam int RELEASE_STEPS = 48;
   localparam real RELEASE_STEP_NS = 4.0;
   localparam int REOPEN_LIMIT_CYCLES = 40;
+
+  // A burst of the race run starts this many cycles after the first bin of the gate two places
+  // before the one read, stepped through its window read from gate to gate of one memory.
+  int BURST_DELAY_CYCLES = 170;
+  int BURST_STEP_CYCLES = 3;
 
   // A sample accepted this close before a line start may still be on its way to the first windows.
   localparam real RACE_NS = 1000.0;
@@ -101,6 +112,7 @@ module doppler_gapfill_tb;
   int completed_lines = 0;
   int expected_lines = 0;
   bit started = 0;
+  real power_up_ns;
 
   // RANDOM NUMBERS
 
@@ -617,6 +629,8 @@ module doppler_gapfill_tb;
   real core_release_ns = -1.0e12;
   bit first_accept_checked = 1;
   int core_reset_bf_edges = 0;
+  int edges_since_core_fall = 100;
+  bit ready_hold_expected = 0;
   int lost_in_core_reset = 0;
 
   function automatic packet_t make_packet(int kind, int field, logic [31:0] data);
@@ -698,6 +712,10 @@ module doppler_gapfill_tb;
       else core_reset_bf_edges = 0;
       if (core_reset_bf_edges > READY_DROP_EDGES && s_axis_tready)
         fail($sformatf("s_axis_tready high %0d clk_bf edges into a core reset", core_reset_bf_edges));
+      if (edges_since_core_fall < 100) edges_since_core_fall++;
+      if (ready_hold_expected && edges_since_core_fall >= 2 && edges_since_core_fall <= READY_HOLD_EDGES + 1 && s_axis_tready !== 1'b1)
+        fail($sformatf("s_axis_tready fell at clk_bf edge %0d after a core reset alone, with the input idle and the FIFO empty; rule: Specification, Resets (the write side blocks through its synchronizer)",
+                       edges_since_core_fall - 1));
     end
     if (beat_presented && s_axis_tready && started) begin
       accept_packet(presented);
@@ -982,11 +1000,37 @@ module doppler_gapfill_tb;
     endcase
   endtask
 
+  // A core reset alone with the input idle and the FIFO empty, so the write side must keep
+  // s_axis_tready high until the synchronized reset reaches it.
+  task automatic idle_core_reset(real offset_ns);
+    wait_sent();
+    #(SETTLE_NS * 1ns);
+    @(negedge clk_bf);
+    #(offset_ns * 1ns);
+    if (s_axis_tready !== 1'b1) begin
+      fail("testbench set-up: s_axis_tready low before an idle core reset");
+      return;
+    end
+    edges_since_core_fall = 0;
+    ready_hold_expected = 1;
+    core_reset(core_reset_ns());
+    repeat (READY_HOLD_EDGES + 2) @(posedge clk_bf);
+    ready_hold_expected = 0;
+  endtask
+
   task automatic run_core_resets(int domain);
     band_gates(0, 128, 0.01, 0.1);
     idle_percent = 20;
     ready_percent = 80;
     fill_history(4);
+
+    if (domain == DOMAIN_CORE) begin
+      for (int step = 0; step < 4; step++) begin
+        idle_core_reset(bf_period_ns * (step + 0.5) / 4.0);
+        wait_cycles(ZERO_FILL_CYCLES + 100);
+        fill_history(1);
+      end
+    end
 
     for (int step = 0; step < 24; step++) begin
       // a start state with traffic, a line and sometimes a refill or changed registers
@@ -1145,6 +1189,7 @@ module doppler_gapfill_tb;
   task automatic run_race();
     real line_a_ns;
     real line_b_ns;
+    int gate;
     real calibration[128];
     real target_ns;
     int counts[4];
@@ -1190,6 +1235,24 @@ module doppler_gapfill_tb;
     $display("INFO samples across the window reads: %0d gates read before the sample, %0d after it, %0d with the sample in the oldest slot",
              matched_kind_count[VERSION_COMMIT] + matched_kind_count[VERSION_RESET] - counts[VERSION_COMMIT] - counts[VERSION_RESET],
              matched_kind_count[VERSION_SAMPLE] - counts[VERSION_SAMPLE], matched_kind_count[3] - counts[3]);
+
+    // Bursts of samples for the 16 gates of one history memory, each sent while one of those gates
+    // is read. The decoder passes a burst on in consecutive cycles, so the sample writes hold the
+    // window reads of that memory for two cycles and more, and the requests queue three deep.
+    send(3, 0, 0);
+    expected_lines++;
+    expected_checks += 128;
+    wait_sent();
+    for (int read_gate = 2; read_gate < 128; read_gate++) begin
+      while (lines.size() > 0 && beat_count < 64 * (read_gate - 2) + 1) @(posedge clk_core);
+      target_ns = first_bin_ns[read_gate - 2] + (BURST_DELAY_CYCLES + BURST_STEP_CYCLES * (read_gate % 16)) * core_period_ns;
+      if (target_ns > now_ns()) #((target_ns - now_ns()) * 1ns);
+      for (int offset = 1; offset <= 16; offset++) begin
+        gate = (read_gate & ~15) + (read_gate + offset) % 16;
+        send_sample(gate, gate_value(gate, pulse_count[gate]++));
+      end
+    end
+    wait_lines();
   endtask
 
   task automatic run_stepping();
@@ -1460,6 +1523,7 @@ module doppler_gapfill_tb;
     reset_model();
 
     void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("domain=%s", domain_name)) domain_name = "core";
     if (!$value$plusargs("seed=%d", rng_state)) rng_state = 1;
     for (int n = 0; n < test_name.len(); n++) rng_state = rng_state * 131 + test_name[n];
     void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -1474,27 +1538,48 @@ module doppler_gapfill_tb;
       end
     join_none
 
-    // Power-up reset of both domains, long enough for any start state. Its first half is given in
-    // scan test mode, where the reset synchronizers are bypassed, and both ports must already be
-    // closed there.
-    #(3.0 * 1ns);
-    test_mode = 1'b1;
-    rst_core_n = 1'b0;
-    rst_bf_n = 1'b0;
-    repeat (3) @(posedge clk_core);
-    while (now_ns() < 3.0 + 10.0 * bf_period_ns) begin
-      @(posedge clk_core);
-      if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) fail("a port is open during the power-up reset in test mode");
+    // Power-up reset of both domains. The reset runs give it in functional mode at the minimum
+    // overlap of the specification, so the FIFO must come up from the start state through its
+    // own reset synchronizers. The other runs give a long one whose first half is in scan test
+    // mode, where the synchronizers are bypassed, and both ports must already be closed there.
+    if (test_name == "resets") begin
+      #((3.0 + bf_phase_ns + bf_period_ns) * 1ns);
+      rst_core_n = 1'b0;
+      rst_bf_n = 1'b0;
+      power_up_ns = now_ns() + both_reset_ns();
+      #(0.5 * 1ns);
+      while (now_ns() < power_up_ns) begin
+        if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) fail("a port is open during the power-up reset");
+        #(0.5 * 1ns);
+      end
+    end else begin
+      #(3.0 * 1ns);
+      test_mode = 1'b1;
+      rst_core_n = 1'b0;
+      rst_bf_n = 1'b0;
+      repeat (3) @(posedge clk_core);
+      while (now_ns() < 3.0 + 10.0 * bf_period_ns) begin
+        @(posedge clk_core);
+        if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) fail("a port is open during the power-up reset in test mode");
+      end
+      test_mode = 1'b0;
+      #((3.0 + 20.0 * bf_period_ns - now_ns()) * 1ns);
     end
-    test_mode = 1'b0;
-    #((3.0 + 20.0 * bf_period_ns - now_ns()) * 1ns);
     started = 1;
     rst_bf_n = 1'b1;
     rst_core_n = 1'b1;
     core_release_ns = now_ns();
     first_accept_checked = 0;
 
-    if (!$value$plusargs("domain=%s", domain_name)) domain_name = "core";
+    // A FIFO that never comes out of its flush keeps the input closed, and nothing else can run.
+    while (s_axis_tready !== 1'b1 && now_ns() - core_release_ns < OPEN_LIMIT_CYCLES * core_period_ns) @(posedge clk_core);
+    if (s_axis_tready !== 1'b1) begin
+      fail($sformatf("s_axis_tready still low %0d cycles after the power-up reset; rule: Specification, Resets", OPEN_LIMIT_CYCLES));
+      finish_run();
+    end else begin
+      $display("INFO s_axis_tready opened %0d cycles after the power-up reset", int'($ceil((now_ns() - core_release_ns) / core_period_ns)));
+    end
+
     case (test_name)
       "workload": run_workload();
       "resets": begin
