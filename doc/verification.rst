@@ -361,13 +361,84 @@ to differ, so no test can catch them:
        do, and the second stage still clears it (the workload run gives the
        same 211-cycle spectrum interval with this mutant)
 
-At the top the draw of seed 2 fails the all-modules bar with either testbench.
-Its seven survivors are in the table above. The check could not try them for
-equivalence or for unused reads at that level, because it cannot model the
-memories there, while at the partition level such mutants are set aside.
+At the top the draw of seed 2 failed the all-modules bar with either testbench
+on the RTL of that time. Its seven survivors are in the table above.
+
+On the frozen RTL the draws move, because each is taken from the expressions'
+text. We took three draws at the top and one in the partition, answered the
+survivors that change a port, and took the same draws again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 29 29
+
+   * - level
+     - draw
+     - before
+     - after
+   * - ``doppler_gapfill``
+     - all, seed 1
+     - 25 of 30 (83.3%)
+     - 27 of 30 (90%)
+   * - ``doppler_gapfill``
+     - control, seed 1
+     - 19 of 20
+     - 19 of 20
+   * - ``doppler_gapfill``
+     - all, seed 2
+     - 26 of 30 (86.7%)
+     - 26 of 30 (86.7%)
+   * - ``doppler_gapfill``
+     - control, seed 2
+     - 18 of 20
+     - 18 of 20
+   * - ``doppler_gapfill``
+     - all, seed 3
+     - 27 of 30 (90%)
+     - 29 of 30 (96.7%)
+   * - ``doppler_gapfill``
+     - control, seed 3
+     - 15 of 20 (75%)
+     - 16 of 20 (80%)
+   * - ``gate_partition``
+     - all, seed 2
+     - 27 of 30 (90%)
+     - 27 of 30 (90%)
+   * - ``gate_partition``
+     - control, seed 2
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+
+Three checks were added, each seen to fail on the mutant it answers:
+
+* A core reset alone, with the input idle and the FIFO empty, at four phases
+  of ``clk_bf``. ``s_axis_tready`` must stay high at the first two ``clk_bf``
+  edges, since the core reset reaches the write side only through its
+  synchronizer. It fails with ``rst_bf_n`` stuck at 0 in the FIFO's reset.
+* A power-up reset in functional mode at the minimum overlap of both resets,
+  after which ``s_axis_tready`` must open within 540 cycles (523 and 524 were
+  measured). It fails with a reset synchronizer stage stuck at 1.
+* A third line in the race run, with a burst of samples to the 16 gates of one
+  history memory while each of them is read, so that the window requests
+  queue three deep in every partition. It fails with three mutants of the
+  arbiter's queue.
+
+The survivors left on these draws change no port value that we could find:
+``cmd_gap_q`` not reset (it loads with ``cmd_valid_q`` in every cycle), the
+``FE_NORMALIZE`` match of ``norm_shift`` and the ``final_now`` bypass (both as
+in the table above), ``sample_request`` before ``init_done`` (the zero-fill
+owns the memories until then), read data loaded after a write (the memory
+model changes its output only on reads), ``job_gate`` (constant during a job),
+``fill_limited`` of zero (the decoder never sends a gap of zero) and the second
+open-window slot (the top keeps one window open). Survivors 91, 97 and 99 of
+seed 3 (``divisor``, the arbiter's ``index`` and ``flush_due``) and four of
+the partition's seed 2 were not analysed.
 
 Coverage
 --------
+
+Coverage of the frozen RTL with the final testbench, from the sign-off
+coverage check at each level:
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +451,7 @@ Coverage
      - 99.4% (960 of 966)
      - 98.4% (371 of 377)
    * - ``doppler_gapfill``
-     - 97.7% (1,661 of 1,700)
+     - 97.7% (1,660 of 1,699)
      - 94.8% (714 of 753)
 
 The reset sweep at the release and the power-up in test mode were added for

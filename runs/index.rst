@@ -119,6 +119,16 @@ means the stage was not reached.
      - not run
      - 
 
+   * - 12
+     - both levels, ``972ffd0`` (outline 3289.92 x 2056.32 um, RTL ``1861a41``)
+     - GDS; partition SIGNOFF PASS; top SIGNOFF PASS (30 checks)
+     - partition +0.288, top +1.161 (sign-off); flat +0.117
+     - 0
+     - partition +0.050, top +0.022 (sign-off); flat +0.012 (fast)
+     - partition 176 tracks at global route, top 1
+     - 0 (sign-off drc, both levels)
+     - partition 31,354 cells, 463,576 um2, 53.1%; top 28,895 cells, 508,948 um2, strip 55.0%
+
 Records
 -------
 
@@ -129,3 +139,4 @@ Records
    03-partition-back-end
    04-top-back-end
    05-signoff-7bd21c7
+   06-outline-and-trunks

@@ -14,42 +14,46 @@ copies of the hardened partition `gate_partition` (history writer, Burg
 estimator on two complex 16x14 MAC lanes, forward extrapolator, sequencer,
 four memories each), 18 SRAMs in all.
 
-![routed top, run 10 of runs/index.rst](runs/top_route.png)
+![routed top, run 12 of runs/index.rst](runs/top_route.png)
 
-The routed top (run 10): the four partitions 2x2, the strip of top logic
+The routed top (run 12): the four partitions 2x2, the strip of top logic
 between the rows, the stream in on the west edge and the spectrum out on the
 east edge.
 
 ## Targets and results
 
-Figures come from commit `7bd21c7` (run 10 in `runs/index.rst`) unless the
-row names another run. The design is **not signed off**. The partition's full
-sign-off run of that commit gave SIGNOFF PASS (29 checks). The top's full run
-was stopped after an LVS failure that came from a fault of the GDS merge,
-since fixed; LVS of the corrected GDS (run 11) passed 11 of 12 items, the
-last one waiting for the partition's sign-off run on its rebuilt GDS. Every open item stands in
-`signoff/pending` (runs/05-signoff-7bd21c7.rst).
+The RTL is frozen at `1861a41`, and the outline with it (3289.92 x 2056.32 um,
+6.765 mm2). Layout figures come from run 12 in `runs/index.rst`, built from
+commit `972ffd0`; the row names the run or the tool where it is another.
+Both levels have SIGNOFF PASS from the sign-off command on the GDS of run 12:
+the partition with 29 checks and the top with 30, levels included. The design
+is still open on two items of the project's own checks, the clock wire pieces
+below Metal4 (below), so it is not signed off as a whole. Every open item
+stands in `signoff/pending` (runs/06-outline-and-trunks.rst).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| refill of one gate (partition) | 900 cycles | 779 | bench `workload`, RTL |
-| all 128 gates refilled | 29,375 cycles (0.25 ms) | 24,676 | bench `workload`, RTL |
-| spectrum of one gate (top) | 256 cycles | 211 | bench `workload`, RTL |
-| setup at 8.51 ns, slow corner, 5% OCV, 0.26 ns uncertainty | 0 | partition +0.202 ns, top +0.650 ns (flow, extracted) | run 10 |
-| hold, slow and fast corners, 0.05 ns uncertainty | 0 | partition +0.049 ns, top +0.073 ns at fast (flow, extracted) | run 10 |
-| skew within `clk_core`, all sinks flat | 0.6 ns | 0.229 ns slow, 0.097 ns fast (top with the partitions' views) | run 10 |
+| refill of one gate (partition) | 900 cycles | 778 | bench `workload`, RTL (top sign-off run of run 12) |
+| all 128 gates refilled | 29,375 cycles (0.25 ms) | 24,674 | bench `workload`, RTL (same run) |
+| spectrum of one gate (top) | 256 cycles | 211 | bench `workload`, RTL (same run) |
+| setup at 8.51 ns, slow corner, 5% OCV, 0.26 ns uncertainty | 0 | partition +0.288 ns (sign-off); top +1.161 ns (sign-off); flat +0.117 ns | run 12 |
+| hold, slow and fast corners, 0.05 ns uncertainty | 0 | partition +0.050 ns (sign-off); top +0.022 ns (sign-off); flat +0.012 ns at fast | run 12 |
+| skew within a domain, all sinks flat | 0.6 ns | `clk_core` 0.266 ns slow, 0.140 ns fast; `clk_bf` 0.063 ns | run 12, flat skew script |
 | beamformer input delay, spectrum output delay | 5.6 ns, 3.4 ns | in the SDC, counted from the mean clock arrival | constraints/ |
-| partition utilization | 56% | 45.9% | run 08 |
-| channels between partitions | at most 40 um | 20.16 um | floorplan note |
-| outline | 1.6:1 | 3459.84 x 2162.16 um, 1.600 | floorplan note |
-| static IR drop | 2% partition, 1% top | partition 0.07% (VDD and VSS); top not run | run 08, sign-off |
+| partition utilization | 56% | 53.1% routed (strip 55.0%) | run 12, routed floorplan check |
+| channels between partitions | at most 40 um | 20.16 um | run 12 |
+| outline | 1.6:1, never grown | 3289.92 x 2056.32 um, 1.59991 | floorplan note |
+| static IR drop | 3% per rail: 2% partition, 1% top | VDD 0.061% + 0.052%, VSS 0.058% + 0.057% | run 12, sign-off ir |
 | reserved Metal5 tracks, padding | none used, every listed cell padded | pass at both levels | routed-rules script |
-| clock trunks on Metal4 and Metal5 only | none below Metal4 | 83 partition and 133 top wire pieces below Metal4 | routed-rules script |
-| partition cells | about 17,000 (estimate) | 28,091 at synthesis, 31,524 placed | runs 01, 10 |
-| top cells | about 14,000 (estimate) | 23,110 at synthesis, 28,487 placed | run 10 |
+| clock trunks on Metal4 and Metal5 only | none below Metal4 | 5 partition and 22 top wire pieces below Metal4 | routed-rules script |
+| TopMetal2 spacing (TM2.bR) | 5 um | no line over 5 um wide | TopMetal2 script |
+| partition cells | about 17,000 (estimate) | 26,280 at synthesis, 31,354 routed | run 12 |
+| top cells | about 14,000 (estimate) | 23,332 at synthesis, 28,895 routed | run 12 |
 
-The sum of the IR drop shares is 3% per rail, 2% inside a partition and 1% at
-the top.
+The IR drop figures are static, with ideal supplies on each level's own supply
+pins (TopMetal1 straps of the partition, TopMetal2 straps of the top), so the
+scanner's bump plan is not in them. Their sum per rail is 0.113% for VDD and
+0.115% for VSS, against 3%.
 
 ## What is closed and what is open
 
@@ -58,30 +62,32 @@ Closed:
 - Specification, interface note, floorplan note, verification note and review
   table (doc/).
 - Full RTL of both levels at full size, all 18 SRAMs behind wrappers, two MAC
-  lanes (runs/02-mac-lanes.rst gives why).
+  lanes (runs/02-mac-lanes.rst gives why). RTL freeze at `1861a41`.
 - Bit-accurate reference model with its numeric sweep, and the self-checking
-  testbench: ten runs, all passing on the RTL; coverage 99.4% of lines and
-  98.4% of branches in the partition, 97.7% and 94.8% at the top; mutants
-  caught above the bars at both levels on the default draw.
+  testbench: ten runs, all passing on the RTL; coverage and mutants above the
+  bars at both levels (doc/verification.rst).
 - Flow from RTL to GDS at both levels, with the manufacturability rules, scan
-  swap and stitch, both clock trees, routing, fill and merged GDS. A rebuild
-  of both levels from placement to GDS took 4 min 39 s.
-- The project's own checks: routed-database rules, flat skew, flat timing,
-  TopMetal2 spacing, four-state simulation and scan shift simulation
-  (`make checks`).
+  swap and stitch, both clock trees, routing, fill and merged GDS. The outline
+  was derived again from the routed runs and meets 56% within 3 points.
+- Sign-off: SIGNOFF PASS at both levels on the GDS of run 12, the partition
+  with 29 checks and the top with 30 (DRC and LVS clean, power 23.9 mW a
+  partition and 119.9 mW in all, mutants and coverage above the bars).
+- The project's own checks (`make checks`): flat timing, flat skew, routed
+  floorplan, TopMetal2 spacing, four-state simulation and scan shift
+  simulation pass; the routed-rules check passes on reserved tracks and
+  padding.
 
 Open (each with its figure in `signoff/pending`):
 
-- Clock wire pieces below Metal4 on nets above the leaf level, at both
-  levels. The router's standard commands do not keep these nets off the
-  lower layers.
-- Partition utilization 45.9% against 56%, and the strip at 49%: the outline
-  assumed more growth after placement than came, so it can shrink by about
-  one 15.12 um step in the strip and in each partition.
-- Cell counts well above the plan's estimates.
-- The top's full sign-off run: rtl (the check cannot read the top's RTL),
-  and drc, levels, power, ir and gatesim still to run on the corrected GDS,
-  after the partition's run on its rebuilt GDS.
+- Clock wire pieces below Metal4 on nets above the leaf level: 5 in the
+  partition (pin access jogs of up to 1.9 um) and 22 at the top (Metal3
+  detours of up to 6 um in the crowded strip). The router's layer range for
+  single nets (tools/) took them from 83 and 133.
+- Cell counts well above the plan's estimates, within the ceilings.
+- Two attempts at the clock pieces are recorded in runs/06. Holding each
+  upper clock net on Metal4 and Metal5 took them from 83 and 133 to 5 and 22.
+  Routing the top's upper clock nets ahead of all others, in a trial build,
+  left the same 22 pieces in the same places.
 
 ## Building and testing
 
@@ -89,8 +95,8 @@ The test command is:
 
     make ci
 
-It runs the model sweep, the sign-off command's lock, design, bench and
-mutants checks on both levels, the partition flow through placement, the
+It runs the model sweep, the sign-off command's lock, design, bench, mutants
+and coverage checks on both levels, the partition flow through placement, the
 equivalence check of the placed partition netlist against the RTL, the early
 sign-off of both levels, and the placed-design check, and closes with a line
 `N passed, M failed`. `.ci/run` installs what it needs and calls it.
