@@ -55,7 +55,9 @@ strip at 49.0%. We derived the outline again from the routed cell areas of run
 
 The die is 3289.92 x 2056.32 um (6.765 mm2, ratio 1.59991), with a 332.64 um
 strip and 20.16 um channels. With run 10's cell areas this gives 54.0% in the
-partition (1,409,007 um2 less 537,107) and 54.7% in the strip. A partition one
+partition (1,409,007 um2 less 537,107) and 54.7% in the strip. The routed
+run 12 came out at 53.1% and 55.0%, since the partition's cells shrank by 1.5%
+on the smaller outline. A partition one
 grid step taller would leave the strip at 61%, and one step lower would need a
 strip of 347.76 um and a wider die. This outline froze with the RTL and is never grown. The sign-off
 configurations bound ``die_area_um2`` at 6,765,129 um2 for the top and
