@@ -116,3 +116,16 @@ other nets. The routed top changed, but the check found the same 22 pieces at
 the same coordinates, so they come from the shapes around those pins and not
 from signal nets taking the tracks first. The change was not kept. A bound of
 10 mm for every net changed nothing at all.
+
+Clean rebuild (run 13). ``make signoff`` in a fresh clone of commit
+``e39ef66``, with an empty build folder, rebuilt both levels from synthesis
+and gave GDS files byte for byte equal to run 12's (same MD5 at both levels),
+then::
+
+    SIGNOFF PASS gate_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS doppler_gapfill: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    checks: 9 passed, 2 failed
+
+The two failed checks are the clock trunk checks of both levels, with the same
+5 and 22 pieces. ``lock`` is not applicable in a clone outside the project's
+folder, and passed in run 12. The whole target took 92 minutes on 8 threads.

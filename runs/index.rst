@@ -129,6 +129,16 @@ means the stage was not reached.
      - 0 (sign-off drc, both levels)
      - partition 31,354 cells, 463,576 um2, 53.1%; top 28,895 cells, 508,948 um2, strip 55.0%
 
+   * - 13
+     - both levels, ``e39ef66``, ``make signoff`` in a fresh clone
+     - GDS equal to run 12's; SIGNOFF PASS at both levels; checks 9 of 11 (clock trunks open)
+     - as run 12
+     - 0
+     - as run 12
+     - as run 12
+     - 0
+     - as run 12
+
 Records
 -------
 

@@ -26,7 +26,9 @@ The RTL is frozen at `1861a41`, and the outline with it (3289.92 x 2056.32 um,
 6.765 mm2). Layout figures come from run 12 in `runs/index.rst`, built from
 commit `972ffd0`; the row names the run or the tool where it is another.
 Both levels have SIGNOFF PASS from the sign-off command on the GDS of run 12:
-the partition with 29 checks and the top with 30, levels included. The design
+the partition with 29 checks and the top with 30, levels included. `make
+signoff` in a fresh clone of `e39ef66` (run 13) rebuilt the same GDS at both
+levels and gave SIGNOFF PASS at both again. The design
 is still open on two items of the project's own checks, the clock wire pieces
 below Metal4 (below), so it is not signed off as a whole. Every open item
 stands in `signoff/pending` (runs/06-outline-and-trunks.rst).
