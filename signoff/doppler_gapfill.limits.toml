@@ -63,3 +63,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_spectrum_cycles"
 max = 256
+
+# Outline fixed at RTL freeze: 3289.92 x 2056.32 um (1.6:1), never grown
+[[goal]]
+figure = "die_area_um2"
+max = 6765129

@@ -95,8 +95,3 @@ reason = "every packet is one beat, so TLAST carries nothing (interface note, In
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-
-# Outline frozen with the RTL (floorplan note, Outline), never to grow
-[[goal]]
-figure = "die_area_um2"
-max = 6765129

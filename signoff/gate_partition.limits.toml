@@ -24,3 +24,8 @@ uncertainty_ns = [0.05, 0.26]
 [[goal]]
 figure = "bench_refill_cycles"
 max = 900
+
+# Partition outline fixed at RTL freeze: 1634.88 x 861.84 um, never grown
+[[goal]]
+figure = "die_area_um2"
+max = 1409005

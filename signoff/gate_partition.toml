@@ -65,8 +65,3 @@ reason = "the partition has no reset synchronizer to bypass; the port keeps its 
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-
-# Outline frozen with the RTL (floorplan note, Outline), never to grow
-[[goal]]
-figure = "die_area_um2"
-max = 1409005
