@@ -1,4 +1,6 @@
 SYNTH = gatesyn tools/synth.tcl
+# Synthesis with the units kept apart, for their cell counts only.
+SYNTH_UNITS = gatesyn tools/synth_units.tcl
 PNR   = laypnr -no_init -no_splash -exit
 SIM   = poppy sim
 EQUIV = python3 tools/equiv.py
