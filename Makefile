@@ -5,7 +5,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: all synth-partition place-partition cts-partition route-partition gds-partition views-partition \
         synth-top place-top equiv-partition \
-        early-partition early-top check-floorplan-partition check-floorplan-top model-test bench ci clean FORCE
+        early-partition early-top check-floorplan-partition check-floorplan-top model-test bench ci units clean FORCE
 
 # Every layout stage is one Tcl script run by the router. It reads the previous
 # stage's database (IN_DB) or the netlist (NETLIST), and writes OUT_DB, a DEF
@@ -267,6 +267,31 @@ $(P)/equiv.passed: $(P)/place.odb $(RTL) tools/equiv.py tools/flow.mk
 	@cat $(P)/equiv.log
 	@touch $@
 
+# CELLS PER UNIT
+# Each level synthesized again with its units kept apart, for their cell
+# counts. The flow's own netlists stay flat, and the sum here comes out a little
+# above their counts, since nothing is optimized across a unit border.
+PART_UNITS := history_writer burg_estimator forward_extrapolator mac_lane reciprocal partition_sequencer \
+              sram_512x64 sram_256x32 sram_2p_256x32 clock_gate
+TOP_UNITS  := stream_input config_decoder fifo_read_side history_arbiter fft64 radix4_butterfly twiddle_rom \
+              window_rom log_power spectrum_output sram_64x64 reset_sync sync_2ff clock_gate
+U          := $(BUILD)/units
+
+units: $(U)/gate_partition/units.txt $(U)/doppler_gapfill/units.txt
+	@cat $^
+
+$(U)/gate_partition/units.txt: $(RTL) $(PART_SDC) tools/synth_units.tcl tools/flow.mk
+	@mkdir -p $(@D)
+	DESIGN=gate_partition BLACKBOXES="" RTL_FILES="$(RTL)" SDC=$(PART_SDC) UNITS="$(PART_UNITS)" \
+	LIB_FILES="$(call libs_slow,$(PART_MACROS))" STAT=$(@D)/cells.txt UNIT_REPORT=$@ \
+	$(SYNTH_UNITS) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+
+$(U)/doppler_gapfill/units.txt: $(RTL) $(TOP_SDC) tools/synth_units.tcl tools/flow.mk
+	@mkdir -p $(@D)
+	DESIGN=doppler_gapfill BLACKBOXES=gate_partition RTL_FILES="$(RTL)" SDC=$(TOP_SDC) UNITS="$(TOP_UNITS)" \
+	LIB_FILES="$(call libs_slow,$(TOP_MACROS))" STAT=$(@D)/cells.txt UNIT_REPORT=$@ \
+	$(SYNTH_UNITS) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+
 # EARLY SIGN-OFF
 # Constraints of each level before routing: the partition on the DEF that the
 # flow placed, the top on its netlist with the partition's timing views.
@@ -365,7 +390,7 @@ signoff: gds-partition views-partition gds-top
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(P) $(T) $(MODEL) $(BUILD)/signoff $(BUILD)/ci $(BUILD)/checks
+	rm -rf $(P) $(T) $(U) $(MODEL) $(BUILD)/signoff $(BUILD)/ci $(BUILD)/checks
 
 FORCE:
 
