@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and read only the requirements and the plan. They worked concrete cases
-through it and recomputed its budgets. A second review of the plan added four
-cases, listed after the first ten. Each row names the test or run that covers
-it. Bench runs are named by their ``+test=`` argument.
+Before any design work the plan went through independent review passes, which
+read only the requirements and the plan. Each pass worked concrete cases
+through the plan and recomputed its budgets. A second round of passes added
+four cases, listed after the first ten. Each row names the test or run that
+covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
