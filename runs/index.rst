@@ -139,6 +139,16 @@ means the stage was not reached.
      - 0
      - as run 12
 
+   * - 14
+     - both levels, ``49bd780`` (RTL ``1861a41``), ``make units``
+     - synthesis with every unit kept apart
+     - 
+     - 
+     - 
+     - 
+     - 
+     - partition 26,910 cells, top 23,738 cells (flat 26,280 and 23,332)
+
 Records
 -------
 
@@ -150,3 +160,4 @@ Records
    04-top-back-end
    05-signoff-7bd21c7
    06-outline-and-trunks
+   07-cells-per-unit
