@@ -1,0 +1,694 @@
+Integration notes
+=================
+
+``doppler_gapfill`` is placed in the scanner as one hard macro of 3289.92 x
+2056.32 um. It holds four copies of the hardened partition ``gate_partition``
+in a 2x2 grid, a strip of top-level logic 332.64 um high across the full width
+between the north and south rows, and 18 SRAMs. The beamformer stream and the
+clocks enter on the west edge, and the spectrum leaves on the east edge. The
+block routes on Metal1 to TopMetal2. The scanner routes its own nets over it
+on the reserved Metal5 tracks and connects VDD and VSS on the TopMetal2
+straps.
+
+Layout figures below come from run 12 of the run table (commit ``972ffd0``,
+RTL ``1861a41``), read from its routed databases. Both levels have SIGNOFF
+PASS on that run, but the design is not signed off as a whole while the items
+under Open items stand. The figures that the last closure run will change are
+kept together under Results.
+
+Placement inside the block
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 30 34
+
+   * - instance
+     - orientation
+     - lower left corner (um)
+     - place
+   * - ``u_partition_0``
+     - R0
+     - 0, 1194.48
+     - north-west
+   * - ``u_partition_1``
+     - MY
+     - 1655.04, 1194.48
+     - north-east
+   * - ``u_partition_2``
+     - MX
+     - 0, 0
+     - south-west
+   * - ``u_partition_3``
+     - R180
+     - 1655.04, 0
+     - south-east
+
+The strip runs from y = 861.84 to 1194.48 um, and the channel between west and
+east partitions is 20.16 um wide. Every partition has its pins on the edge
+that faces the strip, near the vertical centre line of the die.
+
+Pins
+----
+
+All signal pins of the block are Metal3 shapes of 0.72 x 0.20 um on the
+strip's ends. The exact shapes are in the abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 10 36
+
+   * - ports
+     - edge
+     - layer
+     - y of the pin centres (um)
+   * - ``clk_core``, ``clk_bf``
+     - west
+     - Metal3
+     - 1019.76, 1026.48
+   * - ``rst_core_n``, ``rst_bf_n``
+     - west
+     - Metal3
+     - 967.68, 977.76
+   * - ``s_axis_tdata[31:0]``, ``s_axis_tuser[9:0]``
+     - west
+     - Metal3
+     - 969.36 to 1065.12
+   * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``
+     - west
+     - Metal3
+     - 1043.28, 1046.64, 1155.84
+   * - ``scan_en``, ``test_mode``
+     - west
+     - Metal3
+     - 1055.04, 1018.08
+   * - ``scan_in[43:0]``
+     - west
+     - Metal3
+     - 871.92 to 1184.40
+   * - ``m_axis_tdata[15:0]``, ``m_axis_tlast``
+     - east
+     - Metal3
+     - 971.04 to 1014.72
+   * - ``m_axis_tvalid``, ``m_axis_tready``
+     - east
+     - Metal3
+     - 964.32, 966.00
+   * - ``scan_out[43:0]``
+     - east
+     - Metal3
+     - 871.92 to 1184.40
+   * - ``VDD``, ``VSS``
+     - full width
+     - TopMetal2
+     - straps, see Supplies
+
+The ports and their meaning are in the interface note. The partition has all
+152 signal pins on its south edge (as drawn for the north-west place), on
+Metal4, 0.20 x 0.72 um, between x = 1240.32 and 1624.80 um. Its supply pins
+are TopMetal1 straps over its full height.
+
+Clocks and constraints
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 40
+
+   * - clock
+     - func
+     - shift
+     - registers
+   * - ``clk_core``
+     - 117.5 MHz, 8.51 ns
+     - 25 MHz, 40 ns
+     - everything but the input side, all four partitions
+   * - ``clk_bf``
+     - 80 MHz, 12.5 ns
+     - 25 MHz, 40 ns
+     - input registers and the write side of the input FIFO
+
+The two clocks are asynchronous in both modes. The constraints are in
+``constraints/``. ``doppler_gapfill.func.sdc`` and
+``doppler_gapfill.shift.sdc`` set the mode and read the shared
+``doppler_gapfill.sdc``, and the partition has the same three files. They set:
+
+* setup uncertainty 0.26 ns and hold uncertainty 0.05 ns on both clocks
+* derates of 0.95 early and 1.05 late on cells and nets
+* ``scan_en`` and ``test_mode`` as constants of each mode
+* a ``sg13g2_buf_2`` driving every input and 20 fF on every output
+* the port budgets below
+* 8.0 ns without clock latency, and no hold check, on the crossings between
+  the clocks (Gray pointers, flush handshake, reset levels and FIFO words) and
+  from the reset ports
+
+Every exception has its reason beside it in the SDC. Run 12 counted 14
+exceptions at the top and 4 in the partition. The skew within a domain, over
+every sink including the partitions' registers and the memory clock pins, is
+held to 0.6 ns at every corner.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+on the second edge of its own clock. Both clocks must run during and after a
+reset. At power-up the scanner should:
+
+#. Run both clocks, with ``scan_en`` and ``test_mode`` low.
+#. Hold ``rst_core_n`` and ``rst_bf_n`` low together for at least 3
+   ``clk_core`` and 2 ``clk_bf`` cycles. The FIFO's control registers are
+   cleared only while both are low.
+#. Release both, in either order.
+#. Wait for ``s_axis_tready``. Each partition first writes zeros through both
+   history memories (512 cycles), so ready rises about 524 ``clk_core``
+   cycles after ``rst_core_n`` rises.
+#. Send the configuration writes, then samples, gap starts and line starts.
+
+Either reset may also be asserted alone at any time, with these minimum
+lengths (specification, Resets, which also gives the outcome at the ports):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - reset
+     - minimum low time
+     - ports
+   * - ``rst_core_n``
+     - 3 ``clk_core`` cycles (25.5 ns)
+     - ``m_axis_tvalid`` low at once, ``s_axis_tready`` low from the third
+       ``clk_bf`` edge, high again about 524 ``clk_core`` cycles after the
+       release
+   * - ``rst_bf_n``
+     - 2 ``clk_bf`` cycles (25 ns)
+     - ``s_axis_tready`` low at once, high again 17 ``clk_core`` cycles after
+       the release
+   * - both, at power-up
+     - an overlap of 3 ``clk_core`` and 2 ``clk_bf`` cycles
+     - as for a core reset
+
+A core reset clears the whole core side, the FIFO and every gate's history. A
+beamformer reset clears the input registers and the FIFO, and packets still in
+the FIFO are lost. In ``test_mode`` the reset synchronizers are bypassed and
+the tester drives the resets directly, changing them only while both clocks
+are stopped.
+
+Port budgets
+------------
+
+The scanner's share of each stream period is the delay outside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 25 25
+
+   * - ports
+     - clock
+     - outside, func (max)
+     - outside, shift (max)
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``s_axis_tvalid`` (in)
+     - ``clk_bf``
+     - 5.6 ns of 12.5 ns (45%)
+     - 18.0 ns of 40 ns (45%)
+   * - ``s_axis_tready`` (out)
+     - ``clk_bf``
+     - 5.6 ns
+     - 16.0 ns (40%)
+   * - ``m_axis_tready`` (in)
+     - ``clk_core``
+     - 3.4 ns of 8.51 ns (40%)
+     - 18.0 ns
+   * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid`` (out)
+     - ``clk_core``
+     - 3.4 ns
+     - 16.0 ns
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``clk_bf``
+     - not timed
+     - 18.0 ns in, 16.0 ns out
+   * - ``scan_in[43:4]``, ``scan_out[43:4]``
+     - ``clk_core``
+     - not timed
+     - 18.0 ns in, 16.0 ns out
+   * - ``rst_core_n``, ``rst_bf_n``
+     - none
+     - at most 8.0 ns to every register they reach
+     - as func
+
+The minimum delay outside is 0 on every port, so hold is checked with the
+scanner's path taken as zero. Both budgets count from the mean arrival of the
+port's clock at the block's own registers of that clock, at each corner, not
+from the clock pin. The scanner's share therefore begins where the block's
+clock tree ends. Sign-off also holds the registers on port paths within 2% of
+the period or 300 ps of that mean.
+
+Inside the block, the partition ports are registered on the partition side,
+and the side that captures a path between the levels gets 2.0 ns from the
+partition pin to its register.
+
+Scan
+----
+
+Every register is a scan flop, and every clock gate is ``sg13g2_slgcp_1``
+behind the ``clock_gate`` wrapper, held open by ``scan_en``. The flops are
+swapped after the floorplan and stitched by location after a first global
+placement (``flow/common/scan_swap.tcl`` and ``scan_stitch.tcl``), and every
+chain holds one clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 14 15 15
+
+   * - chains
+     - ports
+     - clock
+     - flops
+     - longest
+   * - top, 4 chains
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``clk_bf``
+     - 1,426
+     - 357
+   * - top, 8 chains
+     - ``scan_in[11:4]``, ``scan_out[11:4]``
+     - ``clk_core``
+     - 2,917
+     - 365
+   * - partition n, 8 chains each
+     - ``scan_in[8n+19:8n+12]``, ``scan_out[8n+19:8n+12]``
+     - ``clk_core``
+     - 3,193 each
+     - 400
+
+That is 44 chains and 17,115 flops (run 12). In shift mode ``scan_en`` and
+``test_mode`` are both 1 and the tester drives 25 MHz on both clock ports, so
+a full load takes 400 shifts (16 us). ``test_mode`` bypasses the reset
+synchronizers and has no other use. The partition's ``test_mode`` pin is not
+read, since its reset comes from the top's synchronizer. In functional mode
+both are 0 and the scan ports are not timed.
+
+The scan shift simulation pushes a pattern through every chain of the final
+netlists of both levels (``make check-scan-partition``, ``check-scan-top``).
+The constraints time two modes, func and shift. A capture cycle (``scan_en``
+low with ``test_mode`` high) has no mode of its own, and no capture pattern
+has been simulated.
+
+Supplies
+--------
+
+The block has one supply domain, VDD and VSS at 1.2 V nominal (1.08 V at the
+slow corner). Its supply pins are horizontal TopMetal2 straps over the full
+die width:
+
+* 4 um wide, 68 for each net
+* VDD centred at y = 7.56 + 30.24 k um and VSS 15.12 um above each VDD strap
+  (k = 0 to 67), so neighbouring straps are 11.12 um apart
+* each strap a pin over its full length, which the scanner joins at either
+  edge
+
+The kit asks 5 um between TopMetal2 lines that are wider than 5 um and run side
+by side for more than 50 um (TM2.bR). The block's straps stay under that
+width, so a wide line of the scanner's grid only needs 5 um from them.
+
+Below TopMetal2 the strip has Metal1 rails, Metal4 and Metal5 straps and
+TopMetal1 straps of its own. The Metal1 rails and Metal5 straps of the strip
+end on the west and east edges between y = 865 and 1191 um, where the routed
+DEF shows them as VDD and VSS pins too. They need no connection. The partitions
+take their supply on TopMetal1 straps (4 um, pitch 60.48 um, 27 for each net),
+which the top's TopMetal2 straps cross and join.
+
+The static IR drop limit is 3% per rail, shared as 2% inside a partition and
+1% at the top, since the drops of the levels add. Each level was analysed at
+the workload's power with ideal supplies at its own straps, TopMetal1 for the
+partition and TopMetal2 for the top. The figures under Results therefore leave
+out everything above the top's straps, the scanner's grid, bumps and package
+included.
+
+Reserved Metal5 tracks
+----------------------
+
+Every fourth Metal5 track across the block belongs to the scanner, partitions
+included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - layer, direction
+     - Metal5, horizontal
+   * - track pitch, wire width
+     - 0.42 um, 0.20 um (the kit's)
+   * - origin
+     - the block's lower left corner, tracks at y = 0.42 n um
+   * - reserved tracks
+     - n = 4k + 2, the third of every four, at y = 0.84 + 1.68 k um
+   * - count and extent
+     - 1,224 tracks (k = 0 to 1223), each over the full width from x = 0 to
+       3289.92 um
+   * - in the block
+     - an obstruction one wire wide on every reserved track, at both levels
+       (``flow/common/rules.tcl``, on the grid of ``flow/common/tracks.tcl``)
+
+The partitions sit on a 15.12 um grid in y (nine reserved pitches), and every
+partition is a multiple of 15.12 um high. A partition's own 513 reserved
+tracks, counted from its own origin, therefore land on the top's in all four
+copies, mirrored or not. The block's Metal5 supply straps lie midway between
+two reserved tracks, and no via of the block reaches Metal5 on a reserved
+track. A scanner net on a reserved track can cross the whole block from west
+to east, but it cannot connect to anything inside.
+
+Manufacturability rules
+-----------------------
+
+The rule script ``flow/common/rules.tcl`` reads the installed kit and applies
+the rules at both levels at build time. ``scripts/check_routed_rules.tcl``
+then checks them on the routed databases (``make check-rules-partition`` and
+``make check-rules-top``, both part of ``make checks``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 34 16
+
+   * - rule
+     - applied
+     - checked on the routed database
+     - run 12
+   * - one site of padding on each side of every flip-flop and every cell
+       with five or more signal pins
+     - list of 21 masters taken from the kit's Liberty, placement padding of
+       0.48 um on each side
+     - every listed cell has a free site on both sides (fill counts as free),
+       and the list equals the one that the flow padded
+     - pass at both levels
+   * - every fourth Metal5 track reserved
+     - an obstruction on each reserved track
+     - every Metal5 wire and via of the block, signal and supply, stays
+       farther from a reserved track than the kit's spacing; each partition
+       copy's tracks land on the top's
+     - pass at both levels and for all four copies
+   * - clock nets above the leaf level on Metal4 and Metal5 only
+     - the router's clock layer range, and a layer range of its own for each
+       upper clock net
+     - nets are traced from the clock ports through buffers, inverters and
+       clock gates. A net that reaches no register clock pin, or that reaches
+       a partition clock pin, has no wire below Metal4 but pin stubs within
+       0.5 um of a cell
+     - fail, 5 pieces in the partition and 22 at the top (Open items)
+
+Results
+-------
+
+These are the figures that the closure runs change. Each row names the run
+that made it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 20 28 10
+
+   * - figure
+     - target
+     - partition
+     - top or whole block
+     - run
+   * - setup slack, slow corner, 5% OCV
+     - 0 or more
+     - +0.288 ns (sign-off)
+     - +1.161 ns (sign-off), +0.117 ns flat
+     - 12
+   * - hold slack, slow and fast corners
+     - 0 or more
+     - +0.050 ns (sign-off)
+     - +0.022 ns (sign-off), +0.012 ns flat at fast
+     - 12
+   * - skew of ``clk_core`` over all sinks, flat
+     - 0.6 ns
+     - 
+     - 0.266 ns slow, 0.140 ns fast (``clk_bf`` 0.063 ns)
+     - 12
+   * - static IR drop, VDD
+     - 2% partition, 1% top
+     - 0.061%
+     - 0.052% (0.113% for both levels)
+     - 12
+   * - static IR drop, VSS
+     - 2% partition, 1% top
+     - 0.058%
+     - 0.057% (0.115% for both levels)
+     - 12
+   * - power on the workload, typical corner
+     - 
+     - 23.9 mW
+     - 119.9 mW for the whole block
+     - 12
+   * - utilization (cells over free core area)
+     - 56%
+     - 53.1% routed
+     - strip 55.0% routed
+     - 12
+   * - cells at synthesis
+     - about 17,000 and 14,000 (plan)
+     - 26,280
+     - 23,332
+     - 12
+   * - cells routed
+     - 
+     - 31,354
+     - 28,895
+     - 12
+   * - clock wire pieces below Metal4
+     - none
+     - 5
+     - 22
+     - 12
+   * - DRC
+     - none
+     - 0
+     - 0
+     - 12
+
+Power is that of the testbench's workload run, from the gap start to the end
+of the display line, on the final netlists with extracted parasitics. The
+whole block's figure includes the four partitions.
+
+Size by unit
+------------
+
+The plan estimated about 17,000 cells for the partition and 14,000 for the
+top, and gives no estimate per unit. Synthesis gives 26,280 and 23,332 (run
+12). The flow synthesizes each level flat, so we synthesized both levels again
+with every unit kept apart (``make units``, run 14) to see where the cells
+are. The counts include each unit's registers, its clock gates and, for a
+wrapper, its memory macro. Register counts are flip-flops before the scan
+swap.
+
+.. list-table:: Partition
+   :header-rows: 1
+   :widths: 30 10 11 49
+
+   * - unit
+     - cells
+     - registers
+     - what sets the size
+   * - ``mac_lane``, 2 copies
+     - 8,788
+     - 740
+     - four signed 16x14 multipliers a lane, with operand, product and sum
+       registers (370 a lane)
+   * - ``forward_extrapolator``
+     - 7,185
+     - 812
+     - its own bank of eight 16+16-bit coefficients and the newest eight
+       14+14-bit samples in flip-flops, operand selection for every product of both
+       lanes from any bank entry with a normalizing shift, two 38-bit
+       accumulators, and a variable shift, limit and rounding of the sum in
+       one stage
+   * - ``burg_estimator``, its own logic
+     - 4,648
+     - 575
+     - 36-bit correlation and energy sums, the lane operands shared with the
+       extrapolator, error rounding, the limit on k, and the commit buffer
+   * - ``reciprocal``
+     - 1,401
+     - 156
+     - normalizing shifts of three 34-bit sums and a two-bit-a-cycle divider
+   * - ``history_writer``
+     - 3,957
+     - 611
+     - 32 write pointers in flip-flops read by three requesters, the window
+       request queue, a two-word 64-bit buffer for the estimator's samples,
+       and 64-bit data and masks arbitrated onto two memories
+   * - ``partition_sequencer``
+     - 88
+     - 22
+     - 
+   * - memory wrappers, 4 (macros included)
+     - 772
+     - 229
+     - read data registered as it leaves each macro
+   * - ``gate_partition`` itself
+     - 71
+     - 52
+     - 
+   * - units kept apart (run 14)
+     - 26,910
+     - 3,197
+     - 
+   * - flat synthesis (run 12)
+     - 26,280
+     - 3,193
+     - plan: about 17,000
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 30 10 11 49
+
+   * - unit
+     - cells
+     - registers
+     - what sets the size
+   * - ``radix4_butterfly`` with its twiddle table
+     - 8,627
+     - 584
+     - four 24+24-bit inputs, 26-bit sums, the three-product twiddle multiply
+       (one 23x15 and two 22x16 products), rounding and saturation
+   * - ``fft64``, its own logic
+     - 3,519
+     - 309
+     - window multiply (two 16x17 products), stage sequencing, and the
+       buffers' address and 48-bit data paths
+   * - ``window_rom``
+     - 189
+     - 0
+     - 
+   * - FFT buffer wrappers, 2 (macros included)
+     - 442
+     - 130
+     - read data registered as it leaves each macro
+   * - ``log_power``
+     - 3,369
+     - 274
+     - six 12x12 products for two 24-bit squares, a 51-bit sum, and a
+       leading-one search and normalizing shift over 49 bits
+   * - ``history_arbiter``
+     - 2,467
+     - 1,095
+     - 12 slot words and 4 response registers of 64 bits, in flip-flops
+   * - ``config_decoder`` with the FIFO read side
+     - 2,142
+     - 248
+     - a 32-way selection of 42-bit FIFO words, head registers, decode,
+       configuration registers and hold rules
+   * - ``stream_input``
+     - 1,600
+     - 1,422
+     - the 32 FIFO words of 42 bits in flip-flops, one clock gate a word
+   * - ``spectrum_output``
+     - 1,345
+     - 305
+     - a 16-entry queue of 17 bits and its read selection
+   * - ``reset_sync``, 4
+     - 16
+     - 8
+     - 
+   * - ``doppler_gapfill`` itself, with the four partition boxes
+     - 22
+     - 0
+     - 
+   * - units kept apart (run 14)
+     - 23,738
+     - 4,375
+     - 
+   * - flat synthesis (run 12)
+     - 23,332
+     - 4,343
+     - plan: about 14,000
+
+With the units kept apart the partition has 630 more cells (2.4%) and the top
+406 more (1.7%), because flat synthesis shares and removes logic across unit
+borders. Flat synthesis also keeps 4 and 32 registers fewer.
+
+In the partition the arithmetic dominates. The two MAC lanes alone are half of
+the plan's estimate, and with one lane (run 04) the partition still came to
+21,259 cells. The other large part is the extrapolator, whose operand
+selection is built for every product of both lanes and whose sum path is 38
+bits wide. At the top the FFT is 54% of the cells. Its datapath carries 24+24
+bits with three wide twiddle products, and the log-power stage adds the two
+24-bit squares. About 2,600 of the top's registers hold data that has no
+macro of its own (1,344 in the FIFO, 1,024 in the arbiter and 272 in the
+output queue).
+
+This gives the corrected planned size: about 26,300 cells a partition and
+23,300 at the top at synthesis. Placement, the clock trees and repair add 19%
+in the partition and 24% at the top, so run 12 routed 31,354 and 28,895 cells,
+154,311 in all (about 154,000). Both levels stay within the cell ceilings
+of their limits (34,000 and 28,000). The partition's utilization came out at
+53.1% routed against its 56% target (run 12), which the routed floorplan check
+accepts within 53% to 59%. The closure run may change it.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views for the scanner to ``build/handoff/``.
+``manifest.txt`` there lists every file with its size and checksum and the
+commit it was built from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - content
+   * - ``doppler_gapfill.gds``
+     - the block's layout, with the partitions, memories and cells merged in
+   * - ``doppler_gapfill.lef``
+     - abstract of the block: outline, pins and obstructions
+   * - ``doppler_gapfill_slow.lib``, ``doppler_gapfill_typ.lib``,
+       ``doppler_gapfill_fast.lib``
+     - timing models of the block at 1.08 V and 125 C, 1.20 V and 25 C, and
+       1.32 V and -40 C
+   * - ``doppler_gapfill.v``
+     - routed netlist of the top, with the partitions as instances
+   * - ``doppler_gapfill.spef``
+     - parasitics of the top's routed layout
+   * - ``gate_partition.gds``, ``gate_partition.lef``
+     - layout and abstract of the partition
+   * - ``gate_partition_slow.lib``, ``gate_partition_typ.lib``,
+       ``gate_partition_fast.lib``
+     - timing models of the partition at the same corners
+   * - ``gate_partition.v``, ``gate_partition.spef``
+     - routed netlist and parasitics of the partition
+   * - ``doppler_gapfill.func.sdc``, ``doppler_gapfill.shift.sdc``
+     - constraints of the block in each mode
+   * - ``scan_chains.txt``
+     - every chain with its ports, clock, length and flops in shift order,
+       the partitions' chains included
+   * - ``rules/``
+     - the manufacturability rule script, the track grid and the routed-rules
+       check (``rules.tcl``, ``tracks.tcl``, ``check_routed_rules.tcl``)
+   * - ``manifest.txt``
+     - the list of the files above
+
+Open items
+----------
+
+The first three items stand in ``signoff/pending`` with their figures.
+
+* Clock wire pieces below Metal4 on nets above the leaf level: 5 in the
+  partition (pin access jogs on Metal3 of up to 1.9 um) and 22 at the top
+  (Metal3 detours of up to 6 um in the crowded strip). Two attempts are
+  recorded with run 12.
+* Partition cells at synthesis above the plan's estimate (26,280 against
+  17,000), within the ceiling.
+* Top cells at synthesis above the plan's estimate (23,332 against 14,000),
+  within the ceiling.
+* The committed SDC files take the reference of the port budgets from a helper
+  of the sign-off installation (``/opt/signoff/sdc.tcl``), which the scanner's
+  tools do not have. The hand-off constraints must carry that reference
+  written out.
+* No constraint mode covers a capture cycle, and no capture pattern has been
+  simulated (Scan).
+* The figures under Results are those of run 12 and are to be replaced by the
+  closure run's.
