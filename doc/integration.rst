@@ -162,7 +162,7 @@ reset. At power-up the scanner should:
 #. Wait for ``s_axis_tready``. Each partition first writes zeros through both
    history memories (512 cycles), so ready rises about 524 ``clk_core``
    cycles after ``rst_core_n`` rises.
-#. Send the configuration writes, then samples, gap starts and line starts.
+#. Send any configuration writes, then samples, gap starts and line starts.
 
 Either reset may also be asserted alone at any time, with these minimum
 lengths (specification, Resets, which also gives the outcome at the ports):
@@ -236,12 +236,13 @@ The scanner's share of each stream period is the delay outside the block.
      - at most 8.0 ns to every register they reach
      - as func
 
-The minimum delay outside is 0 on every port, so hold is checked with the
-scanner's path taken as zero. Both budgets count from the mean arrival of the
-port's clock at the block's own registers of that clock, at each corner, not
-from the clock pin. The scanner's share therefore begins where the block's
-clock tree ends. Sign-off also holds the registers on port paths within 2% of
-the period or 300 ps of that mean.
+The minimum delay outside is 0 on every stream and scan port, so hold is
+checked with the scanner's path taken as zero. The budgets count from the mean
+arrival of the port's clock at the block's own registers of that clock, at
+each corner, not from the clock pin. At the scanner's level the 5.6 ns and
+3.4 ns therefore start at the clock edge on the block's clock pin plus the
+block's mean insertion delay. Sign-off also holds the registers on port paths
+within 2% of the period or 300 ps of that mean.
 
 Inside the block, the partition ports are registered on the partition side,
 and the side that captures a path between the levels gets 2.0 ns from the
@@ -304,12 +305,13 @@ die width:
 * 4 um wide, 68 for each net
 * VDD centred at y = 7.56 + 30.24 k um and VSS 15.12 um above each VDD strap
   (k = 0 to 67), so neighbouring straps are 11.12 um apart
-* each strap a pin over its full length, which the scanner joins at either
-  edge
+* each strap a pin over its full length, which the scanner can join at
+  either edge
 
-The kit asks 5 um between TopMetal2 lines that are wider than 5 um and run side
-by side for more than 50 um (TM2.bR). The block's straps stay under that
-width, so a wide line of the scanner's grid only needs 5 um from them.
+The kit asks 5 um between TopMetal2 lines where one is wider than 5 um and
+they run side by side for more than 50 um (TM2.bR). A wide line of the
+scanner's grid beside a strap must keep that distance. The block's own straps
+stay under that width, so the rule does not arise between them.
 
 Below TopMetal2 the strip has Metal1 rails, Metal4 and Metal5 straps and
 TopMetal1 straps of its own. The Metal1 rails and Metal5 straps of the strip
@@ -386,7 +388,7 @@ then checks them on the routed databases (``make check-rules-partition`` and
    * - every fourth Metal5 track reserved
      - an obstruction on each reserved track
      - every Metal5 wire and via of the block, signal and supply, stays
-       farther from a reserved track than the kit's spacing; each partition
+       farther from a reserved track than the kit's spacing. Each partition
        copy's tracks land on the top's
      - pass at both levels and for all four copies
    * - clock nets above the leaf level on Metal4 and Metal5 only
@@ -396,13 +398,13 @@ then checks them on the routed databases (``make check-rules-partition`` and
        clock gates. A net that reaches no register clock pin, or that reaches
        a partition clock pin, has no wire below Metal4 but pin stubs within
        0.5 um of a cell
-     - fail, 5 pieces in the partition and 22 at the top (Open items)
+     - fail at both levels (Results, Open items)
 
 Results
 -------
 
-These are the figures that the closure runs change. Each row names the run
-that made it.
+These are the figures that the closure runs change, apart from the size and
+utilization under Size by unit. Each row names the run that made it.
 
 .. list-table::
    :header-rows: 1
@@ -442,21 +444,6 @@ that made it.
      - 
      - 23.9 mW
      - 119.9 mW for the whole block
-     - 12
-   * - utilization (cells over free core area)
-     - 56%
-     - 53.1% routed
-     - strip 55.0% routed
-     - 12
-   * - cells at synthesis
-     - about 17,000 and 14,000 (plan)
-     - 26,280
-     - 23,332
-     - 12
-   * - cells routed
-     - 
-     - 31,354
-     - 28,895
      - 12
    * - clock wire pieces below Metal4
      - none
@@ -621,12 +608,40 @@ macro of its own (1,344 in the FIFO, 1,024 in the arbiter and 272 in the
 output queue).
 
 This gives the corrected planned size: about 26,300 cells a partition and
-23,300 at the top at synthesis. Placement, the clock trees and repair add 19%
-in the partition and 24% at the top, so run 12 routed 31,354 and 28,895 cells,
-154,311 in all (about 154,000). Both levels stay within the cell ceilings
-of their limits (34,000 and 28,000). The partition's utilization came out at
-53.1% routed against its 56% target (run 12), which the routed floorplan check
-accepts within 53% to 59%. The closure run may change it.
+23,300 at the top at synthesis, and about 154,000 routed cells in all once
+placement, the clock trees and repair have added theirs. Both levels stay
+within the cell ceilings of their limits. The routed figures and the
+utilization below may change with the closure run.
+
+.. list-table:: Size and utilization
+   :header-rows: 1
+   :widths: 30 22 16 20 12
+
+   * - figure
+     - target or plan
+     - partition
+     - top
+     - run
+   * - cells at synthesis, flat
+     - about 17,000 and 14,000 (plan), ceilings 34,000 and 28,000
+     - 26,280
+     - 23,332
+     - 12
+   * - cells routed
+     - 
+     - 31,354
+     - 28,895
+     - 12
+   * - routed cells of the whole block
+     - 
+     - 
+     - 154,311 (four partitions and the top)
+     - 12
+   * - utilization, standard cells over the core less memories and halos
+     - 56%, routed check 53% to 59%
+     - 53.1% routed
+     - strip 55.0% routed
+     - 12
 
 Hand-off views
 --------------
@@ -674,21 +689,19 @@ commit it was built from.
 Open items
 ----------
 
-The first three items stand in ``signoff/pending`` with their figures.
+The first two items stand in ``signoff/pending`` with their figures.
 
-* Clock wire pieces below Metal4 on nets above the leaf level: 5 in the
-  partition (pin access jogs on Metal3 of up to 1.9 um) and 22 at the top
-  (Metal3 detours of up to 6 um in the crowded strip). Two attempts are
-  recorded with run 12.
-* Partition cells at synthesis above the plan's estimate (26,280 against
-  17,000), within the ceiling.
-* Top cells at synthesis above the plan's estimate (23,332 against 14,000),
-  within the ceiling.
-* The committed SDC files take the reference of the port budgets from a helper
+* Clock wire pieces below Metal4 on nets above the leaf level, at both levels
+  (Results). In the partition they are pin access jogs on Metal3 of up to
+  1.9 um, and at the top Metal3 detours of up to 6 um in the crowded strip.
+  Two attempts to remove them are recorded with run 12.
+* Cells at synthesis above the plan's estimates at both levels, within the
+  ceilings (Size by unit).
+* The committed SDC files take the reference of the port budgets from a script
   of the sign-off installation (``/opt/signoff/sdc.tcl``), which the scanner's
   tools do not have. The hand-off constraints must carry that reference
   written out.
 * No constraint mode covers a capture cycle, and no capture pattern has been
   simulated (Scan).
-* The figures under Results are those of run 12 and are to be replaced by the
-  closure run's.
+* The figures under Results and the routed size and utilization are those of
+  run 12 and are to be replaced by the closure run's.
