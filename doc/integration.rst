@@ -14,7 +14,7 @@ Layout figures below come from run 12 of the run table (commit ``972ffd0``,
 RTL ``1861a41``), read from its routed databases. Both levels have SIGNOFF
 PASS on that run, but the design is not signed off as a whole while the items
 under Open items stand. The figures that the last closure run will change are
-kept together under Results.
+kept in the table under Results and in the size table under Size by unit.
 
 Placement inside the block
 --------------------------
@@ -464,8 +464,9 @@ Size by unit
 ------------
 
 The plan estimated about 17,000 cells for the partition and 14,000 for the
-top, and gives no estimate per unit. Synthesis gives 26,280 and 23,332 (run
-12). The flow synthesizes each level flat, so we synthesized both levels again
+top, and gives no estimate per unit. The flat synthesis of run 12 comes out
+about 9,300 cells above the estimate at each level. The flow synthesizes each
+level flat, so we synthesized both levels again
 with every unit kept apart (``make units``, run 14) to see where the cells
 are. The counts include each unit's registers, its clock gates and, for a
 wrapper, its memory macro. Register counts are flip-flops before the scan
