@@ -464,13 +464,12 @@ Size by unit
 ------------
 
 The plan estimated about 17,000 cells for the partition and 14,000 for the
-top, and gives no estimate per unit. The flat synthesis of run 12 comes out
-about 9,300 cells above the estimate at each level. The flow synthesizes each
-level flat, so we synthesized both levels again
-with every unit kept apart (``make units``, run 14) to see where the cells
-are. The counts include each unit's registers, its clock gates and, for a
-wrapper, its memory macro. Register counts are flip-flops before the scan
-swap.
+top, and gives no estimate per unit. The flow's flat synthesis of run 12
+comes out about 9,300 cells above the estimate at each level, and its report
+has no units. We therefore synthesized both levels again with every unit kept
+apart (``make units``, run 14). The counts include each unit's registers, its
+clock gates and, for a wrapper, its memory macro. Register counts are
+flip-flops before the scan swap.
 
 .. list-table:: Partition
    :header-rows: 1
