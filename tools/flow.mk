@@ -3,6 +3,9 @@ PNR   = laypnr -no_init -no_splash -exit
 SIM   = poppy sim
 EQUIV = python3 tools/equiv.py
 
+# Commands behind the four lines above
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
+
 # The router's tree builder trades skew for slack unless it is bounded, which
 # would clock the memories 0.7 ns ahead of the registers.
 CTS_ARGS = -max_skew 0.2
