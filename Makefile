@@ -328,6 +328,12 @@ bench:
 	done; \
 	exit $$failed
 
+# TOOLS
+# The commands that the flow and its checks call, for CI to look for.
+.PHONY: tools
+tools:
+	@echo $(TOOL_COMMANDS) signoff openroad klayout verilator
+
 # CI
 # Every step runs, also after one has failed, with its output in build/ci.
 CI_STEPS := model-test bench place-partition equiv-partition early-partition check-floorplan-partition \
