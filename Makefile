@@ -55,7 +55,7 @@ PART_LEFS   := $(foreach macro,$(PART_MACROS),$(SRAM)/lef/$(macro).lef)
 COMMON      := flow/common/open.tcl flow/common/rules.tcl $(CELL_LIB) $(RC_SCRIPT) tools/flow.mk
 
 # Outline of the north-west copy, memory halo and placement density.
-PART_SETTINGS := PARTITION_WIDTH=1634.88 PARTITION_HEIGHT=861.84 MACRO_HALO=20 PLACE_DENSITY=0.62 \
+PART_SETTINGS := PARTITION_WIDTH=1634.88 PARTITION_HEIGHT=861.84 MACRO_HALO=20 PLACE_DENSITY=0.62 PLACE_PADDING=2 \
                  TOP_ROUTING_LAYER=TopMetal1 SCAN_CHAINS="clk 0 8"
 
 part_env = DESIGN=gate_partition SDC=$(PART_SDC) LIB_FILES="$(call libs_slow,$(PART_MACROS))" \
