@@ -65,7 +65,7 @@ synth-partition: $(P)/synth.v
 place-partition: $(P)/place.odb
 cts-partition: $(P)/cts.odb
 route-partition: $(P)/route.odb
-gds-partition: $(P)/final.gds
+gds-partition: $(P)/final.gds $(P)/grt.png
 views-partition: $(P)/views/gate_partition.lef
 
 $(P)/synth.hash: FORCE $(RTL) $(PART_SDC) tools/synth.tcl tools/flow.mk
@@ -122,7 +122,7 @@ PART_BACK := SETUP_MARGIN=0.2 HOLD_MARGIN=0.1 CTS_ARGS="$(CTS_ARGS)" \
 # leaves. Without the file the router chooses their layers.
 NET_LAYERS := $(wildcard tools/net_layers.tcl)
 
-BACK_COMMON := flow/common/open_corners.tcl flow/common/stage_report.tcl flow/common/tree_constraints.tcl \
+BACK_COMMON := flow/common/open_corners.tcl flow/common/stage_report.tcl flow/common/tree_constraints.tcl flow/common/clock_access.tcl flow/common/route_overflow.tcl \
                flow/common/clock_nets.tcl $(call cell_lib,fast_1p32V_m40C) $(NET_LAYERS)
 
 part_back_env = DESIGN=gate_partition SDC=$(PART_SDC) LIB_FILES= MACRO_LEFS="$(PART_LEFS)" RCX_RULES=$(RCX_RULES) \
@@ -143,16 +143,27 @@ $(P)/grt.hash: FORCE $(P)/cts.odb flow/partition/grt.tcl $(PART_SDC) $(COMMON) $
 
 $(P)/grt.odb: $(P)/grt.hash
 	@mkdir -p $(P)/grt
-	$(part_back_env) IN_DB=$(P)/cts.odb OUT_DB=$@ OUT_DEF=$(P)/grt.def REPORTS=$(P)/grt \
+	$(part_back_env) IN_DB=$(P)/cts.odb OUT_DB=$@ OUT_DEF=$(P)/grt.def OUT_GUIDES=$(P)/grt.guide REPORTS=$(P)/grt \
 	$(PNR) flow/partition/grt.tcl > $(P)/grt/log.txt 2>&1 || { tail -20 $(P)/grt/log.txt; exit 1; }
 	@grep -E '^(slow|fast|overflow) ' $(P)/grt/log.txt
 
-$(P)/route.hash: FORCE $(P)/grt.odb flow/partition/route.tcl $(PART_SDC) $(COMMON) $(BACK_COMMON)
+$(P)/grt.guide: $(P)/grt.odb
+	@test -f $@
+
+# Picture of the gcell edges that the first global route after the tree left
+# over their adjusted capacity, on the macros' outlines.
+$(P)/grt.png: $(P)/grt.odb flow/common/congestion_picture.py
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(PART_LEFS)" IN_DEF=$(P)/grt.def REPORT=$(P)/grt/congestion.rpt \
+	OUT_IMAGE=$@ $(PYTHON_LAYOUT) flow/common/congestion_picture.py > $(P)/grt/picture.log 2>&1 \
+	  || { cat $(P)/grt/picture.log; exit 1; }
+	@cat $(P)/grt/picture.log
+
+$(P)/route.hash: FORCE $(P)/grt.odb $(P)/grt.guide flow/partition/route.tcl $(PART_SDC) $(COMMON) $(BACK_COMMON)
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(PART_SETTINGS) $(PART_BACK)
 
 $(P)/route.odb: $(P)/route.hash
 	@mkdir -p $(P)/route
-	$(part_back_env) IN_DB=$(P)/grt.odb OUT_DB=$@ OUT_DEF=$(P)/route.def REPORTS=$(P)/route \
+	$(part_back_env) IN_DB=$(P)/grt.odb IN_GUIDES=$(P)/grt.guide OUT_DB=$@ OUT_DEF=$(P)/route.def REPORTS=$(P)/route \
 	$(PNR) flow/partition/route.tcl > $(P)/route/log.txt 2>&1 || { tail -20 $(P)/route/log.txt; exit 1; }
 	@grep -E '^(slow|fast|router|antenna) ' $(P)/route/log.txt
 

@@ -33,6 +33,8 @@ detailed_placement
 check_placement -verbose
 
 source [file join [file dirname [info script]] .. common clock_nets.tcl]
+source [file join [file dirname [info script]] .. common clock_access.tcl]
+source [file join [file dirname [info script]] .. common route_overflow.tcl]
 
 # GLOBAL ROUTE
 # Metal2 and Metal3 carry most pin access, so they keep more room for the
@@ -41,7 +43,9 @@ source [file join [file dirname [info script]] .. common clock_nets.tcl]
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+clear_overflow_markers
 global_route -congestion_report_file [file join $::env(REPORTS) congestion.rpt] -verbose
+report_overflow "after the first global route"
 
 estimate_parasitics -global_routing
 report_stage "global route before repair"
@@ -52,26 +56,21 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
+clear_clock_pins [upper_clock_nets]
+clear_overflow_markers
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS) congestion_repaired.rpt]
+report_overflow "after repair"
 
 # ANTENNAS
 global_route -start_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 30
 detailed_placement
+clear_clock_pins [upper_clock_nets]
+clear_overflow_markers
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS) congestion_final.rpt]
+report_overflow "after antenna diodes"
 check_antennas -report_file [file join $::env(REPORTS) antenna.rpt]
 check_placement -verbose
-
-# OVERFLOW
-# Tracks over the adjusted capacity, summed over the edges of the last report.
-set report [open [file join $::env(REPORTS) congestion_final.rpt]]
-set congestion [read $report]
-close $report
-set tracks 0
-foreach {match over} [regexp -all -inline {congestion:(\d+)} $congestion] {
-  incr tracks $over
-}
-puts "overflow $tracks tracks on [regexp -all -line {^violation type} $congestion] gcell edges"
 
 # REPORTS
 estimate_parasitics -global_routing
@@ -84,3 +83,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)
+write_guides $::env(OUT_GUIDES)

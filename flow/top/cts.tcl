@@ -56,6 +56,10 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
+
+# CLOCK PIN ACCESS
+source [file join [file dirname [info script]] .. common clock_access.tcl]
+clear_clock_pins [upper_clock_nets]
 check_placement -verbose
 
 # REPORTS

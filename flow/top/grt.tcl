@@ -56,6 +56,8 @@ detailed_placement
 check_placement -verbose
 
 source [file join [file dirname [info script]] .. common clock_nets.tcl]
+source [file join [file dirname [info script]] .. common clock_access.tcl]
+source [file join [file dirname [info script]] .. common route_overflow.tcl]
 
 # GLOBAL ROUTE
 # Metal2 and Metal3 carry most pin access, so they keep more room for the
@@ -64,9 +66,9 @@ source [file join [file dirname [info script]] .. common clock_nets.tcl]
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set report [congestion_report congestion.rpt]
-global_route -congestion_report_file $report -verbose
-report_overflow $report "after the first global route"
+clear_overflow_markers
+global_route -congestion_report_file [file join $::env(REPORTS) congestion.rpt] -verbose
+report_overflow "after the first global route"
 
 estimate_parasitics -global_routing
 report_stage "global route before repair"
@@ -78,17 +80,19 @@ repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
-set report [congestion_report congestion_repaired.rpt]
-global_route -end_incremental -congestion_report_file $report
-report_overflow $report "after repair"
+clear_clock_pins [upper_clock_nets]
+clear_overflow_markers
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS) congestion_repaired.rpt]
+report_overflow "after repair"
 
 # ANTENNAS
 global_route -start_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 30
 detailed_placement
-set report [congestion_report congestion_final.rpt]
-global_route -end_incremental -congestion_report_file $report
-report_overflow $report "after antenna diodes"
+clear_clock_pins [upper_clock_nets]
+clear_overflow_markers
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS) congestion_final.rpt]
+report_overflow "after antenna diodes"
 puts "antenna violations on global routes [check_antennas -report_file [file join $::env(REPORTS) antenna.rpt]]"
 check_placement -verbose
 
@@ -105,3 +109,4 @@ report_limits
 
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)
+write_guides $::env(OUT_GUIDES)

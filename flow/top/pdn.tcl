@@ -132,5 +132,56 @@ if {$wide_top} {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# CLOCK PORTS
+# The clocks enter on Metal5, since wire on a clock net above the leaf level
+# stays on Metal4 and Metal5. On Metal3 their ports left the router a Metal3
+# stub past the pin to the first free Metal4 track. Each port keeps about the
+# height that the pin placer gave it, on the nearest Metal5 track that is not
+# reserved and keeps clear of the strip's Metal5 straps.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set metal5_pitch [$metal5 getPitch]
+set strap_clearance [expr {round(0.7 * $dbu)}]
+set straps {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $metal5 && [$box xMin] <= [$die xMin]} {
+        lappend straps [list [expr {[$box yMin] - $strap_clearance}] [expr {[$box yMax] + $strap_clearance}]]
+      }
+    }
+  }
+}
+foreach name {clk_core clk_bf} {
+  set pin [lindex [[$block findBTerm $name] getBPins] 0]
+  set box [$pin getBBox]
+  set track [expr {([$box yMin] + [$box yMax]) / 2 / $metal5_pitch}]
+  set chosen ""
+  for {set step 0} {$step < 40 && $chosen eq ""} {incr step} {
+    set y [expr {($track + ($step % 2 ? 1 : -1) * (($step + 1) / 2)) * $metal5_pitch}]
+    if {($y - $reserved_first) % $reserved_pitch == 0} {
+      continue
+    }
+    set clear 1
+    foreach strap $straps {
+      lassign $strap low high
+      if {$y > $low && $y < $high} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      set chosen $y
+    }
+  }
+  if {$chosen eq ""} {
+    error "no free Metal5 track for $name"
+  }
+  place_pin -pin_name $name -layer Metal5 -location [list 0.36 [expr {$chosen / double($dbu)}]] -pin_size {0.72 0.2}
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  if {([$box yMin] + [$box yMax]) / 2 != $chosen || [$box xMin] != [$die xMin]} {
+    error "$name was placed at ([$box xMin], [$box yMin]) instead of the west edge at y = $chosen"
+  }
+  puts "clock port $name on Metal5 at y = [expr {$chosen / double($dbu)}] um"
+}
+
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)

@@ -8,16 +8,11 @@ source [file join [file dirname [info script]] figures.tcl]
 source [file join [file dirname [info script]] .. common clock_nets.tcl]
 
 # DETAILED ROUTE
-# The guides of the global route are not kept in the database, so the global
-# route runs again with the same adjustments before the detailed router. The
-# router cures the antenna violations that it finds at its end.
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set report [congestion_report congestion.rpt]
-global_route -congestion_report_file $report
-report_overflow $report "before the detailed route"
-detailed_route -output_drc [file join $::env(REPORTS) drc.rpt] -verbose 1
+# The detailed router follows the guides of the last global route of the
+# previous stage, so that it starts from the overflow reported there.
+source [file join [file dirname [info script]] .. common clock_access.tcl]
+read_guides $::env(IN_GUIDES)
+route_clock_nets_first $upper_nets [file join $::env(REPORTS) drc.rpt]
 
 # The router's patches live in the database until parasitics are extracted,
 # so the database and DEF are written first.

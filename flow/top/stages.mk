@@ -20,7 +20,7 @@ $(T)/floorplan.odb $(T)/pdn.odb $(T)/place.odb: private THREADS := $(TOP_THREADS
 TOP_BACK := CTS_MAX_SKEW=0.15 PARTITION_CLOCK_BUFFER=sg13g2_buf_2 SETUP_MARGIN=0.05 HOLD_MARGIN=0.1 \
             ROUTE_ADJUSTMENTS="Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1" \
             FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
-TOP_BACK_COMMON := flow/common/open_corners.tcl flow/common/stage_report.tcl flow/common/tree_constraints.tcl \
+TOP_BACK_COMMON := flow/common/open_corners.tcl flow/common/stage_report.tcl flow/common/tree_constraints.tcl flow/common/clock_access.tcl flow/common/route_overflow.tcl \
                    flow/top/clock.tcl flow/top/figures.tcl $(call cell_lib,fast_1p32V_m40C) \
                    $(P)/views/gate_partition.lef flow/common/clock_nets.tcl $(NET_LAYERS)
 
@@ -35,7 +35,7 @@ top_back_env = DESIGN=doppler_gapfill SDC=$(TOP_SDC) LIB_FILES= MACRO_LEFS="$(TO
 
 cts-top: $(T)/cts.odb
 route-top: $(T)/route.odb
-gds-top: $(T)/final.gds $(T)/route.png
+gds-top: $(T)/final.gds $(T)/route.png $(T)/grt.png
 
 $(T)/cts.hash: FORCE $(T)/place.odb flow/top/cts.tcl $(TOP_SDC) $(COMMON) $(TOP_BACK_COMMON)
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_VIEWS) $(TOP_SETTINGS) $(TOP_BACK) TOP_THREADS=$(TOP_THREADS)
@@ -51,16 +51,25 @@ $(T)/grt.hash: FORCE $(T)/cts.odb flow/top/grt.tcl $(TOP_SDC) $(COMMON) $(TOP_BA
 
 $(T)/grt.odb: $(T)/grt.hash
 	@mkdir -p $(T)/grt
-	$(top_back_env) IN_DB=$(T)/cts.odb OUT_DB=$@ OUT_DEF=$(T)/grt.def REPORTS=$(T)/grt \
+	$(top_back_env) IN_DB=$(T)/cts.odb OUT_DB=$@ OUT_DEF=$(T)/grt.def OUT_GUIDES=$(T)/grt.guide REPORTS=$(T)/grt \
 	$(PNR) flow/top/grt.tcl > $(T)/grt/log.txt 2>&1 || { tail -20 $(T)/grt/log.txt; exit 1; }
 	@grep -E '^(slow|fast|overflow|diodes|antenna|limit) ' $(T)/grt/log.txt
 
-$(T)/route.hash: FORCE $(T)/grt.odb flow/top/route.tcl $(TOP_SDC) $(COMMON) $(TOP_BACK_COMMON)
+$(T)/grt.guide: $(T)/grt.odb
+	@test -f $@
+
+$(T)/grt.png: $(T)/grt.odb flow/common/congestion_picture.py
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(TOP_LEFS)" IN_DEF=$(T)/grt.def REPORT=$(T)/grt/congestion.rpt \
+	OUT_IMAGE=$@ $(PYTHON_LAYOUT) flow/common/congestion_picture.py > $(T)/grt/picture.log 2>&1 \
+	  || { cat $(T)/grt/picture.log; exit 1; }
+	@cat $(T)/grt/picture.log
+
+$(T)/route.hash: FORCE $(T)/grt.odb $(T)/grt.guide flow/top/route.tcl $(TOP_SDC) $(COMMON) $(TOP_BACK_COMMON)
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_VIEWS) $(TOP_SETTINGS) $(TOP_BACK) TOP_THREADS=$(TOP_THREADS)
 
 $(T)/route.odb: $(T)/route.hash
 	@mkdir -p $(T)/route
-	$(top_back_env) IN_DB=$(T)/grt.odb OUT_DB=$@ OUT_DEF=$(T)/route.def REPORTS=$(T)/route \
+	$(top_back_env) IN_DB=$(T)/grt.odb IN_GUIDES=$(T)/grt.guide OUT_DB=$@ OUT_DEF=$(T)/route.def REPORTS=$(T)/route \
 	$(PNR) flow/top/route.tcl > $(T)/route/log.txt 2>&1 || { tail -20 $(T)/route/log.txt; exit 1; }
 	@grep -E '^(slow|fast|overflow|router|antenna|limit) ' $(T)/route/log.txt
 

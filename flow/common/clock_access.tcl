@@ -1,0 +1,180 @@
+# CLOCK PIN ACCESS
+# Every pin on an upper clock net needs a via stack straight up to Metal4.
+# Where the pin stands under a Metal4 supply strap, or within a track of the
+# pin of another upper clock net, the router reaches Metal4 by a Metal3 jog of
+# up to 6 um instead, which the clock layer rule does not allow. So each cell
+# on those nets is moved by whole sites until no part of such a pin lies near
+# a strap and no such pin of another net stands within a track of it, and
+# held while the other cells are legalized around it.
+proc clear_clock_pins {nets} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+  # Clearance from a strap's edge to a pin, for a wire of the tree's rule
+  # (0.56 um spacing) and its via landing, and between two clock pins.
+  set strap_clearance [expr {round(0.7 * $dbu)}]
+  set pin_clearance [expr {round(0.96 * $dbu)}]
+  set pin_window [expr {round(8.0 * $dbu)}]
+  set max_shift 16
+
+  # METAL4 STRAPS
+  set straps {}
+  foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal4" || [$box getDX] >= [$box getDY]} {
+          continue
+        }
+        lappend straps [list [expr {[$box xMin] - $strap_clearance}] [expr {[$box xMax] + $strap_clearance}] \
+                             [$box yMin] [$box yMax]]
+      }
+    }
+  }
+
+  # PINS BY CELL
+  set cells [dict create]
+  foreach name $nets {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+      }
+      lassign [$inst getLocation] x0 y0
+      set box [$iterm getBBox]
+      dict lappend cells [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2 - $x0}] \
+                                              [expr {([$box yMin] + [$box yMax]) / 2}] $name \
+                                              [expr {[$box xMin] - $x0}] [expr {[$box xMax] - $x0}]]
+    }
+  }
+
+  # PLACEMENT
+  # Cells are taken by name, so the result does not depend on the order of the
+  # database, and each keeps the shift of fewest sites that clears its pins.
+  set settled {}
+  set footprints {}
+  set loose {}
+  set moved 0
+  set unresolved 0
+  set core [$block getCoreArea]
+  foreach name [lsort [dict keys $cells]] {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x0 y0
+    set width [[$inst getMaster] getWidth]
+    set chosen ""
+    set cleared 0
+    foreach need_pins {1 0} {
+      for {set step 0} {$step <= 2 * $max_shift && $chosen eq ""} {incr step} {
+        set shift [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site_width}]
+        set x [expr {$x0 + $shift}]
+        if {$x < [$core xMin] || $x + $width > [$core xMax]} {
+          continue
+        }
+        set clear 1
+        foreach footprint $footprints {
+          lassign $footprint fx fy fw
+          if {$fy == $y0 && $x < $fx + $fw + $site_width && $fx < $x + $width + $site_width} {
+            set clear 0
+            break
+          }
+        }
+        foreach pin [dict get $cells $name] {
+          if {!$clear || !$need_pins} {
+            break
+          }
+          lassign $pin offset py net left right
+          set px [expr {$x + $offset}]
+          foreach strap $straps {
+            lassign $strap sx0 sx1 sy0 sy1
+            if {$x + $left < $sx1 && $x + $right > $sx0 && $py >= $sy0 && $py <= $sy1} {
+              set clear 0
+              break
+            }
+          }
+          foreach other $settled {
+            lassign $other ox oy onet
+            if {$onet ne $net && abs($ox - $px) < $pin_clearance && abs($oy - $py) < $pin_window} {
+              set clear 0
+              break
+            }
+          }
+        }
+        if {$clear} {
+          set chosen $x
+          set cleared $need_pins
+        }
+      }
+    }
+    if {!$cleared} {
+      incr unresolved
+      puts "clock pin access: $name not cleared within $max_shift sites"
+    }
+    if {$chosen eq ""} {
+      lappend loose $name
+      continue
+    }
+    if {$chosen != $x0} {
+      incr moved
+      $inst setLocation $chosen $y0
+    }
+    foreach pin [dict get $cells $name] {
+      lassign $pin offset py net left right
+      lappend settled [list [expr {$chosen + $offset}] $py $net]
+    }
+    lappend footprints [list $chosen $y0 $width]
+  }
+
+  # LEGALIZATION
+  # The clock cells are locked while the others make room for them. A cell
+  # with no room within reach is left to the legalizer.
+  set held {}
+  foreach name [dict keys $cells] {
+    if {$name in $loose} {
+      continue
+    }
+    set inst [$block findInst $name]
+    lappend held [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach entry $held {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  puts "clock pin access: [dict size $cells] cells on [llength $nets] upper clock nets, $moved moved, $unresolved not cleared, [llength $loose] left to the legalizer"
+}
+
+# ROUTING ORDER
+# The upper clock nets are routed alone and then held while every other net
+# is routed, so that no signal wire takes the Metal4 track above one of their
+# pins. Data wires still did with the clock nets only routed first in one
+# pass.
+proc route_clock_nets_first {nets drc_report} {
+  set block [ord::get_db_block]
+  set clock_nets [lmap name $nets { $block findNet $name }]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || $net in $clock_nets} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  detailed_route -output_drc $drc_report -verbose 1
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+
+  set held {}
+  foreach net $clock_nets {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  detailed_route -output_drc $drc_report -verbose 1
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
