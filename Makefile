@@ -65,7 +65,7 @@ synth-partition: $(P)/synth.v
 place-partition: $(P)/place.odb
 cts-partition: $(P)/cts.odb
 route-partition: $(P)/route.odb
-gds-partition: $(P)/final.gds $(P)/grt.png
+gds-partition: $(P)/final.gds $(P)/grt.png $(P)/clock.png
 views-partition: $(P)/views/gate_partition.lef
 
 $(P)/synth.hash: FORCE $(RTL) $(PART_SDC) tools/synth.tcl tools/flow.mk
@@ -187,6 +187,13 @@ $(P)/final.gds: $(P)/final.odb flow/common/stream.py
 	OUT_GDS=$@ OUT_IMAGE=$(P)/final.png \
 	klayout -b -r flow/common/stream.py > $(P)/final/stream.log 2>&1 || { tail -20 $(P)/final/stream.log; exit 1; }
 	@tail -n 3 $(P)/final/stream.log
+
+# Picture of the routed clock nets above the leaf level, by layer.
+$(P)/clock.png: $(P)/final.odb flow/common/clock_picture.py
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(PART_LEFS)" IN_DEF=$(P)/final.def OUT_IMAGE=$@ \
+	$(PYTHON_LAYOUT) flow/common/clock_picture.py > $(P)/final/clock_picture.log 2>&1 \
+	  || { cat $(P)/final/clock_picture.log; exit 1; }
+	@cat $(P)/final/clock_picture.log
 
 # The timing views come from an SDC without its driving cells, which would be
 # counted into every arc, and each corner has a session of its own, slow first.

@@ -35,7 +35,7 @@ top_back_env = DESIGN=doppler_gapfill SDC=$(TOP_SDC) LIB_FILES= MACRO_LEFS="$(TO
 
 cts-top: $(T)/cts.odb
 route-top: $(T)/route.odb
-gds-top: $(T)/final.gds $(T)/route.png $(T)/grt.png
+gds-top: $(T)/final.gds $(T)/route.png $(T)/grt.png $(T)/clock.png
 
 $(T)/cts.hash: FORCE $(T)/place.odb flow/top/cts.tcl $(TOP_SDC) $(COMMON) $(TOP_BACK_COMMON)
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_VIEWS) $(TOP_SETTINGS) $(TOP_BACK) TOP_THREADS=$(TOP_THREADS)
@@ -99,3 +99,9 @@ $(T)/route.png: $(T)/final.odb flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(TOP_LEFS)" IN_DEF=$(T)/final.def OUT_IMAGE=$@ \
 	$(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl > $(T)/final/picture.log 2>&1 \
 	  || { tail -20 $(T)/final/picture.log; exit 1; }
+
+$(T)/clock.png: $(T)/final.odb flow/common/clock_picture.py
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(TOP_LEFS)" IN_DEF=$(T)/final.def OUT_IMAGE=$@ WIDTH=1400 \
+	$(PYTHON_LAYOUT) flow/common/clock_picture.py > $(T)/final/clock_picture.log 2>&1 \
+	  || { cat $(T)/final/clock_picture.log; exit 1; }
+	@cat $(T)/final/clock_picture.log
