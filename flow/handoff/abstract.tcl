@@ -1,0 +1,2 @@
+read_db $::env(IN_DB)
+write_abstract_lef $::env(OUT_LEF)
