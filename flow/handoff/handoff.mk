@@ -26,7 +26,18 @@ HANDOFF_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(call hando
 HANDOFF_SPEF := $(foreach corner,$(CORNERS),$(HANDOFF)/doppler_gapfill_$(corner).spef)
 HANDOFF_SDC  := $(foreach mode,$(MODES),$(HANDOFF)/doppler_gapfill_$(mode).sdc)
 
-handoff: gds-partition views-partition gds-top $(HANDOFF)/doppler_gapfill.lef $(HANDOFF_LIBS)
+PARTITION_VIEWS := $(addprefix $(HANDOFF)/partition/,gate_partition.gds gate_partition.lef \
+                   $(foreach corner,$(CORNERS),gate_partition_$(corner).lib) gate_partition.spef \
+                   gate_partition.v gate_partition_phys.v scan_chains.txt)
+RULE_FILES      := $(addprefix $(HANDOFF)/rules/,README.rst padding.tcl reserved_grid.tcl clock_layers.tcl padded_cells.txt)
+HANDOFF_VIEWS   := $(HANDOFF)/doppler_gapfill.lef $(HANDOFF_LIBS) $(HANDOFF)/doppler_gapfill.gds \
+                   $(HANDOFF)/doppler_gapfill.v $(HANDOFF)/doppler_gapfill_phys.v $(HANDOFF_SPEF) $(HANDOFF_SDC) \
+                   $(HANDOFF)/scan_chains.txt $(PARTITION_VIEWS) $(RULE_FILES)
+
+handoff: gds-partition views-partition gds-top
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(HANDOFF)/MANIFEST.txt; \
+	echo "handoff views made in $$(($$(date +%s) - start)) s"
 
 # ABSTRACT
 # The router's abstract gives the signal pins with their antenna figures. The
@@ -74,3 +85,100 @@ $(call handoff_lib,$(1),$(2)): $(T)/final.odb $(HANDOFF)/doppler_gapfill_$(2).sp
 	  || { tail -20 $(HANDOFF_WORK)/timing_$(1)_$(2).log; exit 1; }
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
+
+# CONSTRAINTS
+# The mode's SDC read on the routed top with its tree, over both corners as in
+# the flow, and written out with every list and reference resolved.
+$(HANDOFF)/doppler_gapfill_%.sdc: $(T)/final.odb $(HANDOFF_WORK)/sdc/doppler_gapfill.%.sdc \
+    $(HANDOFF_WORK)/sdc/doppler_gapfill.sdc flow/handoff/constraints.tcl flow/common/open_corners.tcl
+	@mkdir -p $(@D)
+	DESIGN=doppler_gapfill IN_DB=$(T)/final.odb THREADS=$(HANDOFF_THREADS) LIB_FILES= \
+	SLOW_LIB_FILES="$(call libs_slow,$(TOP_MACROS)) $(P)/views/gate_partition_slow.lib" \
+	FAST_LIB_FILES="$(call libs_fast,$(TOP_MACROS)) $(P)/views/gate_partition_fast.lib" \
+	SDC=$(HANDOFF_WORK)/sdc/doppler_gapfill.$*.sdc MODE=$* OUT_SDC=$@ \
+	$(PNR) flow/handoff/constraints.tcl > $(HANDOFF_WORK)/constraints_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/constraints_$*.log; exit 1; }
+
+# NETLISTS
+$(HANDOFF)/doppler_gapfill.v: $(T)/final.odb flow/handoff/netlist.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	IN_DB=$(T)/final.odb OUT_NETLIST=$@ OUT_PHYSICAL=$(HANDOFF)/doppler_gapfill_phys.v \
+	OUT_CELLS=$(HANDOFF_WORK)/physical_doppler_gapfill.txt \
+	$(PNR) flow/handoff/netlist.tcl > $(HANDOFF_WORK)/netlist_top.log 2>&1 || { tail -20 $(HANDOFF_WORK)/netlist_top.log; exit 1; }
+
+$(HANDOFF)/partition/gate_partition.v: $(P)/final.odb flow/handoff/netlist.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	IN_DB=$(P)/final.odb OUT_NETLIST=$@ OUT_PHYSICAL=$(HANDOFF)/partition/gate_partition_phys.v \
+	OUT_CELLS=$(HANDOFF_WORK)/physical_gate_partition.txt \
+	$(PNR) flow/handoff/netlist.tcl > $(HANDOFF_WORK)/netlist_partition.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/netlist_partition.log; exit 1; }
+
+$(HANDOFF)/doppler_gapfill_phys.v: $(HANDOFF)/doppler_gapfill.v
+$(HANDOFF)/partition/gate_partition_phys.v: $(HANDOFF)/partition/gate_partition.v
+
+# GDS
+# The flow's merged GDS, once every placed master is found drawn in it and
+# all 18 memories are there.
+$(HANDOFF)/doppler_gapfill.gds: $(T)/final.gds $(T)/final.def $(P)/final.def flow/handoff/gds.py
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(PYTHON_LAYOUT) flow/handoff/gds.py --gds $(T)/final.gds --design doppler_gapfill \
+	  --def $(T)/final.def --def $(P)/final.def --memories 18 --kit-gds $(CELLS)/gds/sg13g2_stdcell.gds \
+	  $(foreach macro,$(PART_MACROS) $(TOP_MACROS),--kit-gds $(SRAM)/gds/$(macro).gds) \
+	  > $(HANDOFF_WORK)/gds.log 2>&1 || { tail -20 $(HANDOFF_WORK)/gds.log; exit 1; }
+	@grep -E '^(PASS|FAIL|note)' $(HANDOFF_WORK)/gds.log
+	cp $< $@
+
+# SCAN CHAINS
+# Traced on the routed partition first, whose chains the top's then take in.
+SHIFT_CLOCK := 25 MHz (40 ns)
+
+$(HANDOFF)/partition/scan_chains.txt: $(P)/final.odb flow/handoff/scan_chains.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	IN_DB=$(P)/final.odb SHIFT_CLOCK="$(SHIFT_CLOCK)" OUT_ORDER=$(HANDOFF_WORK)/chains_gate_partition.tcl OUT_CHAINS=$@ \
+	$(PNR) flow/handoff/scan_chains.tcl > $(HANDOFF_WORK)/chains_partition.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/chains_partition.log; exit 1; }
+
+$(HANDOFF)/scan_chains.txt: $(T)/final.odb $(HANDOFF)/partition/scan_chains.txt flow/handoff/scan_chains.tcl
+	IN_DB=$(T)/final.odb SHIFT_CLOCK="$(SHIFT_CLOCK)" INNER_CHAINS=$(HANDOFF_WORK)/chains_gate_partition.tcl \
+	OUT_ORDER=$(HANDOFF_WORK)/chains_doppler_gapfill.tcl OUT_CHAINS=$@ \
+	$(PNR) flow/handoff/scan_chains.tcl > $(HANDOFF_WORK)/chains_top.log 2>&1 || { tail -20 $(HANDOFF_WORK)/chains_top.log; exit 1; }
+	@tail -n 1 $(HANDOFF_WORK)/chains_top.log
+
+# PARTITION
+# The partition's own views as the flow made them. Its SPEF is the final
+# stage's nominal extraction, which every corner's view read.
+$(HANDOFF)/partition/gate_partition.gds: $(P)/final.gds
+$(HANDOFF)/partition/gate_partition.lef: $(P)/views/gate_partition.lef
+$(HANDOFF)/partition/gate_partition.spef: $(P)/final.spef
+$(foreach corner,$(CORNERS),$(eval $(HANDOFF)/partition/gate_partition_$(corner).lib: $(P)/views/gate_partition.lef))
+$(addprefix $(HANDOFF)/partition/,gate_partition.gds gate_partition.lef gate_partition.spef):
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/partition/gate_partition_%.lib:
+	@mkdir -p $(@D)
+	cp $(P)/views/gate_partition_$*.lib $@
+
+# RULES
+# The padding and clock layer sections of the flow's rule script, the reserved
+# grid for the scanner's level, and the padded cells of the top's run.
+$(HANDOFF)/rules/padding.tcl: flow/common/rules.tcl
+	@mkdir -p $(@D)
+	awk '/^# PADDED CELLS/ {on = 1} /^# RESERVED METAL5 TRACKS/ {on = 0} on' $< > $@
+
+$(HANDOFF)/rules/clock_layers.tcl: flow/common/rules.tcl
+	@mkdir -p $(@D)
+	awk '/^# ROUTING LAYERS/ {on = 1} on' $< > $@
+
+$(HANDOFF)/rules/reserved_grid.tcl $(HANDOFF)/rules/README.rst: $(HANDOFF)/rules/%: flow/handoff/rules/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/rules/padded_cells.txt: $(T)/final.odb
+	@mkdir -p $(@D)
+	cp $(T)/final/padded_cells.txt $@
+
+# MANIFEST
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) flow/handoff/manifest.py flow/handoff/notes.txt FORCE
+	$(PYTHON_LAYOUT) flow/handoff/manifest.py --root $(HANDOFF) --run "$(RUN)" --notes flow/handoff/notes.txt \
+	  --physical doppler_gapfill=$(HANDOFF_WORK)/physical_doppler_gapfill.txt \
+	  --physical gate_partition=$(HANDOFF_WORK)/physical_gate_partition.txt --output $@
