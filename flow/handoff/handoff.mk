@@ -182,3 +182,51 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) flow/handoff/manifest.py flow/handoff/
 	$(PYTHON_LAYOUT) flow/handoff/manifest.py --root $(HANDOFF) --run "$(RUN)" --notes flow/handoff/notes.txt \
 	  --physical doppler_gapfill=$(HANDOFF_WORK)/physical_doppler_gapfill.txt \
 	  --physical gate_partition=$(HANDOFF_WORK)/physical_gate_partition.txt --output $@
+
+# CHECKS ON BAD INPUTS
+# Each check of the hand-off scripts is run on a copy of a real input spoiled
+# by one case in tests/cases/handoff, and must stop with its own message. The
+# scanner-level grid script is also run once on a good placement.
+HANDOFF_TEST := $(BUILD)/handoff_test
+CASES        := tests/cases/handoff
+
+# $(1) case, $(2) message the check must print, $(3) command
+expect_failure = if $(3) > $(HANDOFF_TEST)/$(1).log 2>&1; then \
+                   echo "FAIL $(1): a bad input passed"; failed=$$((failed + 1)); \
+                 elif grep -q '$(2)' $(HANDOFF_TEST)/$(1).log; then \
+                   echo "PASS $(1)"; passed=$$((passed + 1)); \
+                 else \
+                   echo "FAIL $(1): stopped without its message"; tail -n 5 $(HANDOFF_TEST)/$(1).log; failed=$$((failed + 1)); \
+                 fi;
+
+abstract_check = $(PYTHON_LAYOUT) flow/handoff/abstract.py --raw-lef $(1) --gds $(2) --tech-lef $(TECH_LEF) --map $(KIT_MAP) \
+                 --reserved-phase $(RESERVED_PHASE) --reserved-period $(RESERVED_PERIOD) \
+                 --west '$(WEST_PORTS)' --east '$(EAST_PORTS)' --output $(HANDOFF_TEST)/abstract.lef
+scanner_grid   = TECH_LEF=$(TECH_LEF) BLOCK_LEF=$(HANDOFF)/doppler_gapfill.lef BLOCK_Y=$(1) BLOCK=doppler_gapfill \
+                 RESERVED_PHASE=$(RESERVED_PHASE) RESERVED_PERIOD=$(RESERVED_PERIOD) OUT_TRACKS=$(HANDOFF_TEST)/tracks.txt \
+                 SCRIPT=flow/handoff/rules/reserved_grid.tcl $(PNR) $(CASES)/scanner_grid.tcl
+
+.PHONY: handoff-test
+handoff-test: $(HANDOFF)/doppler_gapfill.lef $(HANDOFF)/partition/scan_chains.txt
+	@mkdir -p $(HANDOFF_TEST)
+	@passed=0; failed=0; \
+	$(PYTHON_LAYOUT) $(CASES)/metal5_on_track.py $(T)/final.gds $(HANDOFF_TEST)/metal5_on_track.gds; \
+	$(call expect_failure,metal5_on_track,of a reserved track,$(call abstract_check,$(HANDOFF_WORK)/router_abstract.lef,$(HANDOFF_TEST)/metal5_on_track.gds)) \
+	sed -f $(CASES)/pin_off_edge.sed $(HANDOFF_WORK)/router_abstract.lef > $(HANDOFF_TEST)/pin_off_edge.lef; \
+	$(call expect_failure,pin_off_edge,is not on the west edge,$(call abstract_check,$(HANDOFF_TEST)/pin_off_edge.lef,$(T)/final.gds)) \
+	$(PYTHON_LAYOUT) $(CASES)/empty_cell.py $(T)/final.gds $(HANDOFF_TEST)/empty_cell.gds; \
+	$(call expect_failure,empty_cell,sg13g2_inv_1 is placed but has an empty cell,$(PYTHON_LAYOUT) flow/handoff/gds.py \
+	  --gds $(HANDOFF_TEST)/empty_cell.gds --design doppler_gapfill --def $(T)/final.def --def $(P)/final.def --memories 18 \
+	  --kit-gds $(CELLS)/gds/sg13g2_stdcell.gds $(foreach macro,$(PART_MACROS) $(TOP_MACROS),--kit-gds $(SRAM)/gds/$(macro).gds)) \
+	IN_DB=$(P)/final.odb CHAINS=$(HANDOFF)/partition/scan_chains.txt OUT_DB=$(HANDOFF_TEST)/broken_chain.odb \
+	  $(PNR) $(CASES)/broken_chain.tcl > $(HANDOFF_TEST)/broken_chain_db.log 2>&1; \
+	$(call expect_failure,broken_chain,chain links,IN_DB=$(HANDOFF_TEST)/broken_chain.odb SHIFT_CLOCK=shift \
+	  OUT_ORDER=$(HANDOFF_TEST)/chains.tcl OUT_CHAINS=$(HANDOFF_TEST)/chains.txt $(PNR) flow/handoff/scan_chains.tcl) \
+	$(call expect_failure,scanner_off_grid,off the Metal5 track grid,$(call scanner_grid,10.0)) \
+	if $(call scanner_grid,10.08) > $(HANDOFF_TEST)/scanner_on_grid.log 2>&1; then \
+	  echo "PASS scanner_on_grid"; passed=$$((passed + 1)); \
+	else \
+	  echo "FAIL scanner_on_grid"; tail -n 5 $(HANDOFF_TEST)/scanner_on_grid.log; failed=$$((failed + 1)); \
+	fi; \
+	echo "handoff-test: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -109,6 +109,15 @@ and then the project's own checks. Other targets: `make synth-partition`,
 `place-top`, `gds-top`, `checks`, `clean`. Build products go to `build/`,
 which should be a link to a folder under /var/cache.
 
+`make handoff RUN=NAME` writes what scanner integration receives into
+`build/handoff/`: the merged GDS, the LEF abstract with the reserved Metal5
+tracks left open, Liberty views at the slow, typical and fast corners in both
+modes, netlists, SPEF, the SDC of each mode, the scan chains, the partition's
+own views and the rule scripts for the scanner's level. Its `MANIFEST.txt`
+gives each file's size and MD5, the run and the commit, and says how each view
+was made. `make handoff-test` runs the hand-off scripts' checks on inputs
+spoiled by the cases in `tests/cases/handoff/`.
+
 Tools the project needs: the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD,
 Verilator, Yosys, KLayout with its Python module, and the machine's `signoff`
 command, which is the project's sign-off. The synthesis, layout, simulation
