@@ -38,14 +38,15 @@ for row in re.finditer(r"WIDTH\s+([\d.]+)((?:\s+[\d.]+)+)\s*;?", re.search(r"SPA
 
 routing_layers = re.findall(r"^LAYER (\S+)\s+TYPE\s+ROUTING", tech, re.M)
 gds_layer = {}
-for line in open(args.map):
-    fields = line.split()
-    if len(fields) >= 4 and fields[0] in routing_layers and "NET" in fields[1].split(","):
-        gds_layer[fields[0]] = (int(fields[2]), int(fields[3]))
 pin_layer = {}
 for line in open(args.map):
     fields = line.split()
-    if len(fields) >= 4 and fields[0] in routing_layers and fields[1].split(",")[0] == "PIN":
+    if len(fields) < 4 or fields[0] not in routing_layers:
+        continue
+    purposes = fields[1].split(",")
+    if "NET" in purposes:
+        gds_layer[fields[0]] = (int(fields[2]), int(fields[3]))
+    elif purposes[0] == "PIN":
         pin_layer[fields[0]] = (int(fields[2]), int(fields[3]))
 
 # RAW ABSTRACT
@@ -68,13 +69,13 @@ if top is None:
     sys.exit(f"no cell {design} in {args.gds}")
 
 
-def flat(layer_name, merged=True):
+def flat(layer_name):
     region = kdb.Region()
     for layer, datatype in [gds_layer[layer_name]] + ([pin_layer[layer_name]] if layer_name in pin_layer else []):
         index = layout.find_layer(layer, datatype)
         if index is not None:
             region.insert(top.begin_shapes_rec(index))
-    return region.merged() if merged else region
+    return region.merged()
 
 
 def used(layer_name):

@@ -1,5 +1,3 @@
-# Run in the scanner's session once the block is placed. Every fourth Metal5
-# track of the block, counted from its own origin, is the scanner's.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
