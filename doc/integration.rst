@@ -646,9 +646,11 @@ utilization below may change with the closure run.
 Hand-off views
 --------------
 
-``make handoff`` writes the views for the scanner to ``build/handoff/``.
-``manifest.txt`` there lists every file with its size and checksum and the
-commit it was built from.
+``make handoff RUN=NAME`` writes the views for the scanner to
+``build/handoff/`` from the routed databases and GDS of both levels.
+``MANIFEST.txt`` there lists every file with its size and MD5, the run and the
+commit, and closes with notes on how each view was made. ``make handoff-test``
+runs the checks of the hand-off scripts on spoiled inputs.
 
 .. list-table::
    :header-rows: 1
@@ -657,34 +659,59 @@ commit it was built from.
    * - file
      - content
    * - ``doppler_gapfill.gds``
-     - the block's layout, with the partitions, memories and cells merged in
+     - the block's merged layout with the four partitions, 18 memories and
+       the kit's cells, written only when every placed master is drawn in it
    * - ``doppler_gapfill.lef``
-     - abstract of the block: outline, pins and obstructions
-   * - ``doppler_gapfill_slow.lib``, ``doppler_gapfill_typ.lib``,
-       ``doppler_gapfill_fast.lib``
-     - timing models of the block at 1.08 V and 125 C, 1.20 V and 25 C, and
-       1.32 V and -40 C
-   * - ``doppler_gapfill.v``
-     - routed netlist of the top, with the partitions as instances
-   * - ``doppler_gapfill.spef``
-     - parasitics of the top's routed layout
-   * - ``gate_partition.gds``, ``gate_partition.lef``
-     - layout and abstract of the partition
-   * - ``gate_partition_slow.lib``, ``gate_partition_typ.lib``,
-       ``gate_partition_fast.lib``
-     - timing models of the partition at the same corners
-   * - ``gate_partition.v``, ``gate_partition.spef``
-     - routed netlist and parasitics of the partition
-   * - ``doppler_gapfill.func.sdc``, ``doppler_gapfill.shift.sdc``
-     - constraints of the block in each mode
+     - abstract of the block: the die as its size, the signal pins on Metal3
+       at the west and east edges, VDD and VSS as the TopMetal2 straps, Metal1
+       to Metal4 and TopMetal1 obstructed over the die, TopMetal2 where the
+       block routes signals, and Metal5 everywhere but the reserved tracks
+   * - ``doppler_gapfill_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models of the block in func mode at 1.08 V and 125 C, 1.20 V and
+       25 C, and 1.32 V and -40 C
+   * - ``doppler_gapfill_shift_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the same in shift mode
+   * - ``doppler_gapfill_func.sdc``, ``doppler_gapfill_shift.sdc``
+     - constraints of each mode, resolved on the routed top
+   * - ``doppler_gapfill.v``, ``doppler_gapfill_phys.v``
+     - routed netlist of the top without fill and antenna diodes, and with
+       them and the supply connections
+   * - ``doppler_gapfill_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of the top's routed layout, one nominal extraction
    * - ``scan_chains.txt``
      - every chain with its ports, clock, length and flops in shift order,
-       the partitions' chains included
+       the partitions' chains included, traced on the routed databases
+   * - ``partition/``
+     - the partition's GDS, abstract, timing models, netlists, SPEF and
+       chains as the flow made them
    * - ``rules/``
-     - the manufacturability rule script, the track grid and the routed-rules
-       check (``rules.tcl``, ``tracks.tcl``, ``check_routed_rules.tcl``)
-   * - ``manifest.txt``
-     - the list of the files above
+     - the padding, reserved grid and clock layer scripts for the scanner's
+       level, the padded cells of the block's run and a note on their inputs
+       and outputs
+
+The abstract is written only when no Metal5 shape of the merged layout, in
+the partitions and memories too, comes nearer to a wire on a reserved track
+than the kit's spacing for its width. Each reserved track is left open with
+0.21 um on either side, and the Metal5 obstruction carries a design rule
+width of 0.2 um, so a minimum-width scanner wire fits on the track.
+
+The kit has one calibrated set of extraction rules. Its second set (min, nom
+and max), which the kit's own flow leaves unused, gave 2.7 times the wire
+capacitance of the first on the routed partition and is not mixed in. Every
+corner's SPEF and timing model therefore rests on the nominal extraction.
+The SPEF holds the antenna diodes' pins, so it is read with the ``_phys.v``
+netlists.
+
+Each timing model was written in a session of its own, with only its corner's
+libraries and the partition's model of the same corner, from the mode's SDC
+without driving cells. The constraints name a register of each clock as the
+reference of the port budgets (Port budgets), so they carry no script of the
+sign-off installation. Their clock crossings name pins inside the block and
+apply to the netlist. In the timing models they are inside.
+
+NWell and pSD of the strip's edge rows reach 0.24 um past the west and east
+edges of the die in the GDS, from the kit's cell layouts. The scanner's own
+shapes on those layers keep the kit's spacing to them.
 
 Open items
 ----------
@@ -697,10 +724,8 @@ The first two items stand in ``signoff/pending`` with their figures.
   Two attempts to remove them are recorded with run 12.
 * Cells at synthesis above the plan's estimates at both levels, within the
   ceilings (Size by unit).
-* The committed SDC files take the reference of the port budgets from a script
-  of the sign-off installation (``/opt/signoff/sdc.tcl``), which the scanner's
-  tools do not have. The hand-off constraints must carry that reference
-  written out.
+* The slow and fast timing models and SPEF rest on the nominal extraction,
+  since the kit has one calibrated RC corner (Hand-off views).
 * No constraint mode covers a capture cycle, and no capture pattern has been
   simulated (Scan).
 * The figures under Results and the routed size and utilization are those of
