@@ -32,9 +32,7 @@ foreach {mode sdc} $::env(MODES) {
     set failing [sta::endpoint_violation_count $side]
     report "$name $check" [expr {$worst >= 0 && ![llength $missing]}] \
       "worst slack [ns $worst] ns, total negative [ns $total] ns, $failing failing endpoints"
-    if {$worst < 0} {
-      report_checks -path_delay $side -group_path_count 3 -format end -slack_max 0
-    }
+    report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format end
   }
 }
 
