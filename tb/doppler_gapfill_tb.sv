@@ -35,6 +35,11 @@ module doppler_gapfill_tb;
   localparam real RELEASE_STEP_NS = 4.0;
   localparam int REOPEN_LIMIT_CYCLES = 40;
 
+  // Core resets are stepped across the release of a beamformer reset in finer steps, since only
+  // about 20 ns of it lie between the read side lowering its request and the write side opening.
+  localparam int CORE_RELEASE_STEPS = 48;
+  localparam real CORE_RELEASE_STEP_NS = 3.0;
+
   // A burst of the race run starts this many cycles after the first bin of the gate two places
   // before the one read, stepped through its window read from gate to gate of one memory.
   int BURST_DELAY_CYCLES = 170;
@@ -1018,6 +1023,36 @@ module doppler_gapfill_tb;
     ready_hold_expected = 0;
   endtask
 
+  // A core reset that falls during the release of a beamformer reset must start a new flush, which
+  // then waits for the zero-fill. One sample is offered at once after each pair.
+  task automatic release_core_resets();
+    real taken_ns;
+    int gate;
+    int cycles;
+    int fewest;
+    int most;
+    fewest = 1 << 30;
+    most = 0;
+    for (int step = 0; step < CORE_RELEASE_STEPS; step++) begin
+      wait_sent();
+      #(SETTLE_NS * 1ns);
+      bf_reset(bf_reset_ns(), 200 + step);
+      #(step * CORE_RELEASE_STEP_NS * 1ns);
+      core_reset(core_reset_ns());
+      gate = random_below(128);
+      send_sample(gate, gate_value(gate, pulse_count[gate]++));
+      wait_sent();
+      taken_ns = accept_ns_log[accept_ns_log.size() - 1];
+      cycles = int'($ceil((taken_ns - core_release_ns) / core_period_ns));
+      if (cycles < fewest) fewest = cycles;
+      if (cycles > most) most = cycles;
+      if (cycles > OPEN_LIMIT_CYCLES)
+        fail($sformatf("s_axis took its first beat %0d cycles after a core reset that fell %.0f ns into the release of a beamformer reset, limit %0d",
+                       cycles, step * CORE_RELEASE_STEP_NS, OPEN_LIMIT_CYCLES));
+    end
+    $display("INFO core resets across a beamformer release: first beat %0d to %0d cycles after the core reset", fewest, most);
+  endtask
+
   task automatic run_core_resets(int domain);
     band_gates(0, 128, 0.01, 0.1);
     idle_percent = 20;
@@ -1030,6 +1065,8 @@ module doppler_gapfill_tb;
         wait_cycles(ZERO_FILL_CYCLES + 100);
         fill_history(1);
       end
+      release_core_resets();
+      fill_history(4);
     end
 
     for (int step = 0; step < 24; step++) begin
