@@ -147,6 +147,13 @@ beamformer side, and the longer of the two together. The checks are:
   and where the read side waits for the acknowledge to fall. After each pair
   ``s_axis`` must take a beat within 40 cycles (15 to 22 were seen), and that
   sample must land.
+* A core reset that falls during the release of a beamformer reset also starts
+  a new flush, which must then wait for the zero-fill. We step it in 3 ns steps
+  over the first 141 ns after the beamformer reset ends. The read side lowers
+  its request and the write side opens within about 20 ns of each other, so
+  coarser steps miss that window at some phases of ``clk_bf``. A beat is
+  offered at once after each pair, and it must be taken no earlier than 512
+  and no later than 540 cycles after the core reset (524 to 526 were seen).
 * The first half of every power-up reset is given with ``test_mode`` high,
   where the reset synchronizers are bypassed. Both ports must be closed from
   the third ``clk_core`` edge on.
@@ -167,63 +174,68 @@ Runs
        per gate, line after the refill; figures, the gate limit and schedule
        and the 29,375-cycle limit
      - 64,589
-     - 1.1
+     - 2.2
    * - ``+test=resets +domain=core``
      - 24 core resets stepped through a transfer in mid-traffic, during lines,
        refills and changed registers; gates 0 and 1 read back after each; a
-       gap start 10 samples after a reset, then a full line
-     - 141,305
-     - 2.6
+       gap start 10 samples after a reset, then a full line; 4 core resets
+       with the input idle; 48 core resets stepped across the release of a
+       beamformer reset
+     - 149,526
+     - 5.5
    * - ``+test=resets +domain=bf``
      - 24 beamformer resets stepped through a transfer during lines, 12 of them
        during a refill with held samples; 48 pairs of resets, the second
        stepped across the release of the first; two resolving lines
-     - 121,680
-     - 2.0
+     - 121,679
+     - 2.2
    * - ``+test=resets +domain=both``
-     - as the core run, both resets together
-     - 112,436
-     - 2.0
+     - as the core run, both resets together, without the idle and release
+       steps
+     - 127,621
+     - 3.6
    * - ``+test=backpressure``
      - random ready, stalls of 3,000 and 5,000 cycles, a stall on the last beat,
        a line start during a line, samples arriving during a line
-     - 111,658
-     - 2.1
+     - 111,787
+     - 3.1
    * - ``+test=race``
      - a line 1,000 cycles after the gap start; one more sample for the odd
        gates, so half the windows are read from an odd pointer; a sample for
-       each gate stepped in 2-cycle steps across its window read
-     - 97,209
-     - 1.6
+       each gate stepped in 2-cycle steps across its window read; a line with
+       bursts of samples to one history memory during each window read
+     - 125,189
+     - 3.4
    * - ``+test=stepping``
      - gap start stepped against the line start in 9 steps of 64 cycles
-     - 282,785
-     - 4.7
+     - 282,788
+     - 5.4
    * - ``+test=numerics``
      - tones at 0, +-PRF/4, PRF/2, the 5/6 pattern, an all-zero gate, eight-tone
        gates (coefficients above 8), full-scale steps on I and on both parts,
        clipped inputs, low-level noise, eight tone sets for the step-up
        normalization; lines with the Hann window and with a rectangular
        window and LOG_OFFSET 30000
-     - 97,008
-     - 1.8
+     - 97,009
+     - 2.9
    * - ``+test=short_gap``
      - one-sample gap, next samples two pulses later while the last gates are
        still queued
-     - 69,993
-     - 1.2
+     - 69,995
+     - 1.9
    * - ``+test=configuration``
      - register widths, unknown addresses and packet types, gap lengths 0, 1,
        33 and 255, FILL_LIMIT 0, 5 and 63, a second gap start during a refill,
        register writes and merged line starts during a line
-     - 133,929
-     - 2.2
+     - 133,992
+     - 4.1
 
-The ten runs took 21.2 s together in the sign-off bench check of the top,
-and 30.6 s in that of the partition while the machine was more heavily loaded.
-The seconds above are those of the top's check. The workload run gives
-``refill_cycles`` 779, ``spectrum_cycles`` 211, and all 128 gates committed
-24,676 cycles after the last pre-gap sample. It also prints
+With the testbench of commit ``8fefb4d`` the ten runs took 34.2 s together in
+the sign-off bench check of the top and 32.1 s in that of the partition, on a
+machine shared with other jobs. The same check took 33.5 s with the testbench
+before it. The cycles and seconds above are those of the top's check. The
+workload run gives ``refill_cycles`` 778, ``spectrum_cycles`` 211, and all 128
+gates committed 24,674 cycles after the last pre-gap sample. It also prints
 ``workload_start_ns`` and ``workload_end_ns`` around the refill and the line,
 for the power window.
 
@@ -430,15 +442,110 @@ in the table above), ``sample_request`` before ``init_done`` (the zero-fill
 owns the memories until then), read data loaded after a write (the memory
 model changes its output only on reads), ``job_gate`` (constant during a job),
 ``fill_limited`` of zero (the decoder never sends a gap of zero) and the second
-open-window slot (the top keeps one window open). Survivors 91, 97 and 99 of
-seed 3 (``divisor``, the arbiter's ``index`` and ``flush_due``) and four of
-the partition's seed 2 were not analysed.
+open-window slot (the top keeps one window open).
+
+Of the survivors that were still open, one changes a port. With ``flush_due``
+never set by a reset of one domain (survivor 99 of seed 3), a core reset that falls as the read side lowers
+its flush request meets a write side that opens as soon as the core reset
+ends. The read side then skips the new flush and its wait for the zero-fill,
+and ``s_axis`` took a beat 63 to 69 ns after the core reset. The core reset
+run now steps such a reset across the release of a beamformer reset (section
+Testbench), and the mutant fails it.
+
+The others change no port value, for these reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why no port shows it
+   * - the reciprocal's ``divisor`` loaded in every cycle (seed 3, 91)
+     - it is loaded from ``energy_coarse``, which changes only at a start, and
+       the cycle after every start loads it anyway, so it holds the same value
+       in every cycle
+   * - the arbiter's ``index`` cleared by a line start in every state but
+       ``IDLE``, and not in ``IDLE`` (seed 3, 97)
+     - ``index`` wraps to zero with the 32nd request of every gate, so it is
+       zero in ``IDLE``, and a line start comes only after the last bin of the
+       line before has left, when the arbiter is idle
+   * - the clock gate of bank entry a[6] on the inverted clock, so that the
+       entry loads half a cycle early (seed 3, 15)
+     - no step reads an entry in the cycle it is loaded, since a step-up result
+       lands three cycles after the launch that read its pair and the settle
+       step keeps the next order and the predictions clear of the last result
+   * - ``pair`` loaded with ``order`` in every cycle of the turnaround but the
+       last (seed 1, 26)
+     - ``order`` is constant in the turnaround, and there ``pair`` only tags the
+       sums and the quotient, whose results do not use the index
+
+The six survivors of the partition's seed 2 are the same mutants as before the
+freeze, which changed only the arbiter. Each has its row in the first table:
+the coefficient address select (17), ``job_start`` decoded in ``PH_DRAIN``
+(26), the second history memory enabled in idle cycles (30), a sample buffer
+entry cleared without a take (94), the extra error read after the last pair
+(98) and ``job_fill`` loaded while idle (104). We checked each reason again
+against the frozen RTL. All of these reasons come from reading the RTL, since
+the sign-off check proved none of these mutants equivalent.
+
+With the final testbench (commit ``8fefb4d``) we took these draws again, and
+the default draw of each level. The figures before are those of the testbench
+of commit ``cbe8fec``, on the same RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 29 29
+
+   * - level
+     - draw
+     - before
+     - after
+   * - ``doppler_gapfill``
+     - all, default
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+   * - ``doppler_gapfill``
+     - control, default
+     - 19 of 20 (95%)
+     - 19 of 20 (95%)
+   * - ``doppler_gapfill``
+     - all, seed 3
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+   * - ``doppler_gapfill``
+     - control, seed 3
+     - 16 of 20 (80%)
+     - 17 of 20 (85%)
+   * - ``gate_partition``
+     - all, default
+     - 27 of 30 (90%)
+     - 27 of 30 (90%)
+   * - ``gate_partition``
+     - control, default
+     - 15 of 20 (75%)
+     - 15 of 20 (75%)
+   * - ``gate_partition``
+     - all, seed 2
+     - 27 of 30 (90%)
+     - 27 of 30 (90%)
+   * - ``gate_partition``
+     - control, seed 2
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+
+The survivors of the default draws all have their rows in the first table. At
+the top they are the ``final_now`` bypass, an FFT buffer enabled in idle cycles
+and the second open-window slot. In the partition they are ``tag_index`` and
+``window_stage1_valid`` not reset, the zero-fill address bit, ``launch_kind``,
+the 15-bit test of a[8], the ``FE_NORMALIZE`` match of ``norm_shift``,
+``newest_q`` and a history memory enabled in idle cycles.
 
 Coverage
 --------
 
-Coverage of the frozen RTL with the final testbench, from the sign-off
-coverage check at each level:
+Coverage of the frozen RTL with the testbench of commit ``8fefb4d``, from the
+sign-off coverage check at each level (the same figures as with the testbench
+before it):
 
 .. list-table::
    :header-rows: 1
