@@ -371,3 +371,4 @@ FORCE:
 
 include flow/top/stages.mk
 include scripts/checks.mk
+include scripts/handoff_checks.mk

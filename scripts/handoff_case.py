@@ -1,0 +1,175 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+# VIEWS OF THE HAND-OFF
+# The case folder takes a link to every view and an edited copy of one.
+VIEWS = {
+    "lef": "doppler_gapfill.lef",
+    "gds": "doppler_gapfill.gds",
+    "lib_slow": "doppler_gapfill_slow.lib",
+    "lib_fast": "doppler_gapfill_fast.lib",
+    "lib_typ": "doppler_gapfill_typ.lib",
+}
+
+
+def read_case(path):
+    case = {"edit": []}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            key, _, value = line.partition(" ")
+            value = value.strip()
+            if key == "edit":
+                case["edit"].append(value.split())
+            elif key in ("check", "view", "expect"):
+                case[key] = value
+            else:
+                sys.exit(f"{path}:{number}: unknown key {key}")
+    for key in ("check", "view", "expect"):
+        if key not in case:
+            sys.exit(f"{path}: no {key}")
+    if not case["edit"]:
+        sys.exit(f"{path}: no edit")
+    return case
+
+
+def macro_size(text):
+    found = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    if not found:
+        sys.exit("the abstract has no SIZE")
+    return float(found.group(1)), float(found.group(2))
+
+
+def obstruct_track(text, track):
+    """A Metal5 obstruction one wire wide on reserved track number track."""
+    width, height = macro_size(text)
+    y = 0.84 + 1.68 * int(track)
+    if y + 0.1 > height:
+        sys.exit(f"track {track} is above the block")
+    rect = f"    LAYER Metal5 ;\n     RECT  0 {y - 0.1:.2f} {width:g} {y + 0.1:.2f} ;\n"
+    edited, count = re.subn(r"(^\s*OBS\s*\n)", lambda match: match.group(1) + rect, text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit("the abstract has no OBS block")
+    return edited
+
+
+def move_pin(text, pin):
+    """The pin's shapes mirrored to the opposite edge of the block."""
+    width, _ = macro_size(text)
+    pattern = re.compile(r"(^\s*PIN\s+" + re.escape(pin) + r"\s*\n)(.*?)(^\s*END\s+" + re.escape(pin) + r"\s*$)",
+                         re.M | re.S)
+    found = pattern.search(text)
+    if not found:
+        sys.exit(f"no pin {pin} in the abstract")
+
+    def mirror(match):
+        x1, y1, x2, y2 = (float(value) for value in match.groups())
+        return f"RECT  {width - x2:g} {y1:g} {width - x1:g} {y2:g} ;"
+
+    body, count = re.subn(r"RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s*;", mirror, found.group(2))
+    if count == 0:
+        sys.exit(f"pin {pin} has no RECT")
+    return text[:found.start(2)] + body + text[found.end(2):]
+
+
+def shift_arc(text, pin, timing_type, shift):
+    """Every value of one timing group of a pin moved by shift (library time unit)."""
+    start = re.search(r'^\s*pin\s*\(\s*"?' + re.escape(pin) + r'"?\s*\)\s*\{', text, re.M)
+    if not start:
+        sys.exit(f"no pin {pin} in the Liberty")
+    depth = 0
+    end = None
+    for index in range(start.end() - 1, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                end = index
+                break
+    body = text[start.end():end]
+    shifted = 0
+
+    def move_values(block):
+        def move(match):
+            numbers = [f"{float(value) + float(shift):.6g}" for value in match.group(1).replace('"', " ").replace(",", " ").split()]
+            return 'values ("' + ", ".join(numbers) + '")'
+        return re.sub(r"values\s*\(([^)]*)\)", move, block)
+
+    pieces = []
+    position = 0
+    for group in re.finditer(r"timing\s*\(\s*\)\s*\{", body):
+        if group.start() < position:
+            continue
+        depth = 0
+        for index in range(group.end() - 1, len(body)):
+            if body[index] == "{":
+                depth += 1
+            elif body[index] == "}":
+                depth -= 1
+                if depth == 0:
+                    break
+        block = body[group.start():index + 1]
+        if re.search(r"timing_type\s*:\s*\"?" + re.escape(timing_type) + r"\"?\s*;", block):
+            pieces.append(body[position:group.start()] + move_values(block))
+            shifted += 1
+        else:
+            pieces.append(body[position:index + 1])
+        position = index + 1
+    pieces.append(body[position:])
+    if shifted == 0:
+        sys.exit(f"pin {pin} has no {timing_type} arc")
+    return text[:start.end()] + "".join(pieces) + text[end:]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("case")
+    parser.add_argument("--views", help="folder of the hand-off views")
+    parser.add_argument("--out", help="case folder to write")
+    parser.add_argument("--field", choices=["check", "view", "expect"], help="print one field of the case")
+    arguments = parser.parse_args()
+
+    case = read_case(arguments.case)
+    if arguments.field:
+        print(case[arguments.field])
+        return 0
+    if case["view"] not in VIEWS:
+        sys.exit(f"unknown view {case['view']}")
+    os.makedirs(arguments.out, exist_ok=True)
+
+    # LINKS
+    for name in os.listdir(arguments.views):
+        target = os.path.join(arguments.out, name)
+        if os.path.lexists(target):
+            os.remove(target)
+        if name != VIEWS[case["view"]]:
+            os.symlink(os.path.abspath(os.path.join(arguments.views, name)), target)
+
+    # EDITED VIEW
+    source = os.path.join(arguments.views, VIEWS[case["view"]])
+    with open(source) as original:
+        text = original.read()
+    for edit in case["edit"]:
+        action, *values = edit
+        if action == "obstruct-track":
+            text = obstruct_track(text, *values)
+        elif action == "move-pin":
+            text = move_pin(text, *values)
+        elif action == "shift-arc":
+            text = shift_arc(text, *values)
+        else:
+            sys.exit(f"unknown edit {action}")
+    with open(os.path.join(arguments.out, VIEWS[case["view"]]), "w") as edited:
+        edited.write(text)
+    print(f"{arguments.out}: {VIEWS[case['view']]} with {'; '.join(' '.join(edit) for edit in case['edit'])}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
