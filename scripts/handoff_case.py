@@ -95,11 +95,11 @@ def shift_arc(text, pin, timing_type, shift):
     body = text[start.end():end]
     shifted = 0
 
+    def move_row(match):
+        return '"' + ",".join(f"{float(value) + float(shift):.6g}" for value in match.group(1).split(",")) + '"'
+
     def move_values(block):
-        def move(match):
-            numbers = [f"{float(value) + float(shift):.6g}" for value in match.group(1).replace('"', " ").replace(",", " ").split()]
-            return 'values ("' + ", ".join(numbers) + '")'
-        return re.sub(r"values\s*\(([^)]*)\)", move, block)
+        return re.sub(r"values\s*\([^)]*\)", lambda match: re.sub(r'"([^"]*)"', move_row, match.group(0)), block)
 
     pieces = []
     position = 0

@@ -1,4 +1,4 @@
-.PHONY: check-handoff check-abstract check-trial-integration check-handoff-cases
+.PHONY: check-handoff check-abstract check-trial-integration check-liberty-timing check-handoff-cases
 
 # The checks read the hand-off views in HANDOFF and build nothing. Each check
 # writes its log to HANDOFF_LOGS and prints its own lines. A missing view fails
@@ -32,8 +32,45 @@ check-trial-integration:
 	$(call show_check,$(HANDOFF_LOGS)/trial.log); \
 	exit $$status
 
+# LIBERTY AGAINST FLAT TIMING
+# The stream and spectrum ports' arcs of the view at slow and fast, against
+# the flat design of check-flat-timing timed under the view's own conditions:
+# functional mode at the functional periods, zero port delays, the 5% OCV
+# derates of the constraints on the check arcs, no uncertainty, and two input
+# transitions and one output load at which the tables are read.
+#
+# The tolerance is 25 ps, half the 50 ps hold uncertainty of the targets,
+# since an error in an arc goes one to one into the scanner's margin at its
+# own registers. It leaves room for the output load, which the view counts
+# without the block's own wire, but not for a view written from parasitics
+# of another RC corner than the sign-off extraction (integration checks in
+# the verification note).
+HANDOFF_LIB        = $(HANDOFF)/doppler_gapfill_$(1).lib
+LIBERTY_TOLERANCE := 0.025
+LIBERTY_PORTS     := s_axis_* m_axis_*
+LIBERTY_SETTINGS  := CLOCKS="clk_core 8.51 clk_bf 12.5" CASES="scan_en 0 test_mode 0" \
+                     PORT_CLOCKS="clk_bf {s_axis_*} clk_core {m_axis_*}" OUTPUT_LOAD=0.020 TRANSITIONS="0 0.174" \
+                     DERATE_EARLY=0.95 DERATE_LATE=1.05
+
+# $(1) corner
+liberty_run = THREADS=$(HANDOFF_THREADS) CORNER=$(1) LIB_FILES="$(call libs_$(1),$(flat_top_macros))" \
+              DESIGN=$(flat_top_design) NETLISTS="$(flat_top_netlists)" \
+              SPEF_FILES="$(call flat_top_spef,$(corner_$(1)))" REPORTS=$(HANDOFF_LOGS) $(LIBERTY_SETTINGS) \
+              $(PNR) scripts/liberty_flat_timing.tcl > $(HANDOFF_LOGS)/liberty_flat_$(1).log 2>&1; \
+              python3 scripts/check_liberty_timing.py --corner $(1) --view $(call HANDOFF_LIB,$(1)) \
+                --flat $(HANDOFF_LOGS)/liberty_flat_$(1).log --ports "$(LIBERTY_PORTS)" --load 0.020 \
+                --tolerance $(LIBERTY_TOLERANCE) > $(HANDOFF_LOGS)/liberty_$(1).log 2>&1 || status=1; \
+              $(call show_check,$(HANDOFF_LOGS)/liberty_$(1).log);
+
+check-liberty-timing:
+	@mkdir -p $(HANDOFF_LOGS)
+	@status=0; \
+	$(call liberty_run,slow) \
+	$(call liberty_run,fast) \
+	exit $$status
+
 # ALL HAND-OFF CHECKS
-HANDOFF_CHECKS := check-abstract check-trial-integration
+HANDOFF_CHECKS := check-abstract check-trial-integration check-liberty-timing
 
 check-handoff:
 	@passed=0; failed=0; \
