@@ -41,6 +41,9 @@ GDS_TOPMETAL1 = [(126, 0), (126, 2)]
 GDS_TOPVIA2 = [(133, 0)]
 GDS_TOPMETAL2 = [(134, 0), (134, 2)]
 GDS_TOPMETAL2_LABEL = (134, 25)
+GDS_METAL = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
+GDS_PIN = 2
+GDS_LABEL = 25
 
 # RESERVED METAL5 TRACKS
 # Every fourth Metal5 track from the die origin, phase 2, as the rule
@@ -387,6 +390,41 @@ def main():
         report("signal pins", False, f"{len(missing) + len(extra) + len(wrong)} faults: {'; '.join(problems)}")
     else:
         report("signal pins", True, f"{len(expected)} pins as in the interface note: {text}")
+
+    # SIGNAL PINS AGAINST THE GDS
+    # Each pin of the abstract must stand on a pin shape of the GDS that
+    # carries the pin's own label.
+    pin_faults = []
+    gds_pins = {}
+    gds_labels = {}
+    for layer, number in GDS_METAL.items():
+        index = layout.find_layer(number, GDS_PIN)
+        gds_pins[layer] = db.Region(top.shapes(index)) if index is not None else db.Region()
+        index = layout.find_layer(number, GDS_LABEL)
+        if index is not None:
+            for shape in top.shapes(index).each():
+                if shape.is_text():
+                    gds_labels.setdefault(shape.text_string, []).append((layer, shape.text_pos))
+    matched = 0
+    for name, pin in sorted(signal_pins.items()):
+        for layer, rects in pin["shapes"].items():
+            if layer not in GDS_METAL:
+                pin_faults.append(f"{name} on {layer}, which has no GDS pin layer here")
+                continue
+            shapes = region(rects, dbu)
+            if not (shapes - gds_pins[layer]).is_empty():
+                pin_faults.append(f"{name} has no GDS pin shape under it on {layer}")
+                continue
+            labels = [position for label_layer, position in gds_labels.get(name, []) if label_layer == layer]
+            if not any(shapes.interacting(db.Region(db.Box(position, position).enlarged(1, 1))).count() for position in labels):
+                pin_faults.append(f"{name} carries no label of its own in the GDS")
+                continue
+            matched += 1
+    if pin_faults:
+        report("pins in gds", False, f"{len(pin_faults)} faults: {'; '.join(pin_faults[:6])}"
+               f"{' and more' if len(pin_faults) > 6 else ''}")
+    else:
+        report("pins in gds", True, f"{matched} pin shapes on GDS pin shapes with their own labels")
 
     # SUPPLY PINS
     faults = []

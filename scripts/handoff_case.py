@@ -127,6 +127,20 @@ def shift_arc(text, pin, timing_type, shift):
     return text[:start.end()] + "".join(pieces) + text[end:]
 
 
+def draw_on_track(source, target, track, length):
+    """A Metal5 wire of the given length on reserved track number track, from x = 20 um."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(source)
+    top = layout.cell("doppler_gapfill")
+    if top is None:
+        sys.exit("no cell doppler_gapfill in the GDS")
+    y = 0.84 + 1.68 * int(track)
+    top.shapes(layout.layer(67, 0)).insert(db.DBox(20.0, y - 0.1, 20.0 + float(length), y + 0.1))
+    layout.write(target)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case")
@@ -153,6 +167,14 @@ def main():
 
     # EDITED VIEW
     source = os.path.join(arguments.views, VIEWS[case["view"]])
+    if case["view"] == "gds":
+        for action, *values in case["edit"]:
+            if action != "draw-on-track":
+                sys.exit(f"unknown edit {action} of a GDS")
+            draw_on_track(source, os.path.join(arguments.out, VIEWS["gds"]), *values)
+            source = os.path.join(arguments.out, VIEWS["gds"])
+        print(f"{arguments.out}: {VIEWS['gds']} with {'; '.join(' '.join(edit) for edit in case['edit'])}")
+        return 0
     with open(source) as original:
         text = original.read()
     for edit in case["edit"]:
