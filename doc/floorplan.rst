@@ -89,6 +89,32 @@ period of reserved tracks, and its width is on the 0.48 um site grid.
   history memory 0, near the inner corner, on Metal4.
 * The MAC lanes and the sequencer are placed by the placer in the logic band.
 
+Ports
+-----
+
+The top's ports stand on Metal3 in the strip's stretch of the west and east
+edges, at least 1.68 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - ports
+     - edge
+   * - ``clk_core``, ``clk_bf``, ``rst_core_n``, ``rst_bf_n``
+     - west
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``,
+       ``s_axis_tready``
+     - west
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - west
+   * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+     - east
+   * - ``scan_out``
+     - east
+
+The supply pins are the TopMetal2 straps of the top grid.
+
 Power grid
 ----------
 

@@ -506,6 +506,95 @@ prints a PASS or FAIL line of its own and fails when an input is missing.
 The SDC sets no slew limit on clock paths, so no clock-slew check of our own
 is needed. The sign-off command judges the kit's slew limits on every pin.
 
+Hand-off checks
+---------------
+
+The scanner places ``doppler_gapfill`` as a hard macro, routes its own nets
+over it on the reserved Metal5 tracks and joins its supplies on TopMetal2.
+``make check-handoff`` judges the views in ``build/handoff/`` (``HANDOFF``
+points elsewhere) as the scanner will use them. Like the project checks, it
+builds nothing, and a missing view fails it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - check
+     - what is measured
+     - target
+   * - ``check-abstract``
+     - the LEF abstract against the tech LEF and the merged GDS: every reserved
+       track open across the block, and free of Metal5 in the GDS, with the
+       spacing that the kit's table asks of each shape beside a wire on the
+       track; Metal5 of the GDS away from the tracks under an obstruction;
+       every port on its edge and layer (floorplan note, Ports) and on a GDS
+       pin shape with its label; VDD and VSS pins on TopMetal2 alone and
+       equal in area and place to the straps that the GDS labels trace as
+       those nets
+     - 1,224 tracks open, no difference
+   * - ``check-trial-integration``
+     - a wrapper die 20.16 um and 15.12 um larger on each side than the
+       block, with one feed-through from the west to the east edge on each
+       reserved track and every port of the block led out to the wrapper's
+       edge. The router may use Metal2 to TopMetal1. TopMetal2 straps of the
+       wrapper lie over every supply pin of the block. The feed-throughs must
+       cross on Metal5 on the tracks alone, from edge to edge of the block
+     - 1,224 nets across, no router violation, supplies connected
+   * - ``check-liberty-timing``
+     - setup and hold arcs of every ``s_axis`` and ``m_axis`` input, and the
+       latest and earliest clock-to-output delays of every output, in the
+       slow and fast views, against the flat design of
+       ``check-flat-timing``
+     - within 25 ps
+
+The flat design is timed as the view was made: functional mode at the
+functional periods, each port at zero delay against its own clock, no clock
+uncertainty, and the input transitions (0 and 0.174 ns) and output load
+(0.020 pF) at which the view's tables are read. The setup and hold arcs are
+compared with the 5% OCV derates applied, because a check arc must carry the
+block's own derate, which the scanner's derates cannot reach. The
+clock-to-output arcs are compared without derates, because the scanner
+derates them as cell delays.
+
+The tolerance is 25 ps, half the 50 ps hold uncertainty of the targets. An
+error in an arc goes one to one into the margin at the scanner's registers,
+and at the fast corner the hold uncertainty is the only margin against it.
+The tolerance leaves room for the output load, which the view reads without
+the block's own wire to the port, but not for a view written from parasitics
+of another RC corner. The sign-off extraction scales capacitance by 1.12 at
+the slow corner and by 0.88 at the fast corner. On the partition's views of
+run 12, written from the flow's nominal parasitics, the same comparison gave
+at most 8.8 ps against those parasitics, and up to 173 ps against the
+sign-off extraction of the slow corner (clock-to-output of ``win_rsp_data``).
+
+``make check-handoff-cases`` shows each check failing. Every case in
+``tests/cases`` edits one view of the hand-off into a folder of its own, and
+passes only when its check fails with the expected line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - case
+     - edit
+     - expected line
+   * - ``abstract_track_blocked``
+     - a Metal5 obstruction one wire wide on reserved track 600 (y =
+       1008.84 um)
+     - ``FAIL tracks``
+   * - ``abstract_pin_east``
+     - ``s_axis_tvalid`` moved to the east edge
+     - ``FAIL signal pins``
+   * - ``abstract_gds_track_used``
+     - a 30 um Metal5 wire on reserved track 100 of the GDS
+     - ``FAIL gds tracks``
+   * - ``trial_track_blocked``
+     - the obstruction of ``abstract_track_blocked``
+     - ``FAIL feed-throughs``
+   * - ``liberty_setup_shifted``
+     - the slow setup arc of ``s_axis_tvalid`` 40 ps larger
+     - ``FAIL slow setup``
+
 RTL freeze
 ----------
 

@@ -106,7 +106,10 @@ sign-off of both levels, and the placed-design check, and closes with a line
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on each
 and then the project's own checks. Other targets: `make synth-partition`,
 `place-partition`, `gds-partition`, `views-partition`, `synth-top`,
-`place-top`, `gds-top`, `checks`, `clean`. Build products go to `build/`,
+`place-top`, `gds-top`, `checks`, `clean`. `make check-handoff` judges the
+hand-off views in `build/handoff/` as the scanner will use them, and `make
+check-handoff-cases` shows each of those checks failing on a bad view
+(verification note, Hand-off checks). Build products go to `build/`,
 which should be a link to a folder under /var/cache.
 
 Tools the project needs: the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD,
