@@ -241,7 +241,7 @@ def main():
     try:
         pitch, wire, lengths, rows = read_tech(arguments.tech_lef)
         macro = read_macro(arguments.lef, arguments.top)
-    except (OSError, LefError, AttributeError, ValueError) as error:
+    except (OSError, LefError, AttributeError, ValueError, IndexError) as error:
         print(f"FAIL read             {error}")
         print("abstract: nothing could be judged, so the check failed")
         return 1
