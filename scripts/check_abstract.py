@@ -333,22 +333,52 @@ def main():
         report("gds tracks", True, f"no Metal5 of the GDS within the clearance of a reserved track "
                f"({metal5.count()} polygons)")
 
-    # METAL5 HIDDEN FROM THE ABSTRACT
-    # Metal5 beside a track may stand closer to it than an obstruction, down
-    # to the spacing that its own width asks, so the track windows are left
-    # to the item above.
+    # METAL HIDDEN FROM THE ABSTRACT
+    # Every metal shape of the GDS must lie under an obstruction or a pin of
+    # its layer. A layer whose obstructions cover the whole block needs no
+    # look at the GDS. Metal5 beside a track may stand closer to it than an
+    # obstruction, down to the spacing that its own width asks, so the track
+    # windows are left to the item above.
     windows = db.Region()
     for y in tracks:
         windows.insert(db.Box(round(-1 / dbu), round((y - half - reach) / dbu),
                               round((width + 1) / dbu), round((y + half + reach) / dbu)))
-    uncovered = (metal5 - blocked_metal5) - windows
-    if uncovered.is_empty():
-        report("metal5 cover", True, "every Metal5 shape of the GDS away from the tracks lies under an obstruction or a pin")
+    outline = db.Region(db.Box(0, 0, round(width / dbu), round(height / dbu)))
+    open_layers = []
+    hidden = []
+    for layer, number in GDS_METAL.items():
+        rects = list(macro["obs"].get(layer, []))
+        for pin in macro["pins"].values():
+            rects += pin["shapes"].get(layer, [])
+        covered = region(rects, dbu)
+        room = outline - covered
+        if room.is_empty():
+            continue
+        open_layers.append(layer)
+        if layer == "Metal5":
+            metal = metal5
+        else:
+            # Only the shapes that reach into the room are read, since a full
+            # Metal1 of the block takes minutes and gigabytes.
+            metal = db.Region()
+            for datatype in (0, GDS_PIN, 22):
+                index = layout.find_layer(number, datatype)
+                if index is None:
+                    continue
+                for polygon in room.each_merged():
+                    metal.insert(top.begin_shapes_rec_overlapping(index, polygon.bbox()))
+        uncovered = (metal & room).merged()
+        if layer == "Metal5":
+            uncovered -= windows
+        if not uncovered.is_empty():
+            box = uncovered.bbox()
+            hidden.append(f"{uncovered.count()} {layer} pieces within ({microns(box.left, dbu)}, "
+                          f"{microns(box.bottom, dbu)}; {microns(box.right, dbu)}, {microns(box.top, dbu)})")
+    if hidden:
+        report("metal cover", False, f"GDS metal outside the abstract's obstructions and pins: {'; '.join(hidden)}")
     else:
-        box = uncovered.bbox()
-        report("metal5 cover", False, f"{uncovered.count()} Metal5 pieces of the GDS outside the abstract's "
-               f"obstructions and pins, within ({microns(box.left, dbu)}, {microns(box.bottom, dbu)}; "
-               f"{microns(box.right, dbu)}, {microns(box.top, dbu)})")
+        report("metal cover", True, f"every metal shape of the GDS lies under an obstruction or a pin, "
+               f"traced on {', '.join(open_layers) or 'no layer'} where the obstructions leave room")
 
     # SIGNAL PINS
     expected = {}
