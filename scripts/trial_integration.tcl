@@ -133,9 +133,11 @@ foreach index [lsort -integer $feed_west] {
 puts "$pin_ports block ports and $feed_count feed-throughs over $track_count reserved tracks"
 
 # SUPPLIES
-# The scanner's TopMetal2 straps run across the wrapper on every supply pin of
-# the block, so each overlaps its pin over the whole length. The wrapper's own
-# supply pins are the strap ends at both edges.
+# The scanner's TopMetal2 straps come in from the wrapper's edges and run
+# along every supply pin of the block that reaches the block's west or east
+# edge, over the pin's whole length. The wrapper's own supply pins are the
+# strap ends at the wrapper's edges. A supply pin that reaches neither edge
+# cannot be joined on TopMetal2 without crossing the block.
 add_global_connection -net VDD -inst_pattern u_block -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern u_block -pin_pattern {^VSS$} -ground
 global_connect
@@ -143,8 +145,9 @@ global_connect
 set topmetal2 [$tech findLayer TopMetal2]
 set die_right [expr {round($die_width * $dbu)}]
 set end_length [expr {round(2.0 * $dbu)}]
-set strap_count 0
+set transform [$block_inst getTransform]
 set straps {}
+set unreached {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   $net setSpecial
@@ -154,12 +157,11 @@ foreach net_name {VDD VSS} {
   $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
   set bpin [odb::dbBPin_create $bterm]
   $bpin setPlacementStatus FIRM
-  set found 0
+  set segments {}
   foreach iterm [$block_inst getITerms] {
     if {[$iterm getNet] ne $net} {
       continue
     }
-    set transform [$block_inst getTransform]
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach shape [$mpin getGeometry] {
         if {[$shape getTechLayer] ne $topmetal2} {
@@ -167,41 +169,69 @@ foreach net_name {VDD VSS} {
         }
         set box [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         $transform apply $box
-        set low [$box yMin]
-        set high [$box yMax]
-        if {[lsearch -exact $straps [list $low $high]] >= 0} {
-          continue
+        set west [expr {[$box xMin] <= $block_west}]
+        set east [expr {[$box xMax] >= $block_east}]
+        if {$west && $east} {
+          lappend segments [list $die_right 0 [$box yMin] $die_right [$box yMax]]
+        } elseif {$west} {
+          lappend segments [list [$box xMax] 0 [$box yMin] [$box xMax] [$box yMax]]
+        } elseif {$east} {
+          lappend segments [list [expr {$die_right - [$box xMin]}] [$box xMin] [$box yMin] $die_right [$box yMax]]
+        } else {
+          lappend unreached "$net_name at ([microns [$box xMin]], [microns [$box yMin]])"
         }
-        lappend straps [list $low $high]
-        odb::dbSBox_create $wire $topmetal2 0 $low $die_right $high STRIPE
-        odb::dbBox_create $bpin $topmetal2 0 $low $end_length $high
-        odb::dbBox_create $bpin $topmetal2 [expr {$die_right - $end_length}] $low $die_right $high
-        incr found
       }
     }
   }
-  puts "$net_name: $found TopMetal2 straps across the wrapper"
-  incr strap_count $found
+
+  # A pin piece that lies inside a longer one on the same line gets no strap
+  # of its own.
+  set kept {}
+  foreach segment [lsort -integer -decreasing -index 0 $segments] {
+    lassign $segment length left low right high
+    set inside 0
+    foreach strap $kept {
+      lassign $strap other_left other_low other_right other_high
+      if {$other_low == $low && $other_high == $high && $other_left <= $left && $other_right >= $right} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend kept [list $left $low $right $high]
+    }
+  }
+  foreach strap $kept {
+    lassign $strap left low right high
+    odb::dbSBox_create $wire $topmetal2 $left $low $right $high STRIPE
+    if {$left == 0} {
+      odb::dbBox_create $bpin $topmetal2 0 $low $end_length $high
+    }
+    if {$right == $die_right} {
+      odb::dbBox_create $bpin $topmetal2 [expr {$die_right - $end_length}] $low $die_right $high
+    }
+  }
+  lappend straps {*}$kept
+  puts "$net_name: [llength $kept] TopMetal2 straps from the wrapper's edges"
 }
 
 foreach net_name {VDD VSS} {
   if {[catch {check_power_grid -net $net_name} connected]} {
     report "$net_name grid" 0 "the grid check stopped: $connected"
   } else {
-    report "$net_name grid" [expr {$connected == 1}] "every $net_name shape, the block's pins included, joins the wrapper's $net_name pins"
+    report "$net_name grid" [expr {$connected == 1}] "the grid check finds every $net_name shape joined to the wrapper's $net_name pins"
   }
 }
 
-# The straps cross the block, so they must keep the TopMetal2 spacing from
-# every TopMetal2 obstruction and signal pin of the abstract.
+# The straps reach over the block, so they must keep the TopMetal2 spacing
+# from every TopMetal2 obstruction and signal pin of the abstract.
 set spacing [expr {round(2.0 * $dbu)}]
-set transform [$block_inst getTransform]
 set obstacles {}
 foreach obstruction [$master getObstructions] {
   if {[$obstruction getTechLayer] eq $topmetal2} {
     set box [odb::Rect [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
     $transform apply $box
-    lappend obstacles [list [$box yMin] [$box yMax] obstruction]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] obstruction]
   }
 }
 foreach mterm [$master getMTerms] {
@@ -213,26 +243,28 @@ foreach mterm [$master getMTerms] {
       if {[$shape getTechLayer] eq $topmetal2} {
         set box [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         $transform apply $box
-        lappend obstacles [list [$box yMin] [$box yMax] "pin [$mterm getName]"]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] "pin [$mterm getName]"]
       }
     }
   }
 }
 set clashes {}
 foreach strap $straps {
-  lassign $strap low high
+  lassign $strap left low right high
   foreach obstacle $obstacles {
-    lassign $obstacle bottom top what
-    if {$bottom < $high + $spacing && $top > $low - $spacing} {
-      lappend clashes "$what at y [microns $bottom] to [microns $top] beside the strap at [microns $low]"
+    lassign $obstacle x0 y0 x1 y1 what
+    if {$y0 < $high + $spacing && $y1 > $low - $spacing && $x0 < $right + $spacing && $x1 > $left - $spacing} {
+      lappend clashes "$what at y [microns $y0] to [microns $y1] beside the strap at [microns $low]"
     }
   }
 }
-if {$strap_count == 0} {
-  report "supply straps" 0 "the abstract has no TopMetal2 supply pin to connect"
+if {![llength $straps]} {
+  report "supply straps" 0 "the abstract has no TopMetal2 supply pin at the block's edges"
 } else {
-  report "supply straps" [expr {[llength $clashes] == 0}] \
-    "$strap_count TopMetal2 straps on the block's supply pins, [llength $clashes] within 2 um of a TopMetal2 obstruction or signal pin[expr {[llength $clashes] ? ": [join [lrange $clashes 0 4] {; }]" : ""}]"
+  report "supply straps" [expr {[llength $clashes] == 0 && [llength $unreached] == 0}] \
+    "[llength $straps] TopMetal2 straps on the block's supply pins,\
+    [llength $clashes] within 2 um of a TopMetal2 obstruction or signal pin[expr {[llength $clashes] ? ": [join [lrange $clashes 0 4] {; }]" : ""}],\
+    [llength $unreached] supply pins away from both edges[expr {[llength $unreached] ? ": [join [lrange $unreached 0 4] {; }]" : ""}]"
 }
 
 # ROUTING
