@@ -124,20 +124,68 @@ def read_tech(path):
 
 
 def spacing(table, width, length):
+    """Spacing that the table asks at this width and run length. A row or
+    column holds for values above its own, as LEF defines it and the router
+    reads it, and the first row and column hold for all."""
     lengths, rows = table
-    needed = 0.0
-    for row_width, values in rows:
-        if width < row_width:
+    needed = rows[0][1][0]
+    for number, (row_width, values) in enumerate(rows):
+        if number and width <= row_width:
             break
-        for run, value in zip(lengths, values):
-            if length >= run:
-                needed = value
+        for column, (run, value) in enumerate(zip(lengths, values)):
+            if column and length <= run:
+                break
+            needed = value
     return needed
+
+
+def blocked_tracks(shapes, tracks, half, span, table, dbu, rule=None):
+    """Tracks that a region comes too close to, each with the offending piece.
+
+    Every cell of the spacing table is applied to the parts of the region
+    wider than its row's width (or to all of it at a DESIGNRULEWIDTH above
+    that width) that run beside the track for longer than its column's
+    length. A SPACING rule replaces the table."""
+    lengths, rows = table
+    cases = []
+    if rule and rule[0] == "SPACING":
+        cases.append((shapes, None, rule[1]))
+    else:
+        for number, (row_width, values) in enumerate(rows):
+            if number == 0:
+                part = shapes
+            elif rule:
+                if rule[1] <= row_width:
+                    continue
+                part = shapes
+            else:
+                reach = int(round(row_width / 2 / dbu)) + 1
+                part = shapes.sized(-reach).sized(reach) & shapes
+            for column, (run, value) in enumerate(zip(lengths, values)):
+                cases.append((part, run if column else None, value))
+    found = {}
+    left, right = span
+    for part, run, needed in cases:
+        if part.is_empty():
+            continue
+        bands = db.Region()
+        for y in tracks:
+            bands.insert(db.Box(round(left / dbu), round((y - half - needed) / dbu),
+                                round(right / dbu), round((y + half + needed) / dbu)))
+        for piece in (part & bands).each():
+            box = piece.bbox()
+            if run is not None and box.width() * dbu <= run:
+                continue
+            centre = (box.top + box.bottom) / 2 * dbu
+            nearest = min(tracks, key=lambda y: abs(y - centre))
+            found.setdefault(nearest, box)
+    return found
 
 
 def read_macro(path, name):
     """Size, pins and obstructions of one macro, in microns from its origin."""
     macro = None
+    rule = None
     pin = None
     shapes = None
     layer = None
@@ -148,7 +196,7 @@ def read_macro(path, name):
         if keyword == "MACRO":
             inside = statement[1]
             if inside == name:
-                macro = {"size": None, "pins": {}, "obs": {}}
+                macro = {"size": None, "pins": {}, "obs": {}, "rules": {}}
             continue
         if macro is None or inside != name:
             continue
@@ -177,6 +225,9 @@ def read_macro(path, name):
                 raise LefError(f"LAYER outside a PORT or OBS in {name}")
             layer = statement[1]
             shapes.setdefault(layer, [])
+            rule = None
+            if len(statement) >= 4 and statement[2] in ("SPACING", "DESIGNRULEWIDTH"):
+                rule = (statement[2], float(statement[3]))
         elif keyword == "RECT":
             if shapes is None or layer is None:
                 raise LefError(f"RECT without a layer in {name}")
@@ -186,8 +237,10 @@ def read_macro(path, name):
             if len(values) != 4:
                 raise LefError(f"unread RECT {' '.join(statement)}")
             x1, y1, x2, y2 = (float(value) for value in values)
-            shapes[layer].append((min(x1, x2) + origin[0], min(y1, y2) + origin[1],
-                                  max(x1, x2) + origin[0], max(y1, y2) + origin[1]))
+            rect = (min(x1, x2) + origin[0], min(y1, y2) + origin[1], max(x1, x2) + origin[0], max(y1, y2) + origin[1])
+            shapes[layer].append(rect)
+            if shapes is macro["obs"]:
+                macro["rules"].setdefault(layer, {}).setdefault(rule, []).append(rect)
         elif keyword in ("POLYGON", "VIA", "PATH"):
             raise LefError(f"{keyword} in {name} is not read by this check")
         elif keyword == "END":
@@ -269,11 +322,16 @@ def main():
     # RESERVED TRACKS IN THE ABSTRACT
     # A track is open when no Metal5 obstruction or pin shape comes within
     # the spacing that the kit's table asks of that shape beside a wire
-    # running the full width of the block.
-    metal5_rects = list(macro["obs"].get("Metal5", []))
+    # running the full width of the block. An obstruction given with
+    # DESIGNRULEWIDTH is judged at that width, one given with SPACING at that
+    # spacing, as the router reads them.
+    groups = [(None, region(rects, dbu)) for rule, rects in macro["rules"].get("Metal5", {}).items() if rule is None]
+    groups += [(rule, region(rects, dbu)) for rule, rects in macro["rules"].get("Metal5", {}).items() if rule]
+    pin_rects = []
     for pin in macro["pins"].values():
-        metal5_rects += pin["shapes"].get("Metal5", [])
-    blocked_metal5 = region(metal5_rects, dbu)
+        pin_rects += pin["shapes"].get("Metal5", [])
+    groups.append((None, region(pin_rects, dbu)))
+    blocked_metal5 = region(list(macro["obs"].get("Metal5", [])) + pin_rects, dbu)
     half = wire / 2
     first = TRACK_PHASE * pitch
     period = TRACK_PERIOD * pitch
@@ -283,17 +341,11 @@ def main():
         tracks.append(y)
         y = round(y + period, 6)
     reach = max(max(values) for _, values in rows)
-    blocked = []
-    for y in tracks:
-        window = db.Region(db.Box(0, round((y - half - reach) / dbu), round(width / dbu), round((y + half + reach) / dbu)))
-        for polygon in (blocked_metal5 & window).each():
-            box = polygon.bbox()
-            shape_width = min(box.width(), box.height()) * dbu
-            needed = spacing(table, max(shape_width, wire), box.width() * dbu)
-            corridor = db.Box(0, round((y - half - needed) / dbu), round(width / dbu), round((y + half + needed) / dbu))
-            if not (db.Region(polygon) & db.Region(corridor)).is_empty():
-                blocked.append((y, box))
-                break
+    blocked = {}
+    for rule, shapes in groups:
+        for y, box in blocked_tracks(shapes, tracks, half, (0, width), table, dbu, rule).items():
+            blocked.setdefault(y, box)
+    blocked = sorted(blocked.items())
     if not tracks:
         report("tracks", False, f"no reserved track fits in a block {height:g} um high")
     elif blocked:
@@ -309,19 +361,7 @@ def main():
     # An open track in the abstract is only safe when the layout itself
     # keeps it free, with the same clearance.
     metal5 = gds_region(layout, top, GDS_METAL5)
-    gds_blocked = []
-    for y in tracks:
-        window = db.Region(db.Box(round(-1 / dbu), round((y - half - reach) / dbu),
-                                  round((width + 1) / dbu), round((y + half + reach) / dbu)))
-        for polygon in (metal5 & window).each():
-            box = polygon.bbox()
-            shape_width = min(box.width(), box.height()) * dbu
-            needed = spacing(table, max(shape_width, wire), box.width() * dbu)
-            corridor = db.Box(round(-1 / dbu), round((y - half - needed) / dbu),
-                              round((width + 1) / dbu), round((y + half + needed) / dbu))
-            if not (db.Region(polygon) & db.Region(corridor)).is_empty():
-                gds_blocked.append((y, box))
-                break
+    gds_blocked = sorted(blocked_tracks(metal5, tracks, half, (-1, width + 1), table, dbu).items())
     if metal5.is_empty():
         report("gds tracks", False, f"no Metal5 in {arguments.gds}, so the layout was not read as expected")
     elif gds_blocked:
