@@ -89,22 +89,32 @@ check-handoff:
 
 # BAD INPUTS
 # Each case in tests/cases edits one view of the hand-off into a folder of its
-# own and runs one check there. A case passes only when its check fails and
-# prints the expected line, so a check that stops for another reason does not
-# count.
+# own and runs one check there. A case passes only when its check fails with
+# the expected line, and the same check on the unedited views does not print
+# that line, so that neither a check that stops for another reason nor a view
+# that fails already counts.
 HANDOFF_CASES      ?= $(wildcard tests/cases/*.case)
 HANDOFF_CASES_DIR  := $(CHECKS_DIR)/handoff_cases
 
 check-handoff-cases:
 	@passed=0; failed=0; \
+	rm -rf $(HANDOFF_CASES_DIR); \
 	for case in $(HANDOFF_CASES); do \
 	  name=$$(basename $$case .case); \
 	  out=$(HANDOFF_CASES_DIR)/$$name; \
-	  rm -rf $$out; mkdir -p $$out/logs; \
+	  mkdir -p $$out/logs; \
 	  check=$$(python3 scripts/handoff_case.py $$case --field check); \
 	  expect=$$(python3 scripts/handoff_case.py $$case --field expect); \
+	  baseline=$(HANDOFF_CASES_DIR)/baseline/$$check; \
+	  if [ ! -e $$baseline.log ]; then \
+	    mkdir -p $$baseline; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check HANDOFF_LOGS=$$baseline \
+	      > $$baseline.log 2>&1 || true; \
+	  fi; \
 	  if ! python3 scripts/handoff_case.py $$case --views $(HANDOFF) --out $$out/views > $$out/make.log 2>&1; then \
 	    result="FAIL $$name: the bad input could not be made: $$(tail -n 1 $$out/make.log)"; \
+	  elif grep -q "^$$expect " $$baseline.log; then \
+	    result="FAIL $$name: the unedited views already give '$$(grep -m1 "^$$expect " $$baseline.log | cut -c1-120)'"; \
 	  elif $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check HANDOFF=$$out/views \
 	         HANDOFF_LOGS=$$out/logs > $$out/check.log 2>&1; then \
 	    result="FAIL $$name: $$check passed on the bad input"; \
