@@ -525,8 +525,9 @@ builds nothing, and a missing view fails it.
    * - ``check-abstract``
      - the LEF abstract against the tech LEF and the merged GDS: every reserved
        track open across the block, and free of Metal5 in the GDS, with the
-       spacing that the kit's table asks of each shape beside a wire on the
-       track; Metal5 of the GDS away from the tracks under an obstruction;
+       spacing that the kit's table asks beside a wire on the track (an
+       obstruction's DESIGNRULEWIDTH or SPACING counts as the router reads
+       it); all metal of the GDS under an obstruction or a pin of its layer;
        every port on its edge and layer (floorplan note, Ports) and on a GDS
        pin shape with its label; VDD and VSS pins on TopMetal2 alone and
        equal in area and place to the straps that the GDS labels trace as
@@ -594,6 +595,85 @@ passes only when its check fails with the expected line.
    * - ``liberty_setup_shifted``
      - the slow setup arc of ``s_axis_tvalid`` 40 ps larger
      - ``FAIL slow setup``
+
+A case counts only when the same check on the unedited views does not print
+its expected line.
+
+Results on the first hand-off views
+-----------------------------------
+
+We ran ``make check-handoff`` and ``make check-handoff-cases`` on the first
+views of ``make handoff`` (its manifest names commit ``6d73eb6``; LEF md5
+``5e8051bd``, GDS ``b6a198ca``, slow Liberty ``a4c0b367``, fast Liberty
+``31c09581``), with the flat design read from the netlists and sign-off
+parasitics of the run 12 layouts (``signoff run --only parasitics``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - check
+     - result
+     - figures
+   * - ``check-abstract``
+     - pass, 9 of 9
+     - 1,224 tracks open (Metal5 obstructions with DESIGNRULEWIDTH 0.2, 0.21 um
+       from each track) and free in the GDS; 158 ports, 95 west and 63 east,
+       on Metal3 and on labelled GDS pins; 68 VDD and 68 VSS TopMetal2 pins,
+       894,858 um2 each, equal to the GDS straps
+   * - ``check-trial-integration``
+     - pass, 6 of 6
+     - 1,224 of 1,224 feed-throughs across on their own tracks (513 over the
+       south partitions, 198 over the strip, 513 over the north partitions),
+       0 router violations, 158 ports routed to the wrapper's edges, 136
+       TopMetal2 straps, both supply nets connected
+   * - ``check-liberty-timing``
+     - fail, 4 of 6 items at each corner
+     - every group of arcs beyond 25 ps, in the table below
+
+Differences of the views from flat timing, view less flat, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - arcs
+     - slow
+     - fast
+   * - ``s_axis`` inputs, setup
+     - -14.4 to +48.7
+     - +20.9 to +46.5
+   * - ``s_axis`` inputs, hold
+     - -56.1 to +4.2
+     - -44.9 to -26.1
+   * - ``s_axis_tready``, latest and earliest clock-to-output
+     - -189.1 to -166.3
+     - -23.0 to -16.5
+   * - ``m_axis_tready``, setup
+     - +141.6 to +146.7
+     - +91.5 to +94.7
+   * - ``m_axis_tready``, hold
+     - -174.5 to -173.7
+     - -79.1 to -68.4
+   * - ``m_axis`` outputs, latest and earliest clock-to-output
+     - -206.5 to -171.6
+     - -63.7 to -45.2
+
+The views were written from one nominal extraction for all corners (the three
+SPEF files of the hand-off are the same file). The sign-off extraction scales
+capacitance per corner and sets its own via resistances. With the hand-off's
+nominal SPEF and the partition's flow parasitics in place of the sign-off ones,
+the same comparison gives at most 9.1 ps at the slow corner and 3.1 ps at the
+fast corner, and all 12 items pass. The views are optimistic on every
+clock-to-output arc and on the hold of ``m_axis_tready``, so they must be
+written from the sign-off extraction of their own corner.
+
+Four of the five cases pass on these views. ``liberty_setup_shifted`` shows
+nothing there, because the unedited views already fail its line. It was seen
+to fail as expected on slow and fast views that we wrote from the sign-off
+extraction with the partition's view method (``write_timing_model`` after the
+constraints without driving cells), on which the unedited comparison passes
+within 9.4 ps.
 
 RTL freeze
 ----------
