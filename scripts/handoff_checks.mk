@@ -43,14 +43,15 @@ check-trial-integration:
 # since an error in an arc goes one to one into the scanner's margin at its
 # own registers. It leaves room for the output load, which the view counts
 # without the block's own wire, but not for a view written from parasitics
-# of another RC corner than the sign-off extraction (integration checks in
-# the verification note).
+# of another RC corner than the sign-off extraction (verification note,
+# Hand-off checks).
 HANDOFF_LIB        = $(HANDOFF)/doppler_gapfill_$(1).lib
 LIBERTY_TOLERANCE := 0.025
 LIBERTY_PORTS     := s_axis_* m_axis_*
+LIBERTY_LOAD      := 0.020
 LIBERTY_SETTINGS  := CLOCKS="clk_core 8.51 clk_bf 12.5" CASES="scan_en 0 test_mode 0" \
-                     PORT_CLOCKS="clk_bf {s_axis_*} clk_core {m_axis_*}" OUTPUT_LOAD=0.020 TRANSITIONS="0 0.174" \
-                     DERATE_EARLY=0.95 DERATE_LATE=1.05
+                     PORT_CLOCKS="clk_bf {s_axis_*} clk_core {m_axis_*}" OUTPUT_LOAD=$(LIBERTY_LOAD) \
+                     TRANSITIONS="0 0.174" DERATE_EARLY=0.95 DERATE_LATE=1.05
 
 # $(1) corner
 liberty_run = THREADS=$(HANDOFF_THREADS) CORNER=$(1) LIB_FILES="$(call libs_$(1),$(flat_top_macros))" \
@@ -58,7 +59,7 @@ liberty_run = THREADS=$(HANDOFF_THREADS) CORNER=$(1) LIB_FILES="$(call libs_$(1)
               SPEF_FILES="$(call flat_top_spef,$(corner_$(1)))" REPORTS=$(HANDOFF_LOGS) $(LIBERTY_SETTINGS) \
               $(PNR) scripts/liberty_flat_timing.tcl > $(HANDOFF_LOGS)/liberty_flat_$(1).log 2>&1; \
               python3 scripts/check_liberty_timing.py --corner $(1) --view $(call HANDOFF_LIB,$(1)) \
-                --flat $(HANDOFF_LOGS)/liberty_flat_$(1).log --ports "$(LIBERTY_PORTS)" --load 0.020 \
+                --flat $(HANDOFF_LOGS)/liberty_flat_$(1).log --ports "$(LIBERTY_PORTS)" --load $(LIBERTY_LOAD) \
                 --tolerance $(LIBERTY_TOLERANCE) > $(HANDOFF_LOGS)/liberty_$(1).log 2>&1 || status=1; \
               $(call show_check,$(HANDOFF_LOGS)/liberty_$(1).log);
 
