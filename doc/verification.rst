@@ -589,6 +589,9 @@ passes only when its check fails with the expected line.
    * - ``abstract_gds_track_used``
      - a 30 um Metal5 wire on reserved track 100 of the GDS
      - ``FAIL gds tracks``
+   * - ``abstract_metal4_open``
+     - the Metal4 obstructions taken out of the LEF
+     - ``FAIL metal cover``
    * - ``trial_track_blocked``
      - the obstruction of ``abstract_track_blocked``
      - ``FAIL feed-throughs``
@@ -668,7 +671,7 @@ fast corner, and all 12 items pass. The views are optimistic on every
 clock-to-output arc and on the hold of ``m_axis_tready``, so they must be
 written from the sign-off extraction of their own corner.
 
-Four of the five cases pass on these views. ``liberty_setup_shifted`` shows
+Five of the six cases pass on these views. ``liberty_setup_shifted`` shows
 nothing there, because the unedited views already fail its line. It was seen
 to fail as expected on slow and fast views that we wrote from the sign-off
 extraction with the partition's view method (``write_timing_model`` after the

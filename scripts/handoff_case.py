@@ -58,6 +58,27 @@ def obstruct_track(text, track):
     return edited
 
 
+def drop_obstruction(text, layer):
+    """The obstruction rectangles of one layer taken out of the OBS block."""
+    found = re.search(r"^\s*OBS\s*\n(.*?)^\s*END\s*$", text, re.M | re.S)
+    if not found:
+        sys.exit("the abstract has no OBS block")
+    kept = []
+    dropping = False
+    dropped = 0
+    for line in found.group(1).splitlines(keepends=True):
+        words = line.split()
+        if words and words[0] == "LAYER":
+            dropping = words[1] == layer
+        if dropping:
+            dropped += words[:1] == ["RECT"]
+            continue
+        kept.append(line)
+    if dropped == 0:
+        sys.exit(f"no obstruction on {layer}")
+    return text[:found.start(1)] + "".join(kept) + text[found.end(1):]
+
+
 def move_pin(text, pin):
     """The pin's shapes mirrored to the opposite edge of the block."""
     width, _ = macro_size(text)
@@ -181,6 +202,8 @@ def main():
         action, *values = edit
         if action == "obstruct-track":
             text = obstruct_track(text, *values)
+        elif action == "drop-obstruction":
+            text = drop_obstruction(text, *values)
         elif action == "move-pin":
             text = move_pin(text, *values)
         elif action == "shift-arc":
