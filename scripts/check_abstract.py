@@ -331,7 +331,6 @@ def main():
     for pin in macro["pins"].values():
         pin_rects += pin["shapes"].get("Metal5", [])
     groups.append((None, region(pin_rects, dbu)))
-    blocked_metal5 = region(list(macro["obs"].get("Metal5", [])) + pin_rects, dbu)
     half = wire / 2
     first = TRACK_PHASE * pitch
     period = TRACK_PERIOD * pitch
