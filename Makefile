@@ -421,3 +421,4 @@ FORCE:
 include flow/top/stages.mk
 include scripts/checks.mk
 include flow/handoff/handoff.mk
+include scripts/handoff_checks.mk
