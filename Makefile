@@ -401,7 +401,8 @@ ci:
 .PHONY: signoff
 # Rebuilds both levels to GDS from the committed files and runs the sign-off
 # command on each, the partition first because the top's check of levels reads
-# its run, then the project's own checks. Every step runs even when one fails.
+# its run, then the project's own checks, the hand-off views and their checks.
+# Every step runs even when one fails.
 signoff: gds-partition views-partition gds-top
 	@mkdir -p $(BUILD)/signoff
 	@failed=0; \
@@ -411,6 +412,7 @@ signoff: gds-partition views-partition gds-top
 	  grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) ' $(BUILD)/signoff/$$name.log || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || failed=1; \
+	$(MAKE) --no-print-directory handoff check-handoff || failed=1; \
 	test $$failed -eq 0
 
 clean:

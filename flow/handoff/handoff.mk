@@ -54,16 +54,22 @@ $(HANDOFF)/doppler_gapfill.lef: $(T)/final.odb $(T)/final.gds flow/handoff/abstr
 	@tail -n 3 $(HANDOFF_WORK)/abstract.log
 
 # PARASITICS
-# The kit has one calibrated set of extraction rules, so every corner gets
-# the same nominal extraction.
-$(HANDOFF_WORK)/doppler_gapfill.spef: $(T)/final.odb flow/handoff/extract.tcl
-	@mkdir -p $(@D)
-	IN_DB=$(T)/final.odb RCX_RULES=$(RCX_RULES) THREADS=$(HANDOFF_THREADS) OUT_SPEF=$@ \
-	$(PNR) flow/handoff/extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/extract.log; exit 1; }
+# Each corner's parasitics are the ones that the top's sign-off run
+# extracted (maximum RC at slow, minimum at fast), so that the timing views
+# agree with sign-off and with flat timing. A nominal extraction at every
+# corner left the views up to 0.21 ns optimistic at slow. The hand-off is
+# therefore made after the sign-off run of the same layout, which the netlist
+# it copied must show.
+corner_typ := typ_1p20V_25C
 
-$(HANDOFF_SPEF): $(HANDOFF)/doppler_gapfill_%.spef: $(HANDOFF_WORK)/doppler_gapfill.spef
-	@mkdir -p $(@D)
-	cp $< $@
+define corner_parasitics
+$(HANDOFF)/doppler_gapfill_$(1).spef: $(T)/final.v $(SIGNOFF_TOP)/parasitics/$(corner_$(1)).spef
+	@mkdir -p $$(@D)
+	@cmp -s $(SIGNOFF_TOP)/layout/final.v $(T)/final.v \
+	  || { echo "$(SIGNOFF_TOP) is a sign-off run of another layout than $(T)"; exit 1; }
+	cp $(SIGNOFF_TOP)/parasitics/$(corner_$(1)).spef $$@
+endef
+$(foreach corner,$(CORNERS),$(eval $(call corner_parasitics,$(corner))))
 
 # TIMING VIEWS
 # One session per corner and mode, with only that corner's libraries, since
