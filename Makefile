@@ -416,7 +416,7 @@ signoff: gds-partition views-partition gds-top
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(P) $(T) $(U) $(MODEL) $(BUILD)/signoff $(BUILD)/ci $(BUILD)/checks
+	rm -rf $(P) $(T) $(U) $(MODEL) $(BUILD)/signoff $(BUILD)/ci $(BUILD)/checks $(BUILD)/handoff $(BUILD)/handoff_work
 
 FORCE:
 
