@@ -93,7 +93,10 @@ Ports
 -----
 
 The top's ports stand on Metal3 in the strip's stretch of the west and east
-edges, at least 1.68 um apart.
+edges, at least 1.68 um apart. The two clocks enter on Metal5 instead, on a
+track between reserved tracks and clear of the strip's Metal5 straps, because
+a clock net above the leaf level runs on Metal4 and Metal5 only. On Metal3
+the router left a Metal3 stub past each clock pin.
 
 .. list-table::
    :header-rows: 1

@@ -6,9 +6,9 @@ import sys
 import klayout.db as db
 
 # PORT EDGES AND LAYERS
-# Interface note for the ports, floorplan note for their edges. The
-# floorplan puts every port on Metal3, the horizontal pin layer of the
-# west and east edges.
+# Interface note for the ports, floorplan note for their edges and layers.
+# Every port is on Metal3, the horizontal pin layer of the west and east
+# edges, but the clocks, which enter on Metal5.
 PORTS = [
     # name, first bit, last bit, direction, edge
     ("clk_core", None, None, "INPUT", "west"),
@@ -30,6 +30,8 @@ PORTS = [
     ("scan_out", 0, 43, "OUTPUT", "east"),
 ]
 PIN_LAYER = "Metal3"
+CLOCK_PIN_LAYER = "Metal5"
+CLOCK_PORTS = {"clk_core", "clk_bf"}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "TopMetal2"
 
@@ -442,8 +444,9 @@ def main():
         if pin["direction"] != direction:
             wrong.append(f"{name} is {pin['direction']}, not {direction}")
         layers = sorted({layer for layer, _ in rects})
-        if layers != [PIN_LAYER]:
-            wrong.append(f"{name} on {', '.join(layers)}")
+        expected = CLOCK_PIN_LAYER if name in CLOCK_PORTS else PIN_LAYER
+        if layers != [expected]:
+            wrong.append(f"{name} on {', '.join(layers)}, not {expected}")
         edge_x = 0.0 if edge == "west" else width
         touching = [rect for _, rect in rects if abs((rect[0] if edge == "west" else rect[2]) - edge_x) < 1e-6]
         if not touching:
@@ -451,7 +454,8 @@ def main():
             wrong.append(f"{name} at ({box[0]:g}, {box[1]:g}) is not on the {edge} edge")
         else:
             sides[edge] += 1
-    text = f"{sides['west']} on the west edge, {sides['east']} on the east edge, all on {PIN_LAYER}"
+    text = (f"{sides['west']} on the west edge, {sides['east']} on the east edge, "
+            f"the clocks on {CLOCK_PIN_LAYER} and the others on {PIN_LAYER}")
     if missing or extra or wrong:
         problems = [f"missing {', '.join(missing[:5])}{' and more' if len(missing) > 5 else ''}"] if missing else []
         problems += [f"not in the interface {', '.join(extra[:5])}{' and more' if len(extra) > 5 else ''}"] if extra else []
