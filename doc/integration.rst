@@ -10,11 +10,10 @@ block routes on Metal1 to TopMetal2. The scanner routes its own nets over it
 on the reserved Metal5 tracks and connects VDD and VSS on the TopMetal2
 straps.
 
-Layout figures below come from run 12 of the run table (commit ``972ffd0``,
-RTL ``1861a41``), read from its routed databases. Both levels have SIGNOFF
-PASS on that run, but the design is not signed off as a whole while the items
-under Open items stand. The figures that the last closure run will change are
-kept in the table under Results and in the size table under Size by unit.
+Layout figures below come from run 15 of the run table (flow of commit
+``4461755``, RTL ``1861a41``), read from its routed databases and sign-off
+runs. Both levels have SIGNOFF PASS on those layouts, but the design is not
+signed off as a whole while the items under Open items stand.
 
 Placement inside the block
 --------------------------
@@ -51,8 +50,10 @@ that faces the strip, near the vertical centre line of the die.
 Pins
 ----
 
-All signal pins of the block are Metal3 shapes of 0.72 x 0.20 um on the
-strip's ends. The exact shapes are in the abstract.
+The signal pins of the block are Metal3 shapes of 0.72 x 0.20 um on the
+strip's ends, but the two clocks, which are Metal5 shapes of the same size on
+tracks between the reserved ones, so that the clock nets stay on Metal4 and
+Metal5 from the port on. The exact shapes are in the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +65,8 @@ strip's ends. The exact shapes are in the abstract.
      - y of the pin centres (um)
    * - ``clk_core``, ``clk_bf``
      - west
-     - Metal3
-     - 1019.76, 1026.48
+     - Metal5
+     - 1019.76, 1027.74
    * - ``rst_core_n``, ``rst_bf_n``
      - west
      - Metal3
@@ -282,7 +283,7 @@ chain holds one clock domain.
      - 3,193 each
      - 400
 
-That is 44 chains and 17,115 flops (run 12). In shift mode ``scan_en`` and
+That is 44 chains and 17,115 flops (run 15). In shift mode ``scan_en`` and
 ``test_mode`` are both 1 and the tester drives 25 MHz on both clock ports, so
 a full load takes 400 shifts (16 us). ``test_mode`` bypasses the reset
 synchronizers and has no other use. The partition's ``test_mode`` pin is not
@@ -377,7 +378,7 @@ then checks them on the routed databases (``make check-rules-partition`` and
    * - rule
      - applied
      - checked on the routed database
-     - run 12
+     - run 15
    * - one site of padding on each side of every flip-flop and every cell
        with five or more signal pins
      - list of 21 masters taken from the kit's Liberty, placement padding of
@@ -392,13 +393,14 @@ then checks them on the routed databases (``make check-rules-partition`` and
        copy's tracks land on the top's
      - pass at both levels and for all four copies
    * - clock nets above the leaf level on Metal4 and Metal5 only
-     - the router's clock layer range, and a layer range of its own for each
-       upper clock net
+     - the router's clock layer range, a layer range of its own for each
+       upper clock net, cells on those nets placed clear of the Metal4 straps
+       and of each other's pins, and those nets routed before all others
      - nets are traced from the clock ports through buffers, inverters and
        clock gates. A net that reaches no register clock pin, or that reaches
        a partition clock pin, has no wire below Metal4 but pin stubs within
        0.5 um of a cell
-     - fail at both levels (Results, Open items)
+     - pass in the partition, fail at the top (Results, Open items)
 
 Results
 -------
@@ -662,8 +664,8 @@ runs the checks of the hand-off scripts on spoiled inputs.
      - the block's merged layout with the four partitions, 18 memories and
        the kit's cells, written only when every placed master is drawn in it
    * - ``doppler_gapfill.lef``
-     - abstract of the block: the die as its size, the signal pins on Metal3
-       at the west and east edges, VDD and VSS as the TopMetal2 straps, Metal1
+     - abstract of the block: the die as its size, the signal pins at the
+       west and east edges (Pins), VDD and VSS as the TopMetal2 straps, Metal1
        to Metal4 and TopMetal1 obstructed over the die, TopMetal2 where the
        block routes signals, and Metal5 everywhere but the reserved tracks
    * - ``doppler_gapfill_slow.lib``, ``_typ.lib``, ``_fast.lib``
@@ -677,7 +679,8 @@ runs the checks of the hand-off scripts on spoiled inputs.
      - routed netlist of the top without fill and antenna diodes, and with
        them and the supply connections
    * - ``doppler_gapfill_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - parasitics of the top's routed layout, one nominal extraction
+     - parasitics of the top's routed layout at each corner, as the top's
+       sign-off run extracted them
    * - ``scan_chains.txt``
      - every chain with its ports, clock, length and flops in shift order,
        the partitions' chains included, traced on the routed databases
@@ -695,12 +698,14 @@ than the kit's spacing for its width. Each reserved track is left open with
 0.21 um on either side, and the Metal5 obstruction carries a design rule
 width of 0.2 um, so a minimum-width scanner wire fits on the track.
 
-The kit has one calibrated set of extraction rules. Its second set (min, nom
-and max), which the kit's own flow leaves unused, gave 2.7 times the wire
-capacitance of the first on the routed partition and is not mixed in. Every
-corner's SPEF and timing model therefore rests on the nominal extraction.
-The SPEF holds the antenna diodes' pins, so it is read with the ``_phys.v``
-netlists.
+The kit has one calibrated set of extraction rules, which is nominal. The
+sign-off command takes maximum and minimum RC as its capacitance times 1.12
+and 0.88, and the SPEF of each corner is its extraction of the routed top, so
+``make handoff`` runs after the top's sign-off run of the same layout and
+refuses one of another. The timing models were written from those files. The
+SPEF holds the antenna diodes' pins, so it is read with the ``_phys.v``
+netlists. The partition's own SPEF and timing models are the flow's nominal
+extraction, as the top's flow read them.
 
 Each timing model was written in a session of its own, with only its corner's
 libraries and the partition's model of the same corner, from the mode's SDC

@@ -1,0 +1,112 @@
+Release 1.0
+===========
+
+``doppler_gapfill`` fills the slow-time gaps that interleaved B-mode frames
+leave in the Doppler ensemble of a portable scanner. For each of 128 range
+gates it fits an order-8 Burg lattice to the 32 newest samples when a gap
+starts, predicts up to 32 samples into the gate's history ring, and once per
+display line sends the log power of a windowed 64-point FFT of every gate.
+The block is built on IHP SG13G2 at 117.5 MHz as one top level with four
+copies of the hardened partition ``gate_partition`` and 18 SRAMs.
+
+Release 1.0 is the commit that the README names under Release. Its
+``make signoff`` from a clean checkout is run 16 of the run table, and the
+figures below come from that run unless a row says otherwise.
+
+Targets and results
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - target
+     - limit
+     - measured
+   * - refill of one gate
+     - 900 cycles
+     - 778 (testbench workload run)
+   * - all 128 gates refilled after the last pre-gap sample
+     - 29,375 cycles
+     - 24,674 (testbench workload run)
+   * - spectrum of one gate
+     - 256 cycles
+     - 211 (testbench workload run)
+   * - setup, slow corner, 5% OCV, 0.26 ns uncertainty
+     - 0
+     - partition +0.410 ns, top +0.809 ns, flat +0.310 ns
+   * - hold, slow and fast corners, 0.05 ns uncertainty
+     - 0
+     - partition +0.059 ns, top +0.028 ns, flat +0.019 ns (fast)
+   * - skew within a domain, all sinks, flat
+     - 0.6 ns
+     - ``clk_core`` 0.288 ns, ``clk_bf`` 0.074 ns (slow)
+   * - static IR drop per rail
+     - 3% (2% partition, 1% top)
+     - VDD 0.062% + TOP_IR_VDD, VSS 0.060% + TOP_IR_VSS
+   * - partition utilization
+     - 56%
+     - 53.3% routed (strip 55.1%)
+   * - channels between partitions
+     - 40 um
+     - 20.16 um
+   * - outline, 1.6:1, never grown
+     - 6,765,129 um2
+     - 3289.92 x 2056.32 um, 6,765,128 um2
+   * - power on the workload, typical corner
+     - 
+     - partition 23.9 mW, whole block TOP_POWER mW
+   * - reserved Metal5 tracks, padding
+     - none used, every listed cell padded
+     - met at both levels
+   * - clock nets above the leaf level on Metal4 and Metal5
+     - no wire below Metal4
+     - partition 0, top 9 pieces (open)
+
+The partition and the top each reach SIGNOFF PASS from the sign-off command.
+The design is not signed off as a whole, because the project's routed-rules
+check still finds nine clock wire pieces below Metal4 at the top.
+
+Delivered views
+---------------
+
+``make handoff`` writes the views into ``build/handoff/`` and
+``MANIFEST.txt`` gives each file's size, MD5, run and commit. A copy of the
+manifest of run 16 is in ``runs/``. The views are the merged GDS of the top,
+its LEF abstract with every reserved Metal5 track open, Liberty views at the
+slow, typical and fast corners in functional and shift mode, the netlists
+with and without physical-only cells, SPEF per corner from the sign-off
+extraction, the SDC of each mode, the scan chain description, the partition's
+own views and the manufacturability rule scripts for the scanner's level. The
+integration notes explain each of them.
+
+``make check-handoff`` judges these views as the scanner's team will use
+them: the abstract against the GDS, a trial integration that routes a net on
+every reserved track across the block, and the Liberty views against flat
+timing at slow and fast.
+
+Open items
+----------
+
+Each stands in ``signoff/pending`` with its figure.
+
+* Nine clock wire pieces below Metal4 at the top, in the clusters of gated
+  clock roots of the arbiter, the FFT and the input FIFO (run table, record
+  of run 15).
+* Global route overflow against the adjusted capacity: 3 tracks on 3 gcell
+  edges in the partition and 1 at the top. The detailed router finishes with
+  0 violations.
+* Cells at synthesis above the plan's estimates (26,280 and 23,332 against
+  17,000 and 14,000), within the ceilings; the integration notes give the
+  size by unit.
+* No constraint mode covers a scan capture cycle, and no capture pattern has
+  been simulated.
+
+Rebuilding
+----------
+
+From a clean checkout with the IHP SG13G2 kit and the tools listed in the
+README, ``make signoff`` rebuilds both levels from the RTL to GDS, runs the
+sign-off command on each, the project's own checks, the hand-off views and
+their checks. ``make ci`` is the shorter test that CI runs. Build products go
+to ``build/``, which should be a link to a folder under /var/cache.

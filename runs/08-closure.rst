@@ -1,0 +1,215 @@
+Closure: clock trunks, global route overflow, hold
+==================================================
+
+Run 15 of the table: both levels rebuilt from placement on the frozen RTL
+(``1861a41``) and outline, with the flow of commit ``4461755``, and signed
+off. It takes
+the three classes of run 12 that were still open or unread, each at its
+cause.
+
+Clock wires below Metal4
+------------------------
+
+Run 12 left 5 wire pieces below Metal4 on the partition's upper clock nets and
+22 on the top's. Each piece was traced to what stood above its pin
+(``runs/partition_clock_site_run12.png`` shows one):
+
+* Under a Metal4 supply strap. The cell's pin lay in the strap's column, so no
+  via stack could reach Metal4 there, and the router jogged on Metal3 to the
+  first free track beside the strap. Three of the partition's five pieces and
+  about half of the top's.
+* Beside the pin of another upper clock net. The tree's nets carry a rule of
+  double spacing (0.56 um on Metal4), so two clock pins on the same or the next
+  Metal4 track block each other. The rest of the partition's pieces, and the
+  top's where the roots of the gated trees crowd the strip.
+* Beside a data wire. After the first fix, one partition piece remained where
+  a long data wire of the extrapolator took the Metal4 track above a clock
+  gate's output, although the clock nets were given to the router first.
+* At the top's clock ports, which were on Metal3, so the net left the port on
+  Metal3 to the first free Metal4 track.
+
+Fixes, all in the committed flow:
+
+* After the tree and after each repair, every cell on an upper clock net is
+  moved by whole sites until no part of such a pin lies within 0.7 um of a
+  Metal4 strap and no pin of another upper clock net stands within 0.96 um
+  (two tracks) and 8 um of it. Those cells are then locked while the other
+  cells are legalized around them (``flow/common/clock_access.tcl``).
+* The detailed router routes the upper clock nets alone, then holds them while
+  it routes every other net. Giving them to the router first in one pass left
+  the data wire of the third case in place.
+* The top's clock ports moved to Metal5, on a track between reserved tracks and
+  clear of the strip's Metal5 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run 12
+     - run 15
+   * - ``gate_partition``
+     - 5 pieces on 5 nets
+     - 0
+   * - ``doppler_gapfill``
+     - 22 pieces on 16 nets
+     - 9 pieces on 7 nets
+
+The check now reads::
+
+    PASS clock-trunks     clocks from clk: 115 trunk nets (115 routed), 409 leaf nets; 0 trunk wires below Metal4 on 0 nets, 1328 pin stubs inside cells or ports
+    FAIL clock-trunks     clocks from clk_bf, clk_core: 210 trunk nets (210 routed), 585 leaf nets; 9 trunk wires below Metal4 on 7 nets, 2174 pin stubs inside cells or ports
+
+The top's nine pieces lie in two clusters of clock gates. About 40 gated trees
+of the history arbiter and the FFT have their roots between x = 2,020 and
+2,120 um, and the 32 word gates of the input FIFO sit near x = 300 um. Eleven
+of their cells found no place within 16 sites that cleared every pin, and the
+router then jogged on Metal3 for up to 6.4 um (``runs/top_clock_site.png``,
+the strap in grey and Metal3 in red). The item stays open with this figure.
+In a trial, a window of 4 um and a reach of 32 sites gave 17 pieces, so they
+were not kept. Three attempts are now on record: per-net layer ranges
+(run 12), routing the nets ahead of all others (run 12), and this placement
+for access with the routing order (run 15).
+
+Global route overflow
+---------------------
+
+In run 12 the partition's first global route after the tree left 686 tracks
+of overflow on 635 gcell edges, in two areas: the multiplier rows between the
+memory strips and the logic east of history memory 0
+(``runs/partition_congestion_run12.png``). All of it was horizontal, on
+Metal3 and Metal5, against the adjusted capacity; the router still had free
+tracks. The cause showed in the placement stage: setup repair upsizes about
+1,600 cells in the multiplier rows after global placement, and the legalizer
+packs the neighbours around them. A global route on the placed database
+gave 111 tracks before that repair and 735 after it.
+
+The placer now counts two spare sites on each side of every cell, so the
+repair finds room where it upsizes. The utilization figure is unchanged by
+this, since the spare sites are not cells.
+
+Two further ideas did not help and were not kept: a second site of padding
+for the cells inside each edge that was still over (the overflow moved to the
+neighbouring gcells, 4 to 8 tracks), and Metal5 straps at twice the pitch over
+the logic (6 tracks).
+
+The count itself was wrong before. An incremental route that leaves no edge
+over stores no congestion markers, and the report file of that route then
+repeated the markers of the route before it. The flow now clears the markers
+ahead of each route and counts those in the database after it, and the
+detailed router follows the guides of the global route stage's last route
+instead of routing globally again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, route
+     - run 12
+     - run 15
+   * - partition, first route after the tree
+     - 686 tracks on 635 edges
+     - 3 tracks on 3 edges
+   * - partition, after repair and diodes
+     - 176 tracks on 168 edges
+     - 3 tracks on 3 edges
+   * - top, after repair and diodes
+     - 1 track on 1 edge
+     - 1 track on 1 edge
+
+``runs/partition_congestion_run15.png`` shows what is left: single edges,
+each one track over. The detailed router finished with 0 violations at both
+levels. The overflow stays open in ``signoff/pending`` with these figures.
+
+Hold
+----
+
+The ten worst hold endpoints of the top's sign-off at the fast corner are all
+data inputs of FFT buffer 0 (``A_DIN``), launched by the butterfly's output
+registers. The memory needs 0.39 ns of hold there and its clock arrives
+0.07 ns after the launching register's, so each path carries two or three of
+the repair's buffers. The worst, ``A_DIN[9]``, has +0.028 ns over
+``rebuffer1729``, ``rebuffer1726`` and ``hold7604``::
+
+    0.8415 ^ u_fft/u_butterfly/out_data[9]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+    1.1075 ^ u_fft/u_butterfly/out_data[9]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+    1.2214 ^ rebuffer1729/X (sg13g2_buf_1)
+    1.2664 ^ rebuffer1726/X (sg13g2_buf_1)
+    1.3108 ^ hold7604/X (sg13g2_buf_1)
+    1.3110 ^ u_fft/u_buffer_0/u_macro/A_DIN[9] (RM_IHPSG13_1P_64x64_c2_bm_bist)
+    ...
+    0.3936    1.2830   library hold time
+
+The margin rests on those buffers. An ECO that reroutes the butterfly's
+output nets or moves buffer 0 would disturb it, so such an ECO must repeat
+hold repair with the 0.1 ns margin of the flow. In the partition the ten
+worst are likewise memory inputs (error memory ``B_DIN`` and ``A_DIN``,
+history memory 1 ``A_DIN``, coefficient memory ``A_ADDR``), from +0.059 ns.
+No scan path and no crossing is among the ten at either level.
+
+Flat timing of the whole block (both netlists with the sign-off extraction of
+each level) gives +0.019 ns at fast, on the same FFT buffer input, 9 ps below
+the top's sign-off figure. The list also holds the spectrum outputs' hold
+against their port budget and the partitions' history memory 1 inputs, which
+read 20 ps worse flat than in the partition alone::
+
+    u_fft/u_buffer_0/u_macro/A_DIN[9] (RM_IHPSG13_1P_64x64_c2_bm_bist)    1.27    1.29    0.02 (MET)
+    u_fft/u_buffer_0/u_macro/A_DIN[18] (RM_IHPSG13_1P_64x64_c2_bm_bist)    1.27    1.29    0.02 (MET)
+    u_fft/u_buffer_0/u_macro/A_DIN[11] (RM_IHPSG13_1P_64x64_c2_bm_bist)    1.26    1.29    0.03 (MET)
+    m_axis_tdata[12] (output)               0.99    1.03    0.03 (MET)
+    m_axis_tdata[1] (output)                0.99    1.03    0.03 (MET)
+    u_partition_1/u_hist_1/u_macro/A_DIN[46] (RM_IHPSG13_1P_512x64_c2_bm_bist)    1.27    1.31    0.04 (MET)
+
+The partition's own ten worst, from +0.059 ns::
+
+    0.058697  u_err/u_macro/B_DIN[9]     from u_estimator/write_b_data[9]
+    0.059812  u_hist_1/u_macro/A_DIN[46]  from cmd_data_q[14]
+    0.064346  u_coef/u_macro/A_ADDR[3]   from u_estimator/k_write_addr[3]
+    0.075095  u_err/u_macro/A_DIN[3]     from u_estimator/write_f_data[3]
+
+Setup is limited by the memories' read paths: the partition's worst is
+``u_hist_0`` ``A_DOUT[9]`` into its read register (+0.481 ns after a
+recovery check at +0.410 ns from ``rst_n``), the top's ``u_fft/u_buffer_0``
+``A_DOUT[22]`` (+0.809 ns), flat +0.310 ns.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 12
+     - run 15
+   * - partition setup / hold, sign-off
+     - +0.288 / +0.050 ns
+     - +0.410 / +0.059 ns
+   * - top setup / hold, sign-off
+     - +1.161 / +0.022 ns
+     - +0.809 / +0.028 ns
+   * - flat setup slow / hold fast
+     - +0.117 / +0.012 ns
+     - +0.310 / +0.019 ns
+   * - flat skew, ``clk_core`` slow / ``clk_bf``
+     - 0.266 / 0.063 ns
+     - 0.288 / 0.074 ns
+   * - partition cells routed, cell area
+     - 31,354, 463,576 um2
+     - 31,660, 464,978 um2
+   * - partition utilization, routed
+     - 53.1%
+     - 53.3%
+   * - strip utilization, routed
+     - 55.0%
+     - 55.1%
+   * - partition IR drop VDD / VSS
+     - 0.061% / 0.058%
+     - 0.062% / 0.060%
+   * - partition power, workload
+     - 23.9 mW
+     - 23.9 mW
+   * - partition wire length
+     - 2,063,110 um
+     - 2,120,857 um
+
+The partition's sign-off run failed only the record check, on wire length
+(2.121 against 2.063 mm recorded, 2.8%), since the spread placement draws
+longer wires. It was recorded again with ``--only routing,record --record``.
