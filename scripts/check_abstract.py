@@ -444,9 +444,9 @@ def main():
         if pin["direction"] != direction:
             wrong.append(f"{name} is {pin['direction']}, not {direction}")
         layers = sorted({layer for layer, _ in rects})
-        expected = CLOCK_PIN_LAYER if name in CLOCK_PORTS else PIN_LAYER
-        if layers != [expected]:
-            wrong.append(f"{name} on {', '.join(layers)}, not {expected}")
+        wanted = CLOCK_PIN_LAYER if name in CLOCK_PORTS else PIN_LAYER
+        if layers != [wanted]:
+            wrong.append(f"{name} on {', '.join(layers)}, not {wanted}")
         edge_x = 0.0 if edge == "west" else width
         touching = [rect for _, rect in rects if abs((rect[0] if edge == "west" else rect[2]) - edge_x) < 1e-6]
         if not touching:

@@ -58,15 +58,15 @@ $(HANDOFF)/doppler_gapfill.lef: $(T)/final.odb $(T)/final.gds flow/handoff/abstr
 # extracted (maximum RC at slow, minimum at fast), so that the timing views
 # agree with sign-off and with flat timing. A nominal extraction at every
 # corner left the views up to 0.21 ns optimistic at slow. The hand-off is
-# therefore made after the sign-off run of the same layout, which the netlist
-# it copied must show.
+# therefore made after the sign-off run of the same layout, which the
+# checksums in that run's report must show.
 corner_typ := typ_1p20V_25C
 
 define corner_parasitics
-$(HANDOFF)/doppler_gapfill_$(1).spef: $(T)/final.v $(SIGNOFF_TOP)/parasitics/$(corner_$(1)).spef
+$(HANDOFF)/doppler_gapfill_$(1).spef: $(T)/final.def $(T)/final.gds $(SIGNOFF_TOP)/parasitics/$(corner_$(1)).spef \
+    flow/handoff/same_layout.py
 	@mkdir -p $$(@D)
-	@cmp -s $(SIGNOFF_TOP)/layout/final.v $(T)/final.v \
-	  || { echo "$(SIGNOFF_TOP) is a sign-off run of another layout than $(T)"; exit 1; }
+	python3 flow/handoff/same_layout.py $(SIGNOFF_TOP)/report.json $(T)/final.def $(T)/final.gds
 	cp $(SIGNOFF_TOP)/parasitics/$(corner_$(1)).spef $$@
 endef
 $(foreach corner,$(CORNERS),$(eval $(call corner_parasitics,$(corner))))
