@@ -785,6 +785,40 @@ extraction with the partition's view method (``write_timing_model`` after the
 constraints without driving cells), on which the unedited comparison passes
 within 9.4 ps.
 
+Results on the views of run 15
+------------------------------
+
+The hand-off now copies each corner's SPEF from the top's sign-off run of the
+same layout and writes the timing views from it. On the views of run 15
+(``make handoff RUN=15``), ``make check-handoff`` passed all three checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - check
+     - result
+     - figures
+   * - ``check-abstract``
+     - pass, 9 of 9
+     - 1,224 tracks open and free in the GDS; 158 ports, 95 west and 63 east,
+       the clocks on Metal5 and the others on Metal3; 68 VDD and 68 VSS
+       TopMetal2 pins equal to the GDS straps
+   * - ``check-trial-integration``
+     - pass, 6 of 6
+     - 1,224 of 1,224 feed-throughs across on their own tracks, 0 router
+       violations, 158 ports routed to the wrapper's edges, both supply nets
+       connected
+   * - ``check-liberty-timing``
+     - pass, 6 of 6 at each corner
+     - largest difference -8.9 ps at slow (earliest clock-to-output of
+       ``m_axis_tdata[2]``) and -2.3 ps at fast; setup and hold arcs within
+       0.1 ps
+
+``make check-handoff-cases`` passed 6 of 6 cases on the same views, the
+Liberty case included (+40.0 ps on ``s_axis_tvalid``), and ``make
+handoff-test`` 6 of 6.
+
 RTL freeze
 ----------
 
