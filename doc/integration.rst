@@ -143,7 +143,7 @@ The two clocks are asynchronous in both modes. The constraints are in
   the clocks (Gray pointers, flush handshake, reset levels and FIFO words) and
   from the reset ports
 
-Every exception has its reason beside it in the SDC. Run 12 counted 14
+Every exception has its reason beside it in the SDC. Run 15 counted 14
 exceptions at the top and 4 in the partition. The skew within a domain, over
 every sink including the partitions' registers and the memory clock pins, is
 held to 0.6 ns at every corner.
@@ -419,44 +419,49 @@ utilization under Size by unit. Each row names the run that made it.
      - run
    * - setup slack, slow corner, 5% OCV
      - 0 or more
-     - +0.288 ns (sign-off)
-     - +1.161 ns (sign-off), +0.117 ns flat
-     - 12
+     - +0.410 ns (sign-off)
+     - +0.809 ns (sign-off), +0.310 ns flat
+     - 15
    * - hold slack, slow and fast corners
      - 0 or more
-     - +0.050 ns (sign-off)
-     - +0.022 ns (sign-off), +0.012 ns flat at fast
-     - 12
+     - +0.059 ns (sign-off)
+     - +0.028 ns (sign-off), +0.019 ns flat at fast
+     - 15
    * - skew of ``clk_core`` over all sinks, flat
      - 0.6 ns
      - 
-     - 0.266 ns slow, 0.140 ns fast (``clk_bf`` 0.063 ns)
-     - 12
+     - 0.288 ns slow, 0.129 ns fast (``clk_bf`` 0.074 ns slow)
+     - 15
    * - static IR drop, VDD
      - 2% partition, 1% top
-     - 0.061%
-     - 0.052% (0.113% for both levels)
-     - 12
+     - 0.062%
+     - 0.071% (0.133% for both levels)
+     - 15
    * - static IR drop, VSS
      - 2% partition, 1% top
-     - 0.058%
-     - 0.057% (0.115% for both levels)
-     - 12
+     - 0.060%
+     - 0.059% (0.119% for both levels)
+     - 15
    * - power on the workload, typical corner
      - 
      - 23.9 mW
-     - 119.9 mW for the whole block
-     - 12
+     - 119.6 mW for the whole block
+     - 15
    * - clock wire pieces below Metal4
      - none
-     - 5
-     - 22
-     - 12
+     - 0
+     - 9
+     - 15
+   * - global route overflow, adjusted capacity
+     - none
+     - 3 tracks
+     - 1 track
+     - 15
    * - DRC
      - none
      - 0
      - 0
-     - 12
+     - 15
 
 Power is that of the testbench's workload run, from the gap start to the end
 of the display line, on the final netlists with extracted parasitics. The
@@ -525,7 +530,7 @@ flip-flops before the scan swap.
      - 26,910
      - 3,197
      - 
-   * - flat synthesis (run 12)
+   * - flat synthesis (run 12, the same netlist in run 15)
      - 26,280
      - 3,193
      - plan: about 17,000
@@ -590,7 +595,7 @@ flip-flops before the scan swap.
      - 23,738
      - 4,375
      - 
-   * - flat synthesis (run 12)
+   * - flat synthesis (run 12, the same netlist in run 15)
      - 23,332
      - 4,343
      - plan: about 14,000
@@ -612,8 +617,7 @@ output queue).
 This gives the corrected planned size: about 26,300 cells a partition and
 23,300 at the top at synthesis, and about 154,000 routed cells in all once
 placement, the clock trees and repair have added theirs. Both levels stay
-within the cell ceilings of their limits. The routed figures and the
-utilization below may change with the closure run.
+within the cell ceilings of their limits.
 
 .. list-table:: Size and utilization
    :header-rows: 1
@@ -631,19 +635,19 @@ utilization below may change with the closure run.
      - 12
    * - cells routed
      - 
-     - 31,354
-     - 28,895
-     - 12
+     - 31,660
+     - 28,790
+     - 15
    * - routed cells of the whole block
      - 
      - 
-     - 154,311 (four partitions and the top)
-     - 12
+     - 155,430 (four partitions and the top)
+     - 15
    * - utilization, standard cells over the core less memories and halos
      - 56%, routed check 53% to 59%
-     - 53.1% routed
-     - strip 55.0% routed
-     - 12
+     - 53.3% routed
+     - strip 55.1% routed
+     - 15
 
 Hand-off views
 --------------
@@ -721,17 +725,17 @@ shapes on those layers keep the kit's spacing to them.
 Open items
 ----------
 
-The first two items stand in ``signoff/pending`` with their figures.
+The first three items stand in ``signoff/pending`` with their figures.
 
-* Clock wire pieces below Metal4 on nets above the leaf level, at both levels
-  (Results). In the partition they are pin access jogs on Metal3 of up to
-  1.9 um, and at the top Metal3 detours of up to 6 um in the crowded strip.
-  Two attempts to remove them are recorded with run 12.
+* Nine clock wire pieces below Metal4 at the top, on seven nets above the
+  leaf level, where the roots of the gated trees of the arbiter and the FFT
+  and the word gates of the input FIFO crowd the strip (Results). The
+  partition has none. The record of run 15 gives the causes and the three
+  attempts.
+* Global route overflow against the adjusted capacity: 3 tracks on 3 gcell
+  edges in the partition and 1 at the top, each edge one track over with real
+  tracks free. The detailed router finishes with 0 violations at both levels.
 * Cells at synthesis above the plan's estimates at both levels, within the
   ceilings (Size by unit).
-* The slow and fast timing models and SPEF rest on the nominal extraction,
-  since the kit has one calibrated RC corner (Hand-off views).
 * No constraint mode covers a capture cycle, and no capture pattern has been
   simulated (Scan).
-* The figures under Results and the routed size and utilization are those of
-  run 12 and are to be replaced by the closure run's.

@@ -209,7 +209,43 @@ Figures
    * - partition wire length
      - 2,063,110 um
      - 2,120,857 um
+   * - top IR drop VDD / VSS
+     - 0.052% / 0.057%
+     - 0.071% / 0.059%
+   * - whole block power, workload
+     - 119.9 mW
+     - 119.6 mW
+   * - top cells routed, cell area
+     - 28,895, 508,948 um2
+     - 28,790, 509,866 um2
+   * - top mutants, all / control
+     - 28/30, 19/20
+     - 28/30, 19/20
 
-The partition's sign-off run failed only the record check, on wire length
-(2.121 against 2.063 mm recorded, 2.8%), since the spread placement draws
-longer wires. It was recorded again with ``--only routing,record --record``.
+Sign-off
+--------
+
+The partition's run passed 28 checks and failed only the record check, on
+wire length (2.121 against 2.063 m recorded, 2.8%), since the spread
+placement draws longer wires. It was recorded again with ``--only
+routing,record --record``. The top's run, with ``--record``, passed 28 checks
+and failed levels, which read the partition's verdict of that first run::
+
+    PASS  ir           2 of 2 items passed, 1314 s
+    PASS  mutants      2 of 2 items passed, 1686 s
+    PASS  drc          3 of 3 items passed, 3001 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail gate_partition: build/signoff/gate_partition/report.json says FAIL
+    figures: ... cell_area_um2=5.0987e+05 wire_length_um=1.9678e+06 power_mw=119.63
+             setup_slack_ns=0.80892 hold_slack_ns=0.027947 ...
+
+The top's IR drop is 0.071% on VDD (at the root buffer of ``clk_core`` by
+the west edge) and 0.059% on VSS, against its 1% share. A rebuild of both
+levels from synthesis after the later merges gave the same GDS (MD5
+``985490c1`` partition, ``eec111f9`` top).
+
+The project's checks on run 15 passed but the top's clock trunks: flat
+timing in both modes, flat skew, routed floorplan at both levels, TopMetal2
+spacing, the four-state and scan shift simulations, and the routed rules but
+for those nine pieces. The hand-off views made from run 15 passed all three
+hand-off checks (verification note, Hand-off checks).

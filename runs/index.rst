@@ -149,6 +149,18 @@ means the stage was not reached.
      - 
      - partition 26,910 cells, top 23,738 cells (flat 26,280 and 23,332)
 
+   * - 15
+     - both levels, ``4461755`` (RTL ``1861a41``)
+     - GDS; both levels pass every sign-off check but the record (partition,
+       wire length 2.8% over run 12's) and levels (top, from the partition's
+       verdict); the partition's record renewed
+     - partition +0.410, top +0.809 (sign-off); flat +0.310
+     - 0
+     - partition +0.059, top +0.028 (sign-off); flat +0.019 (fast)
+     - partition 3 tracks at global route, top 1
+     - 0 (sign-off drc, both levels)
+     - partition 31,660 cells, 464,978 um2, 53.3%; top 28,790 cells, 509,866 um2, strip 55.1%
+
 Records
 -------
 
@@ -161,3 +173,4 @@ Records
    05-signoff-7bd21c7
    06-outline-and-trunks
    07-cells-per-unit
+   08-closure

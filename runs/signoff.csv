@@ -3,19 +3,19 @@ doppler_gapfill,bench_refill_cycles,778
 doppler_gapfill,bench_spectrum_cycles,211
 doppler_gapfill,bench_workload_end_ns,547955
 doppler_gapfill,bench_workload_start_ns,107971
-doppler_gapfill,cell_area_um2,508948
+doppler_gapfill,cell_area_um2,509866
 doppler_gapfill,core_area_um2,1.06949e+06
 doppler_gapfill,die_area_um2,6.76513e+06
 doppler_gapfill,excepted_endpoints,1178
 doppler_gapfill,exceptions,14
-doppler_gapfill,hold_slack_ns,0.021924
+doppler_gapfill,hold_slack_ns,0.027947
 doppler_gapfill,max_delays_ns,8
 doppler_gapfill,period_ns,8.51
-doppler_gapfill,power_mw,119.873
-doppler_gapfill,setup_slack_ns,1.16062
+doppler_gapfill,power_mw,119.634
+doppler_gapfill,setup_slack_ns,0.808921
 doppler_gapfill,synth_cells,23326
 doppler_gapfill,timed_endpoints,18844
-doppler_gapfill,wire_length_um,1.98901e+06
+doppler_gapfill,wire_length_um,1.96782e+06
 gate_partition,bench_refill_cycles,779
 gate_partition,bench_spectrum_cycles,211
 gate_partition,bench_workload_end_ns,547955
@@ -31,4 +31,4 @@ gate_partition,power_mw,23.9295
 gate_partition,setup_slack_ns,0.287993
 gate_partition,synth_cells,26276
 gate_partition,timed_endpoints,14770
-gate_partition,wire_length_um,2.06311e+06
+gate_partition,wire_length_um,2.12086e+06
