@@ -9,9 +9,9 @@ display line sends the log power of a windowed 64-point FFT of every gate.
 The block is built on IHP SG13G2 at 117.5 MHz as one top level with four
 copies of the hardened partition ``gate_partition`` and 18 SRAMs.
 
-Release 1.0 is the commit that the README names under Release. Its
-``make signoff`` from a clean checkout is run 16 of the run table, and the
-figures below come from that run unless a row says otherwise.
+Release 1.0 is the commit that the README names under Release. The figures
+below come from run 15 of the run table, whose layouts the clean
+``make signoff`` of the release commit (run 16) rebuilds.
 
 Targets and results
 -------------------
@@ -43,7 +43,7 @@ Targets and results
      - ``clk_core`` 0.288 ns, ``clk_bf`` 0.074 ns (slow)
    * - static IR drop per rail
      - 3% (2% partition, 1% top)
-     - VDD 0.062% + TOP_IR_VDD, VSS 0.060% + TOP_IR_VSS
+     - VDD 0.062% + 0.071%, VSS 0.060% + 0.059%
    * - partition utilization
      - 56%
      - 53.3% routed (strip 55.1%)
@@ -55,7 +55,7 @@ Targets and results
      - 3289.92 x 2056.32 um, 6,765,128 um2
    * - power on the workload, typical corner
      - 
-     - partition 23.9 mW, whole block TOP_POWER mW
+     - partition 23.9 mW, whole block 119.6 mW
    * - reserved Metal5 tracks, padding
      - none used, every listed cell padded
      - met at both levels
@@ -63,16 +63,18 @@ Targets and results
      - no wire below Metal4
      - partition 0, top 9 pieces (open)
 
-The partition and the top each reach SIGNOFF PASS from the sign-off command.
-The design is not signed off as a whole, because the project's routed-rules
-check still finds nine clock wire pieces below Metal4 at the top.
+Every sign-off check passed at both levels on these layouts (run 15, where
+the partition's record of its wire length was renewed). The design is not
+signed off as a whole, because the project's routed-rules check still finds
+nine clock wire pieces below Metal4 at the top and global routing leaves
+single tracks of overflow.
 
 Delivered views
 ---------------
 
 ``make handoff`` writes the views into ``build/handoff/`` and
 ``MANIFEST.txt`` gives each file's size, MD5, run and commit. A copy of the
-manifest of run 16 is in ``runs/``. The views are the merged GDS of the top,
+manifest is in ``runs/handoff_manifest.txt``. The views are the merged GDS of the top,
 its LEF abstract with every reserved Metal5 track open, Liberty views at the
 slow, typical and fast corners in functional and shift mode, the netlists
 with and without physical-only cells, SPEF per corner from the sign-off
