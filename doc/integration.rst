@@ -730,7 +730,7 @@ The first three items stand in ``signoff/pending`` with their figures.
 * Nine clock wire pieces below Metal4 at the top, on seven nets above the
   leaf level, where the roots of the gated trees of the arbiter and the FFT
   and the word gates of the input FIFO crowd the strip (Results). The
-  partition has none. The record of run 15 gives the causes and the three
+  partition has none. The records of run 15 give the causes and the three
   attempts.
 * Global route overflow against the adjusted capacity: 3 tracks on 3 gcell
   edges in the partition and 1 at the top, each edge one track over with real

@@ -93,7 +93,7 @@ Open items
 Each stands in ``signoff/pending`` with its figure.
 
 * Nine clock wire pieces below Metal4 at the top, in the clusters of gated
-  clock roots of the arbiter, the FFT and the input FIFO (run table, record
+  clock roots of the arbiter, the FFT and the input FIFO (run table, records
   of run 15).
 * Global route overflow against the adjusted capacity: 3 tracks on 3 gcell
   edges in the partition and 1 at the top. The detailed router finishes with

@@ -173,4 +173,6 @@ Records
    05-signoff-7bd21c7
    06-outline-and-trunks
    07-cells-per-unit
-   08-closure
+   08-clock-trunks
+   09-route-overflow
+   10-timing-and-signoff

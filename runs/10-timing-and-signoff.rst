@@ -1,123 +1,10 @@
-Closure: clock trunks, global route overflow, hold
-==================================================
+Timing, hold and sign-off (run 15)
+==================================
 
 Run 15 of the table: both levels rebuilt from placement on the frozen RTL
 (``1861a41``) and outline, with the flow of commit ``4461755``, and signed
-off. It takes
-the three classes of run 12 that were still open or unread, each at its
-cause.
-
-Clock wires below Metal4
-------------------------
-
-Run 12 left 5 wire pieces below Metal4 on the partition's upper clock nets and
-22 on the top's. Each piece was traced to what stood above its pin
-(``runs/partition_clock_site_run12.png`` shows one):
-
-* Under a Metal4 supply strap. The cell's pin lay in the strap's column, so no
-  via stack could reach Metal4 there, and the router jogged on Metal3 to the
-  first free track beside the strap. Three of the partition's five pieces and
-  about half of the top's.
-* Beside the pin of another upper clock net. The tree's nets carry a rule of
-  double spacing (0.56 um on Metal4), so two clock pins on the same or the next
-  Metal4 track block each other. The rest of the partition's pieces, and the
-  top's where the roots of the gated trees crowd the strip.
-* Beside a data wire. After the first fix, one partition piece remained where
-  a long data wire of the extrapolator took the Metal4 track above a clock
-  gate's output, although the clock nets were given to the router first.
-* At the top's clock ports, which were on Metal3, so the net left the port on
-  Metal3 to the first free Metal4 track.
-
-Fixes, all in the committed flow:
-
-* After the tree and after each repair, every cell on an upper clock net is
-  moved by whole sites until no part of such a pin lies within 0.7 um of a
-  Metal4 strap and no pin of another upper clock net stands within 0.96 um
-  (two tracks) and 8 um of it. Those cells are then locked while the other
-  cells are legalized around them (``flow/common/clock_access.tcl``).
-* The detailed router routes the upper clock nets alone, then holds them while
-  it routes every other net. Giving them to the router first in one pass left
-  the data wire of the third case in place.
-* The top's clock ports moved to Metal5, on a track between reserved tracks and
-  clear of the strip's Metal5 straps.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - run 12
-     - run 15
-   * - ``gate_partition``
-     - 5 pieces on 5 nets
-     - 0
-   * - ``doppler_gapfill``
-     - 22 pieces on 16 nets
-     - 9 pieces on 7 nets
-
-The check now reads::
-
-    PASS clock-trunks     clocks from clk: 115 trunk nets (115 routed), 409 leaf nets; 0 trunk wires below Metal4 on 0 nets, 1328 pin stubs inside cells or ports
-    FAIL clock-trunks     clocks from clk_bf, clk_core: 210 trunk nets (210 routed), 585 leaf nets; 9 trunk wires below Metal4 on 7 nets, 2174 pin stubs inside cells or ports
-
-The top's nine pieces lie in two clusters of clock gates. About 40 gated trees
-of the history arbiter and the FFT have their roots between x = 2,020 and
-2,120 um, and the 32 word gates of the input FIFO sit near x = 300 um. Eleven
-of their cells found no place within 16 sites that cleared every pin, and the
-router then jogged on Metal3 for up to 6.4 um (``runs/top_clock_site.png``,
-the strap in grey and Metal3 in red). The item stays open with this figure.
-In a trial, a window of 4 um and a reach of 32 sites gave 17 pieces, so they
-were not kept. Three attempts are now on record: per-net layer ranges
-(run 12), routing the nets ahead of all others (run 12), and this placement
-for access with the routing order (run 15).
-
-Global route overflow
----------------------
-
-In run 12 the partition's first global route after the tree left 686 tracks
-of overflow on 635 gcell edges, in two areas: the multiplier rows between the
-memory strips and the logic east of history memory 0
-(``runs/partition_congestion_run12.png``). All of it was horizontal, on
-Metal3 and Metal5, against the adjusted capacity; the router still had free
-tracks. The cause showed in the placement stage: setup repair upsizes about
-1,600 cells in the multiplier rows after global placement, and the legalizer
-packs the neighbours around them. A global route on the placed database
-gave 111 tracks before that repair and 735 after it.
-
-The placer now counts two spare sites on each side of every cell, so the
-repair finds room where it upsizes. The utilization figure is unchanged by
-this, since the spare sites are not cells.
-
-Two further ideas did not help and were not kept: a second site of padding
-for the cells inside each edge that was still over (the overflow moved to the
-neighbouring gcells, 4 to 8 tracks), and Metal5 straps at twice the pitch over
-the logic (6 tracks).
-
-The count itself was wrong before. An incremental route that leaves no edge
-over stores no congestion markers, and the report file of that route then
-repeated the markers of the route before it. The flow now clears the markers
-ahead of each route and counts those in the database after it, and the
-detailed router follows the guides of the global route stage's last route
-instead of routing globally again.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level, route
-     - run 12
-     - run 15
-   * - partition, first route after the tree
-     - 686 tracks on 635 edges
-     - 3 tracks on 3 edges
-   * - partition, after repair and diodes
-     - 176 tracks on 168 edges
-     - 3 tracks on 3 edges
-   * - top, after repair and diodes
-     - 1 track on 1 edge
-     - 1 track on 1 edge
-
-``runs/partition_congestion_run15.png`` shows what is left: single edges,
-each one track over. The detailed router finished with 0 violations at both
-levels. The overflow stays open in ``signoff/pending`` with these figures.
+off. This record reads the worst hold and setup paths of both levels and of
+flat timing, and gives the sign-off of run 15.
 
 Hold
 ----

@@ -1,0 +1,53 @@
+Global route overflow (run 15)
+==============================
+
+Run 15 of the table: both levels rebuilt from placement on the frozen RTL
+(``1861a41``) and outline, with the flow of commit ``4461755``, and signed
+off. This record takes the global route overflow of run 12.
+
+
+In run 12 the partition's first global route after the tree left 686 tracks
+of overflow on 635 gcell edges, in two areas: the multiplier rows between the
+memory strips and the logic east of history memory 0
+(``runs/partition_congestion_run12.png``). All of it was horizontal, on
+Metal3 and Metal5, against the adjusted capacity; the router still had free
+tracks. The cause showed in the placement stage: setup repair upsizes about
+1,600 cells in the multiplier rows after global placement, and the legalizer
+packs the neighbours around them. A global route on the placed database
+gave 111 tracks before that repair and 735 after it.
+
+The placer now counts two spare sites on each side of every cell, so the
+repair finds room where it upsizes. The utilization figure is unchanged by
+this, since the spare sites are not cells.
+
+Two further ideas did not help and were not kept: a second site of padding
+for the cells inside each edge that was still over (the overflow moved to the
+neighbouring gcells, 4 to 8 tracks), and Metal5 straps at twice the pitch over
+the logic (6 tracks).
+
+The count itself was wrong before. An incremental route that leaves no edge
+over stores no congestion markers, and the report file of that route then
+repeated the markers of the route before it. The flow now clears the markers
+ahead of each route and counts those in the database after it, and the
+detailed router follows the guides of the global route stage's last route
+instead of routing globally again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, route
+     - run 12
+     - run 15
+   * - partition, first route after the tree
+     - 686 tracks on 635 edges
+     - 3 tracks on 3 edges
+   * - partition, after repair and diodes
+     - 176 tracks on 168 edges
+     - 3 tracks on 3 edges
+   * - top, after repair and diodes
+     - 1 track on 1 edge
+     - 1 track on 1 edge
+
+``runs/partition_congestion_run15.png`` shows what is left: single edges,
+each one track over. The detailed router finished with 0 violations at both
+levels. The overflow stays open in ``signoff/pending`` with these figures.

@@ -27,7 +27,7 @@ The RTL is frozen at `1861a41`, and the outline with it (3289.92 x 2056.32 um,
 the flow of commit `4461755`; the row names the run or the tool where it is
 another. On those layouts every sign-off check passed at both levels but the
 partition's record of its wire length, which was recorded again, and the
-top's check of levels, which read that verdict (runs/08-closure.rst). The
+top's check of levels, which read that verdict (runs/10-timing-and-signoff.rst). The
 design is not signed off as a whole: the top still has nine clock wire
 pieces below Metal4, and global routing leaves single tracks of overflow.
 Every open item stands in `signoff/pending`.
@@ -85,7 +85,7 @@ Open (each with its figure in `signoff/pending`):
   crowd the strip. Three attempts are recorded in runs/06 and runs/08.
 - Global route overflow against the adjusted capacity: 3 tracks on 3 gcell
   edges in the partition and 1 at the top, each one track over with real
-  tracks free.
+  tracks free (runs/09).
 - Cell counts well above the plan's estimates, within the ceilings.
 - Not in `signoff/pending`, since no target names it: no constraint mode covers
   a scan capture cycle, and no capture pattern has been simulated.
