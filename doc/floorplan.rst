@@ -57,13 +57,14 @@ The die is 3289.92 x 2056.32 um (6.765 mm2, ratio 1.59991), with a 332.64 um
 strip and 20.16 um channels. With run 10's cell areas this gives 54.0% in the
 partition (1,409,007 um2 less 537,107) and 54.7% in the strip. The routed
 run 12 came out at 53.1% and 55.0%, since the partition's cells shrank by 1.5%
-on the smaller outline. A partition one
-grid step taller would leave the strip at 61%, and one step lower would need a
-strip of 347.76 um and a wider die. This outline froze with the RTL and is never grown. The sign-off
-configurations bound ``die_area_um2`` at 6,765,129 um2 for the top and
-1,409,005 um2 for the partition. The plan estimated about 6.0 mm2. The
+on the smaller outline, and run 15 at 53.3% and 55.1%. A partition one grid
+step taller would leave the strip at 61%, and one step lower would need a
+strip of 347.76 um and a wider die. This outline froze with the RTL and is
+never grown. The locked limits bound ``die_area_um2`` at 6,765,129 um2 for the
+top and 1,409,005 um2 for the partition. The plan estimated about 6.0 mm2. The
 difference comes from the cell counts, which are well above the plan's
-estimates (28,091 for the partition and 23,110 for the top at synthesis).
+estimates (26,280 for the partition and 23,332 for the top at synthesis of
+the frozen RTL).
 
 The partition is 1.9:1, not 1.6:1. A 1.6:1 partition cannot sit 2x2 in a
 1.6:1 die with a strip between the rows, since two partitions are then
