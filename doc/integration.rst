@@ -12,8 +12,10 @@ straps.
 
 Layout figures below come from run 15 of the run table (flow of commit
 ``4461755``, RTL ``1861a41``), read from its routed databases and sign-off
-runs. Both levels have SIGNOFF PASS on those layouts, but the design is not
-signed off as a whole while the items under Open items stand.
+runs. Run 16, the clean ``make signoff`` of release 1.0 (commit
+``0cf5910``), rebuilt the same layouts and gave SIGNOFF PASS at both levels.
+The design is not signed off as a whole while the items under Open items
+stand.
 
 Placement inside the block
 --------------------------

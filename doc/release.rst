@@ -9,9 +9,9 @@ display line sends the log power of a windowed 64-point FFT of every gate.
 The block is built on IHP SG13G2 at 117.5 MHz as one top level with four
 copies of the hardened partition ``gate_partition`` and 18 SRAMs.
 
-Release 1.0 is the commit that the README names under Release. The figures
-below come from run 15 of the run table, whose layouts the clean
-``make signoff`` of the release commit (run 16) rebuilds.
+Release 1.0 is commit ``0cf5910``. Its ``make signoff`` from a clean
+checkout is run 16 of the run table, which rebuilt the GDS of run 15 byte for
+byte, and the figures below come from those two runs.
 
 Targets and results
 -------------------
@@ -63,18 +63,18 @@ Targets and results
      - no wire below Metal4
      - partition 0, top 9 pieces (open)
 
-Every sign-off check passed at both levels on these layouts (run 15, where
-the partition's record of its wire length was renewed). The design is not
-signed off as a whole, because the project's routed-rules check still finds
-nine clock wire pieces below Metal4 at the top and global routing leaves
-single tracks of overflow.
+In run 16 the partition and the top each reach SIGNOFF PASS from the sign-off
+command, with 30 and 31 checks. The project's checks passed 10 of 11, and the
+hand-off checks 3 of 3. The design is not signed off as a whole, because the
+project's routed-rules check still finds nine clock wire pieces below Metal4
+at the top and global routing leaves single tracks of overflow.
 
 Delivered views
 ---------------
 
 ``make handoff`` writes the views into ``build/handoff/`` and
-``MANIFEST.txt`` gives each file's size, MD5, run and commit. A copy of the
-manifest is in ``runs/handoff_manifest.txt``. The views are the merged GDS of the top,
+``MANIFEST.txt`` gives each file's size, MD5, run and commit. The manifest of
+run 16 is in ``runs/handoff_manifest.txt``. The views are the merged GDS of the top,
 its LEF abstract with every reserved Metal5 track open, Liberty views at the
 slow, typical and fast corners in functional and shift mode, the netlists
 with and without physical-only cells, SPEF per corner from the sign-off

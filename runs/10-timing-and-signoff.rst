@@ -136,3 +136,23 @@ timing in both modes, flat skew, routed floorplan at both levels, TopMetal2
 spacing, the four-state and scan shift simulations, and the routed rules but
 for those nine pieces. The hand-off views made from run 15 passed all three
 hand-off checks (verification note, Hand-off checks).
+
+Clean rebuild (run 16)
+----------------------
+
+``make signoff RUN=16`` in a fresh clone of commit ``0cf5910`` (release 1.0),
+with an empty build folder, rebuilt both levels from synthesis to GDS files
+byte for byte equal to run 15's (MD5 ``985490c1`` partition, ``eec111f9``
+top), then::
+
+    SIGNOFF PASS gate_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS doppler_gapfill: 31 passed; not applicable: frozen, rebuilt, faults
+    checks: 10 passed, 1 failed
+    FAIL clock-trunks     clocks from clk_bf, clk_core: 210 trunk nets (210 routed), 585 leaf nets; 9 trunk wires below Metal4 on 7 nets, 2174 pin stubs inside cells or ports
+    hand-off checks: 3 passed, 0 failed
+
+Every figure equals run 15's. The lock check passed in this run, and the
+record check passed at both levels on the figures recorded in run 15. The
+whole run took 78 minutes. Its hand-off manifest is
+``runs/handoff_manifest.txt``.
+

@@ -161,6 +161,18 @@ means the stage was not reached.
      - 0 (sign-off drc, both levels)
      - partition 31,660 cells, 464,978 um2, 53.3%; top 28,790 cells, 509,866 um2, strip 55.1%
 
+   * - 16
+     - both levels, ``0cf5910`` (release 1.0), ``make signoff`` in a fresh clone
+     - GDS equal to run 15's (MD5); partition SIGNOFF PASS (30 checks), top
+       SIGNOFF PASS (31 checks); project checks 10 of 11 (top clock trunks);
+       hand-off checks 3 of 3; 78 minutes
+     - partition +0.410, top +0.809 (sign-off); flat +0.310
+     - 0
+     - partition +0.059, top +0.028 (sign-off); flat +0.019 (fast)
+     - partition 3 tracks at global route, top 1
+     - 0 (sign-off drc, both levels)
+     - as run 15
+
 Records
 -------
 

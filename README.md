@@ -24,17 +24,19 @@ east edge.
 
 The RTL is frozen at `1861a41`, and the outline with it (3289.92 x 2056.32 um,
 6.765 mm2). Layout figures come from run 15 in `runs/index.rst`, built with
-the flow of commit `4461755`; the row names the run or the tool where it is
-another. On those layouts every sign-off check passed at both levels but the
-partition's record of its wire length, which was recorded again, and the
-top's check of levels, which read that verdict (runs/10-timing-and-signoff.rst). The
-design is not signed off as a whole: the top still has nine clock wire
-pieces below Metal4, and global routing leaves single tracks of overflow.
+the flow of commit `4461755`, and run 16, `make signoff` in a fresh clone of
+the release commit `0cf5910`, rebuilt the same GDS at both levels and gave
+the same figures; the row names the run or the tool where it is another. In
+run 16 both levels have SIGNOFF PASS from the sign-off command, the
+partition with 30 checks and the top with 31, lock and levels included
+(runs/10-timing-and-signoff.rst). The design is not signed off as a whole:
+the project's routed-rules check still finds nine clock wire pieces below
+Metal4 at the top, and global routing leaves single tracks of overflow.
 Every open item stands in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| refill of one gate (partition) | 900 cycles | 778 | bench `workload`, RTL (sign-off of run 15) |
+| refill of one gate (partition) | 900 cycles | 778 | bench `workload`, RTL (sign-off of run 16) |
 | all 128 gates refilled | 29,375 cycles (0.25 ms) | 24,674 | bench `workload`, RTL (same run) |
 | spectrum of one gate (top) | 256 cycles | 211 | bench `workload`, RTL (same run) |
 | setup at 8.51 ns, slow corner, 5% OCV, 0.26 ns uncertainty | 0 | partition +0.410 ns (sign-off); top +0.809 ns (sign-off); flat +0.310 ns | run 15 |
@@ -89,6 +91,27 @@ Open (each with its figure in `signoff/pending`):
 - Cell counts well above the plan's estimates, within the ceilings.
 - Not in `signoff/pending`, since no target names it: no constraint mode covers
   a scan capture cycle, and no capture pattern has been simulated.
+
+## Release 1.0
+
+Release 1.0 is commit `0cf5910`. The commits after it change records and
+documents only. `make signoff` from a clean checkout of it (run 16, 78
+minutes) rebuilt both levels to GDS equal to run 15's and gave:
+
+- SIGNOFF PASS for `gate_partition` (30 checks) and for `doppler_gapfill`
+  (31 checks), with the figures of the table above.
+- The project's checks: 10 of 11 passed. The routed-rules check of the top
+  fails on nine clock wire pieces below Metal4 on seven nets, the open item
+  that keeps the design from being signed off as a whole.
+- The hand-off views and their checks: abstract, trial integration and
+  Liberty against flat timing, 3 of 3 passed. `runs/handoff_manifest.txt` is
+  the manifest of these views.
+
+Open at release, each with its figure in `signoff/pending`: the top's nine
+clock wire pieces (run 15), global route overflow of 3 tracks in the
+partition and 1 at the top (run 15), and cell counts above the plan's
+estimates (26,280 and 23,332 at synthesis, run 12's netlists, which run 15
+and 16 rebuilt unchanged). The release notes are doc/release.rst.
 
 ## Building and testing
 
