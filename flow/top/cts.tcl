@@ -18,7 +18,13 @@ detailed_placement
 # every clock net within IHP's fanout limit. The skew bound is the top's own
 # share of the domain's skew, since the builder would otherwise spend skew on
 # timing. clk_bf serves the input side at the west end only.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW)
+#
+# Double spacing is kept to the upper half of the tree's levels, as in the
+# partition. Since the partitions cover most of the core, the builder would
+# otherwise give it to every level, and the short nets below the clock gates
+# of the history arbiter and the input FIFO then found no Metal4 and Metal5
+# room where those gates crowd the strip, so they dropped to Metal3.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -apply_ndr half
 report_cts
 
 # PARTITION CLOCK PINS
