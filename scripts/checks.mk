@@ -2,7 +2,7 @@ include tools/sim.mk
 
 .PHONY: checks check-rules-partition check-rules-top check-skew-partition check-skew-top check-flat-timing \
         check-tm2-top check-xprop check-scan-partition check-scan-top check-floorplan-routed-partition \
-        check-floorplan-routed-top
+        check-floorplan-routed-top check-antenna-strict check-antenna-strict-case
 
 # Each check reads what the flow and the sign-off runs have left in build/ and
 # builds nothing. Its log is in build/checks, and the lines of its own are
@@ -163,11 +163,48 @@ check-scan-top:
 	$(call show_check,$(CHECKS_DIR)/scan_top.log); \
 	exit $$status
 
+# STRICTER ANTENNA RULES
+# The kit's antenna deck counts a gate as protected by any diode on its net,
+# also one that only a higher metal joins, so it passes a long top-level wire
+# into a partition gate before the partition's diode is reached. The deck is
+# run here with that allowance taken out, on the merged GDS of the top, which
+# takes about half an hour. The deck is made from the kit's own at run time.
+ANTENNA_DECK   := $(KIT_TECH)/drc/rule_decks/antenna.drc
+ANTENNA_GDS    ?= $(T)/final.gds
+ANTENNA_TOP    ?= doppler_gapfill
+ANTENNA_OUT    ?= $(CHECKS_DIR)/antenna
+
+check-antenna-strict:
+	@mkdir -p $(ANTENNA_OUT)
+	@test -f $(ANTENNA_DECK) && test -f $(ANTENNA_GDS)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(ANTENNA_DECK))'|" $(ANTENNA_DECK) > $(ANTENNA_OUT)/strict.drc
+	@status=0; rm -f $(ANTENNA_OUT)/report.lyrdb; \
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+	  -rd report=$(abspath $(ANTENNA_OUT))/report.lyrdb -rd threads=$(CHECK_THREADS) > $(ANTENNA_OUT)/klayout.log 2>&1 || status=1; \
+	python3 scripts/check_antenna_report.py $(ANTENNA_OUT)/report.lyrdb --gds $(ANTENNA_GDS) \
+	  > $(ANTENNA_OUT)/check.log 2>&1 || status=1; \
+	$(call show_check,$(ANTENNA_OUT)/check.log); \
+	exit $$status
+
+# A gate on 500 um of Metal1 with no diode must fail the check.
+check-antenna-strict-case:
+	@mkdir -p $(CHECKS_DIR)/antenna_case
+	@$(PYTHON_LAYOUT) scripts/antenna_case.py --out $(CHECKS_DIR)/antenna_case/case.gds
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-antenna-strict \
+	     ANTENNA_GDS=$(CHECKS_DIR)/antenna_case/case.gds ANTENNA_TOP=antenna_case ANTENNA_OUT=$(CHECKS_DIR)/antenna_case; then \
+	  echo "FAIL antenna-strict-case  the check passed a gate on 500 um of Metal1 without a diode"; exit 1; \
+	elif grep -q "^FAIL antenna-strict .* [1-9][0-9]* markers" $(CHECKS_DIR)/antenna_case/check.log; then \
+	  echo "PASS antenna-strict-case  the check failed the bad input with markers"; \
+	else \
+	  echo "FAIL antenna-strict-case  the check stopped without markers on the bad input"; exit 1; \
+	fi
+
 # ALL CHECKS
 # Every check runs, also after one has failed.
 CHECKS := check-rules-partition check-rules-top check-floorplan-routed-partition check-floorplan-routed-top \
           check-skew-partition check-skew-top check-flat-timing check-tm2-top check-xprop check-scan-partition \
-          check-scan-top
+          check-scan-top check-antenna-strict
 
 checks:
 	@passed=0; failed=0; \
