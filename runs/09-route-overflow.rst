@@ -1,5 +1,5 @@
-Global route overflow (run 15)
-==============================
+Global route overflow (runs 15 to 18)
+=====================================
 
 Run 15 of the table: both levels rebuilt from placement on the frozen RTL
 (``1861a41``) and outline, with the flow of commit ``4461755``, and signed
@@ -51,3 +51,54 @@ instead of routing globally again.
 ``runs/partition_congestion_run15.png`` shows what is left: single edges,
 each one track over. The detailed router finished with 0 violations at both
 levels. The overflow stays open in ``signoff/pending`` with these figures.
+
+Runs 17 and 18
+--------------
+
+The top's last track of overflow went with the change of its clock tree's
+spacing rule (``08-clock-trunks.rst``): with double spacing on the upper half
+of the tree's levels only, every global route of the top's flow reports none.
+
+The partition keeps 3 tracks. Its global router stops once every edge still
+over has free tracks (GRT-9010), after six of its fifty rounds, and a limit of
+100 rounds given outright stopped at the same point with the same 3 tracks.
+Two placements that swell cells where the routes crowd did worse, and were
+not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition placement (run 17)
+     - first route after the tree
+     - after repair and diodes
+   * - run 15
+     - 3 tracks on 3 edges
+     - 3 tracks on 3 edges
+   * - swelling aimed at 90% of capacity
+     - 32 tracks on 31 edges
+     - 16 tracks on 16 edges
+   * - routability-driven, aimed at 90% of capacity
+     - 18 tracks on 17 edges
+     - 14 tracks on 12 edges
+
+A lower target density changes nothing: with two spare sites on each side of
+every cell, the placer already raises any target below 0.68 to that uniform
+density. The 3 edges lie in the MAC lanes of the estimator and beside the
+history writer, each one track over, and the detailed router finishes with
+0 violations. The item stays open in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, route
+     - run 15
+     - run 18
+   * - partition, first route after the tree
+     - 3 tracks on 3 edges
+     - 3 tracks on 3 edges
+   * - partition, after repair and diodes
+     - 3 tracks on 3 edges
+     - 3 tracks on 3 edges
+   * - top, after repair and diodes
+     - 1 track on 1 edge
+     - 0

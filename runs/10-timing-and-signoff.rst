@@ -1,5 +1,5 @@
-Timing, hold and sign-off (run 15)
-==================================
+Timing, hold and sign-off (runs 15 to 18)
+=========================================
 
 Run 15 of the table: both levels rebuilt from placement on the frozen RTL
 (``1861a41``) and outline, with the flow of commit ``4461755``, and signed
@@ -156,3 +156,71 @@ record check passed at both levels on the figures recorded in run 15. The
 whole run took 78 minutes. Its hand-off manifest is
 ``runs/handoff_manifest.txt``.
 
+
+Closure build (run 18)
+----------------------
+
+``make signoff RUN=18`` in a fresh clone of commit ``f1c2035``, the flow of
+run 15 with the top's tree built with double spacing on the upper half of its
+levels (``08-clock-trunks.rst``), took 72 minutes. The partition's GDS is byte
+for byte run 15's (MD5 ``985490c1``), the top's is new (``2f780f1e``)::
+
+    SIGNOFF PASS gate_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS doppler_gapfill: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS check-rules-top 1 s
+    PASS check-skew-top 15 s
+    PASS check-flat-timing 14 s
+    checks: 11 passed, 0 failed
+    hand-off checks: 3 passed, 0 failed
+
+The record check passed at both levels on the figures recorded in run 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 15
+     - run 18
+   * - top setup, sign-off, slow
+     - +0.809 ns
+     - +0.819 ns
+   * - top hold, sign-off, fast
+     - +0.028 ns
+     - +0.041 ns
+   * - flat setup, slow
+     - +0.310 ns
+     - +0.310 ns
+   * - flat hold, fast
+     - +0.019 ns
+     - +0.028 ns
+   * - ``clk_core`` spread over all sinks, flat, slow / fast
+     - 0.288 / 0.129 ns
+     - 0.284 / 0.127 ns
+   * - ``clk_bf`` spread, flat, slow
+     - 0.074 ns
+     - 0.062 ns
+   * - top IR drop, VDD / VSS
+     - 0.071% / 0.059%
+     - 0.070% / 0.060%
+   * - power of the whole block, workload, typical
+     - 119.6 mW
+     - 119.7 mW
+   * - top placed cells, cell area
+     - 28,790, 509,866 um2
+     - 28,806, 509,999 um2
+
+The top's worst hold is again an input of FFT buffer 0, now ``A_DIN[8]`` at
++0.041 ns over two repair buffers, and its worst setup the buffer's read
+register ``rdata[22]`` (+0.819 ns). Flat hold at fast is +0.028 ns on
+``A_DIN[18]`` and ``A_DIN[8]``, then the partitions' history memory 1
+``A_DIN[46]`` at +0.04 ns::
+
+    0.0406  u_fft/u_buffer_0/u_macro/A_DIN[8]  from u_fft/u_butterfly/out_data[8]
+            over rebuffer1724 (sg13g2_buf_1) and rebuffer1723 (sg13g2_buf_2)
+            0.3586 library hold time, 0.0707 clock reconvergence pessimism
+
+The stricter antenna check (``make check-antenna-strict``, commit
+``79b858a``), which counts no diode that only a higher metal joins to a gate,
+found 0 markers over 31 rules in run 18's top GDS in 31 minutes; on its bad
+input, a gate on 500 um of Metal1, it reports 7 markers and fails. The check
+came after commit ``f1c2035``, so it is not in run 18's ``make signoff``.

@@ -173,6 +173,31 @@ means the stage was not reached.
      - 0 (sign-off drc, both levels)
      - as run 15
 
+   * - 17
+     - top (and partition placement), trials on the flow of ``4461755``, one change each
+     - detailed route; clock pieces below Metal4 13 (cells widened and moved
+       across rows, router pin-access options), 1 and 0 (double spacing taken
+       off at routing), 0 (tree with double spacing on the upper half of its
+       levels); partition placements that swell cells for routes: overflow
+       32 and 18 tracks
+     - top +0.469 (route stage, kept trial)
+     - 0
+     - top +0.055 (route stage, fast, kept trial)
+     - top 0 (kept trial)
+     - 0 (router)
+     - as run 15
+   * - 18
+     - both levels, ``f1c2035``, ``make signoff`` in a fresh clone
+     - partition GDS equal to run 15's (MD5); partition SIGNOFF PASS (30
+       checks), top SIGNOFF PASS (31 checks); project checks 11 of 11;
+       hand-off checks 3 of 3; 72 minutes
+     - partition +0.410, top +0.819 (sign-off); flat +0.310
+     - 0
+     - partition +0.059, top +0.041 (sign-off); flat +0.028 (fast)
+     - partition 3 tracks at global route, top 0
+     - 0 (sign-off drc, both levels)
+     - partition as run 15; top 28,806 cells, 509,999 um2, strip 55.1%
+
 Records
 -------
 
