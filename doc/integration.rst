@@ -10,12 +10,11 @@ block routes on Metal1 to TopMetal2. The scanner routes its own nets over it
 on the reserved Metal5 tracks and connects VDD and VSS on the TopMetal2
 straps.
 
-Layout figures below come from run 15 of the run table (flow of commit
-``4461755``, RTL ``1861a41``), read from its routed databases and sign-off
-runs. Run 16, the clean ``make signoff`` of release 1.0 (commit
-``0cf5910``), rebuilt the same layouts and gave SIGNOFF PASS at both levels.
-The design is not signed off as a whole while the items under Open items
-stand.
+Layout figures below come from run 18 of the run table, the clean ``make
+signoff`` of release 1.1 (commit ``f1c2035``, RTL ``1861a41``), read from
+its routed databases and sign-off runs. It gave SIGNOFF PASS at both levels,
+and every check of the project's passed. The partition's layout is that of
+run 15 byte for byte. The items under Open items still stand.
 
 Placement inside the block
 --------------------------
@@ -145,7 +144,7 @@ The two clocks are asynchronous in both modes. The constraints are in
   the clocks (Gray pointers, flush handshake, reset levels and FIFO words) and
   from the reset ports
 
-Every exception has its reason beside it in the SDC. Run 15 counted 14
+Every exception has its reason beside it in the SDC. Run 18 counted 14
 exceptions at the top and 4 in the partition. The skew within a domain, over
 every sink including the partitions' registers and the memory clock pins, is
 held to 0.6 ns at every corner.
@@ -285,7 +284,7 @@ chain holds one clock domain.
      - 3,193 each
      - 400
 
-That is 44 chains and 17,115 flops (run 15). In shift mode ``scan_en`` and
+That is 44 chains and 17,115 flops (run 18). In shift mode ``scan_en`` and
 ``test_mode`` are both 1 and the tester drives 25 MHz on both clock ports, so
 a full load takes 400 shifts (16 us). ``test_mode`` bypasses the reset
 synchronizers and has no other use. The partition's ``test_mode`` pin is not
@@ -380,7 +379,7 @@ then checks them on the routed databases (``make check-rules-partition`` and
    * - rule
      - applied
      - checked on the routed database
-     - run 15
+     - run 18
    * - one site of padding on each side of every flip-flop and every cell
        with five or more signal pins
      - list of 21 masters taken from the kit's Liberty, placement padding of
@@ -397,12 +396,13 @@ then checks them on the routed databases (``make check-rules-partition`` and
    * - clock nets above the leaf level on Metal4 and Metal5 only
      - the router's clock layer range, a layer range of its own for each
        upper clock net, cells on those nets placed clear of the Metal4 straps
-       and of each other's pins, and those nets routed before all others
+       and of each other's pins, those nets routed before all others, and
+       double spacing on the upper half of each tree's levels only
      - nets are traced from the clock ports through buffers, inverters and
        clock gates. A net that reaches no register clock pin, or that reaches
        a partition clock pin, has no wire below Metal4 but pin stubs within
        0.5 um of a cell
-     - pass in the partition, fail at the top (Results, Open items)
+     - pass at both levels
 
 Results
 -------
@@ -422,48 +422,53 @@ utilization under Size by unit. Each row names the run that made it.
    * - setup slack, slow corner, 5% OCV
      - 0 or more
      - +0.410 ns (sign-off)
-     - +0.809 ns (sign-off), +0.310 ns flat
-     - 15
+     - +0.819 ns (sign-off), +0.310 ns flat
+     - 18
    * - hold slack, slow and fast corners
      - 0 or more
      - +0.059 ns (sign-off)
-     - +0.028 ns (sign-off), +0.019 ns flat at fast
-     - 15
+     - +0.041 ns (sign-off), +0.028 ns flat at fast
+     - 18
    * - skew of ``clk_core`` over all sinks, flat
      - 0.6 ns
      - 
-     - 0.288 ns slow, 0.129 ns fast (``clk_bf`` 0.074 ns slow)
-     - 15
+     - 0.284 ns slow, 0.127 ns fast (``clk_bf`` 0.062 ns slow)
+     - 18
    * - static IR drop, VDD
      - 2% partition, 1% top
      - 0.062%
-     - 0.071% (0.133% for both levels)
-     - 15
+     - 0.070% (0.132% for both levels)
+     - 18
    * - static IR drop, VSS
      - 2% partition, 1% top
      - 0.060%
-     - 0.059% (0.119% for both levels)
-     - 15
+     - 0.060% (0.120% for both levels)
+     - 18
    * - power on the workload, typical corner
      - 
      - 23.9 mW
-     - 119.6 mW for the whole block
-     - 15
+     - 119.7 mW for the whole block
+     - 18
    * - clock wire pieces below Metal4
      - none
      - 0
-     - 9
-     - 15
+     - 0
+     - 18
    * - global route overflow, adjusted capacity
      - none
      - 3 tracks
-     - 1 track
-     - 15
+     - 0
+     - 18
+   * - antenna markers, diodes counted only on a gate's own net
+     - none
+     - 
+     - 0 in the merged GDS
+     - 18's GDS
    * - DRC
      - none
      - 0
      - 0
-     - 15
+     - 18
 
 Power is that of the testbench's workload run, from the gap start to the end
 of the display line, on the final netlists with extracted parasitics. The
@@ -727,16 +732,12 @@ shapes on those layers keep the kit's spacing to them.
 Open items
 ----------
 
-The first three items stand in ``signoff/pending`` with their figures.
+The first two items stand in ``signoff/pending`` with their figures.
 
-* Nine clock wire pieces below Metal4 at the top, on seven nets above the
-  leaf level, where the roots of the gated trees of the arbiter and the FFT
-  and the word gates of the input FIFO crowd the strip (Results). The
-  partition has none. The records of run 15 give the causes and the three
-  attempts.
-* Global route overflow against the adjusted capacity: 3 tracks on 3 gcell
-  edges in the partition and 1 at the top, each edge one track over with real
-  tracks free. The detailed router finishes with 0 violations at both levels.
+* Global route overflow against the adjusted capacity in the partition: 3
+  tracks on 3 gcell edges, each one track over with real tracks free, where
+  the router stops. The top has none. The detailed router finishes with 0
+  violations at both levels.
 * Cells at synthesis above the plan's estimates at both levels, within the
   ceilings (Size by unit).
 * No constraint mode covers a capture cycle, and no capture pattern has been

@@ -1,4 +1,4 @@
-Release 1.0
+Release 1.1
 ===========
 
 ``doppler_gapfill`` fills the slow-time gaps that interleaved B-mode frames
@@ -9,9 +9,13 @@ display line sends the log power of a windowed 64-point FFT of every gate.
 The block is built on IHP SG13G2 at 117.5 MHz as one top level with four
 copies of the hardened partition ``gate_partition`` and 18 SRAMs.
 
-Release 1.0 is commit ``0cf5910``. Its ``make signoff`` from a clean
-checkout is run 16 of the run table, which rebuilt the GDS of run 15 byte for
-byte, and the figures below come from those two runs.
+Release 1.1 is commit ``f1c2035``. Its ``make signoff`` from a clean
+checkout is run 18 of the run table, and the figures below come from that run.
+The change from release 1.0 (``0cf5910``) is the top's clock tree, whose
+double spacing now covers the upper half of its levels, as in the partition.
+That removed the nine clock wire pieces below Metal4 and the one track of
+global route overflow that release 1.0 had at the top. The partition's GDS is
+unchanged.
 
 Targets and results
 -------------------
@@ -34,16 +38,16 @@ Targets and results
      - 211 (testbench workload run)
    * - setup, slow corner, 5% OCV, 0.26 ns uncertainty
      - 0
-     - partition +0.410 ns, top +0.809 ns, flat +0.310 ns
+     - partition +0.410 ns, top +0.819 ns, flat +0.310 ns
    * - hold, slow and fast corners, 0.05 ns uncertainty
      - 0
-     - partition +0.059 ns, top +0.028 ns, flat +0.019 ns (fast)
+     - partition +0.059 ns, top +0.041 ns, flat +0.028 ns (fast)
    * - skew within a domain, all sinks, flat
      - 0.6 ns
-     - ``clk_core`` 0.288 ns, ``clk_bf`` 0.074 ns (slow)
+     - ``clk_core`` 0.284 ns, ``clk_bf`` 0.062 ns (slow)
    * - static IR drop per rail
      - 3% (2% partition, 1% top)
-     - VDD 0.062% + 0.071%, VSS 0.060% + 0.059%
+     - VDD 0.062% + 0.070%, VSS 0.060% + 0.060%
    * - partition utilization
      - 56%
      - 53.3% routed (strip 55.1%)
@@ -55,26 +59,33 @@ Targets and results
      - 3289.92 x 2056.32 um, 6,765,128 um2
    * - power on the workload, typical corner
      - 
-     - partition 23.9 mW, whole block 119.6 mW
+     - partition 23.9 mW, whole block 119.7 mW
    * - reserved Metal5 tracks, padding
      - none used, every listed cell padded
      - met at both levels
    * - clock nets above the leaf level on Metal4 and Metal5
      - no wire below Metal4
-     - partition 0, top 9 pieces (open)
+     - 0 at both levels
+   * - global route overflow
+     - none
+     - partition 3 tracks (open), top 0
+   * - antenna rules, diodes counted only on a gate's own net
+     - no marker
+     - 0 markers in the top's merged GDS
 
-In run 16 the partition and the top each reach SIGNOFF PASS from the sign-off
-command, with 30 and 31 checks. The project's checks passed 10 of 11, and the
-hand-off checks 3 of 3. The design is not signed off as a whole, because the
-project's routed-rules check still finds nine clock wire pieces below Metal4
-at the top and global routing leaves single tracks of overflow.
+In run 18 the partition and the top each reach SIGNOFF PASS from the sign-off
+command, with 30 and 31 checks, and the project's checks pass 11 of 11 and
+the hand-off checks 3 of 3. The stricter antenna check, added after the
+release commit, passed on run 18's top GDS. One target is missed: the
+partition's global route leaves 3 tracks of overflow, each one track over with
+real tracks free, and the detailed router finishes with 0 violations.
 
 Delivered views
 ---------------
 
 ``make handoff`` writes the views into ``build/handoff/`` and
 ``MANIFEST.txt`` gives each file's size, MD5, run and commit. The manifest of
-run 16 is in ``runs/handoff_manifest.txt``. The views are the merged GDS of the top,
+run 18 is in ``runs/handoff_manifest.txt``. The views are the merged GDS of the top,
 its LEF abstract with every reserved Metal5 track open, Liberty views at the
 slow, typical and fast corners in functional and shift mode, the netlists
 with and without physical-only cells, SPEF per corner from the sign-off
@@ -90,14 +101,11 @@ timing at slow and fast.
 Open items
 ----------
 
-Each stands in ``signoff/pending`` with its figure.
+The first two stand in ``signoff/pending`` with their figures.
 
-* Nine clock wire pieces below Metal4 at the top, in the clusters of gated
-  clock roots of the arbiter, the FFT and the input FIFO (run table, records
-  of run 15).
-* Global route overflow against the adjusted capacity: 3 tracks on 3 gcell
-  edges in the partition and 1 at the top. The detailed router finishes with
-  0 violations.
+* Global route overflow against the adjusted capacity in the partition: 3
+  tracks on 3 gcell edges in the MAC lanes and beside the history writer.
+  The detailed router finishes with 0 violations.
 * Cells at synthesis above the plan's estimates (26,280 and 23,332 against
   17,000 and 14,000), within the ceilings; the integration notes give the
   size by unit.

@@ -14,52 +14,52 @@ copies of the hardened partition `gate_partition` (history writer, Burg
 estimator on two complex 16x14 MAC lanes, forward extrapolator, sequencer,
 four memories each), 18 SRAMs in all.
 
-![routed top, run 15 of runs/index.rst](runs/top_route.png)
+![routed top, run 18 of runs/index.rst](runs/top_route.png)
 
-The routed top (run 15): the four partitions 2x2, the strip of top logic
+The routed top (run 18): the four partitions 2x2, the strip of top logic
 between the rows, the stream in on the west edge and the spectrum out on the
 east edge.
 
 ## Targets and results
 
 The RTL is frozen at `1861a41`, and the outline with it (3289.92 x 2056.32 um,
-6.765 mm2). Layout figures come from run 15 in `runs/index.rst`, built with
-the flow of commit `4461755`, and run 16, `make signoff` in a fresh clone of
-the release commit `0cf5910`, rebuilt the same GDS at both levels and gave
-the same figures; the row names the run or the tool where it is another. In
-run 16 both levels have SIGNOFF PASS from the sign-off command, the
-partition with 30 checks and the top with 31, lock and levels included
-(runs/10-timing-and-signoff.rst). The design is not signed off as a whole:
-the project's routed-rules check still finds nine clock wire pieces below
-Metal4 at the top, and global routing leaves single tracks of overflow.
-Every open item stands in `signoff/pending`.
+6.765 mm2). Layout figures come from run 18 in `runs/index.rst`, `make
+signoff` in a fresh clone of commit `f1c2035` (release 1.1); the row names the
+run or the tool where it is another. In run 18 both levels have SIGNOFF PASS
+from the sign-off command, the partition with 30 checks and the top with 31,
+lock and levels included, and all 11 of the project's checks and all 3
+hand-off checks pass (runs/10-timing-and-signoff.rst). The partition's GDS is
+run 15's, byte for byte. One target is still missed: the partition's global
+route leaves 3 tracks of overflow. It stands in `signoff/pending` with the
+cell counts above the plan's estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| refill of one gate (partition) | 900 cycles | 778 | bench `workload`, RTL (sign-off of run 16) |
+| refill of one gate (partition) | 900 cycles | 778 | bench `workload`, RTL (sign-off of run 18) |
 | all 128 gates refilled | 29,375 cycles (0.25 ms) | 24,674 | bench `workload`, RTL (same run) |
 | spectrum of one gate (top) | 256 cycles | 211 | bench `workload`, RTL (same run) |
-| setup at 8.51 ns, slow corner, 5% OCV, 0.26 ns uncertainty | 0 | partition +0.410 ns (sign-off); top +0.809 ns (sign-off); flat +0.310 ns | run 15 |
-| hold, slow and fast corners, 0.05 ns uncertainty | 0 | partition +0.059 ns (sign-off); top +0.028 ns (sign-off); flat +0.019 ns at fast | run 15 |
-| skew within a domain, all sinks flat | 0.6 ns | `clk_core` 0.288 ns slow, 0.129 ns fast; `clk_bf` 0.074 ns | run 15, flat skew script |
+| setup at 8.51 ns, slow corner, 5% OCV, 0.26 ns uncertainty | 0 | partition +0.410 ns (sign-off); top +0.819 ns (sign-off); flat +0.310 ns | run 18 |
+| hold, slow and fast corners, 0.05 ns uncertainty | 0 | partition +0.059 ns (sign-off); top +0.041 ns (sign-off); flat +0.028 ns at fast | run 18 |
+| skew within a domain, all sinks flat | 0.6 ns | `clk_core` 0.284 ns slow, 0.127 ns fast; `clk_bf` 0.062 ns | run 18, flat skew script |
 | beamformer input delay, spectrum output delay | 5.6 ns, 3.4 ns | in the SDC, counted from the mean clock arrival | constraints/ |
-| partition utilization | 56% | 53.3% routed (strip 55.1%) | run 15, routed floorplan check |
-| channels between partitions | at most 40 um | 20.16 um | run 15 |
-| outline | 1.6:1, never grown | 3289.92 x 2056.32 um, 1.59991; die_area goal met at both levels | run 15, sign-off goals |
-| static IR drop | 3% per rail: 2% partition, 1% top | VDD 0.062% + 0.071%, VSS 0.060% + 0.059% | run 15, sign-off ir |
-| power on the workload, typical corner | | 23.9 mW a partition, 119.6 mW in all | run 15, sign-off power |
-| reserved Metal5 tracks, padding | none used, every listed cell padded | pass at both levels | run 15, routed-rules script |
-| clock nets above the leaf level on Metal4 and Metal5 only | none below Metal4 | partition 0, top 9 wire pieces below Metal4 | run 15, routed-rules script |
-| global route overflow | none | partition 3 tracks, top 1 (0 router violations) | run 15, flow log |
-| TopMetal2 spacing (TM2.bR) | 5 um | no line over 5 um wide | run 15, TopMetal2 script |
-| hand-off views against the layout | | abstract, trial integration on all 1,224 reserved tracks, Liberty within 8.9 ps of flat timing | run 15, hand-off checks |
-| partition cells | about 17,000 (estimate) | 26,280 at synthesis, 31,660 routed | run 15 |
-| top cells | about 14,000 (estimate) | 23,332 at synthesis, 28,790 routed | run 15 |
+| partition utilization | 56% | 53.3% routed (strip 55.1%) | run 18, routed floorplan check |
+| channels between partitions | at most 40 um | 20.16 um | run 18 |
+| outline | 1.6:1, never grown | 3289.92 x 2056.32 um, 1.59991; die_area goal met at both levels | run 18, sign-off goals |
+| static IR drop | 3% per rail: 2% partition, 1% top | VDD 0.062% + 0.070%, VSS 0.060% + 0.060% | run 18, sign-off ir |
+| power on the workload, typical corner | | 23.9 mW a partition, 119.7 mW in all | run 18, sign-off power |
+| reserved Metal5 tracks, padding | none used, every listed cell padded | pass at both levels | run 18, routed-rules script |
+| clock nets above the leaf level on Metal4 and Metal5 only | none below Metal4 | 0 wire pieces below Metal4 at both levels | run 18, routed-rules script |
+| global route overflow | none | partition 3 tracks, top 0 (0 router violations) | run 18, flow log |
+| antenna rules, diodes counted only on a gate's own net | no marker | 0 markers in the top's merged GDS | run 18's GDS, stricter antenna script |
+| TopMetal2 spacing (TM2.bR) | 5 um | no line over 5 um wide | run 18, TopMetal2 script |
+| hand-off views against the layout | | abstract, trial integration on all 1,224 reserved tracks, Liberty within 10.3 ps of flat timing | run 18, hand-off checks |
+| partition cells | about 17,000 (estimate) | 26,280 at synthesis, 31,660 routed | run 18 |
+| top cells | about 14,000 (estimate) | 23,332 at synthesis, 28,806 routed | run 18 |
 
 The IR drop figures are static, with ideal supplies on each level's own supply
 pins (TopMetal1 straps of the partition, TopMetal2 straps of the top), so the
-scanner's bump plan is not in them. Their sum per rail is 0.133% for VDD and
-0.119% for VSS, against 3%.
+scanner's bump plan is not in them. Their sum per rail is 0.132% for VDD and
+0.120% for VSS, against 3%.
 
 ## What is closed and what is open
 
@@ -75,43 +75,40 @@ Closed:
 - Flow from RTL to GDS at both levels, with the manufacturability rules, scan
   swap and stitch, both clock trees, clock pins placed for Metal4 access,
   routing, fill and merged GDS.
-- Sign-off of run 15 at both levels as above, and the project's own checks:
-  flat timing, flat skew, routed floorplan, TopMetal2 spacing, four-state
-  simulation, scan shift simulation, and the routed rules in the partition.
+- Sign-off of run 18 at both levels as above, and the project's own checks:
+  routed rules at both levels (reserved tracks, padding, no clock wire below
+  Metal4), flat timing, flat skew, routed floorplan, TopMetal2 spacing,
+  four-state simulation and scan shift simulation. The stricter antenna check
+  passed on run 18's top GDS.
 - Hand-off views (`make handoff`) and their checks (`make check-handoff`).
 
-Open (each with its figure in `signoff/pending`):
+Open (the first two with their figures in `signoff/pending`):
 
-- Nine clock wire pieces below Metal4 at the top, on seven nets, where the
-  roots of the arbiter's and FFT's gated trees and the input FIFO's word gates
-  crowd the strip. Three attempts are recorded in runs/06 and runs/08.
-- Global route overflow against the adjusted capacity: 3 tracks on 3 gcell
-  edges in the partition and 1 at the top, each one track over with real
-  tracks free (runs/09).
+- Global route overflow against the adjusted capacity in the partition: 3
+  tracks on 3 gcell edges in the MAC lanes and beside the history writer,
+  each one track over with real tracks free, where the router stops
+  (runs/09). The top has none.
 - Cell counts well above the plan's estimates, within the ceilings.
 - Not in `signoff/pending`, since no target names it: no constraint mode covers
   a scan capture cycle, and no capture pattern has been simulated.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `0cf5910`. The commits after it change records and
-documents only. `make signoff` from a clean checkout of it (run 16, 78
-minutes) rebuilt both levels to GDS equal to run 15's and gave:
+Release 1.1 is commit `f1c2035`. The commits after it add the stricter
+antenna check and change records and documents only. `make signoff` from a
+clean checkout of it (run 18, 72 minutes) rebuilt both levels from the RTL
+and gave:
 
 - SIGNOFF PASS for `gate_partition` (30 checks) and for `doppler_gapfill`
   (31 checks), with the figures of the table above.
-- The project's checks: 10 of 11 passed. The routed-rules check of the top
-  fails on nine clock wire pieces below Metal4 on seven nets, the open item
-  that keeps the design from being signed off as a whole.
+- The project's checks: 11 of 11 passed.
 - The hand-off views and their checks: abstract, trial integration and
   Liberty against flat timing, 3 of 3 passed. `runs/handoff_manifest.txt` is
   the manifest of these views.
 
-Open at release, each with its figure in `signoff/pending`: the top's nine
-clock wire pieces (run 15), global route overflow of 3 tracks in the
-partition and 1 at the top (run 15), and cell counts above the plan's
-estimates (26,280 and 23,332 at synthesis, run 12's netlists, which run 15
-and 16 rebuilt unchanged). The release notes are doc/release.rst.
+Release 1.0 (`0cf5910`, run 16) had nine clock wire pieces below Metal4 at
+the top and one track of global route overflow there. The release notes are
+doc/release.rst.
 
 ## Building and testing
 
@@ -122,8 +119,8 @@ The test command is:
 It runs the model sweep, the sign-off command's lock, design, bench, mutants
 and coverage checks on both levels, the partition flow through placement, the
 equivalence check of the placed partition netlist against the RTL, the early
-sign-off of both levels, and the placed-design check, and closes with a line
-`N passed, M failed`. `.ci/run` installs what it needs and calls it.
+sign-off of both levels, the placed-design check, and the stricter antenna
+check failing its bad input, and closes with a line `N passed, M failed`. `.ci/run` installs what it needs and calls it.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on each,
 then the project's own checks, the hand-off views and their checks. Other
