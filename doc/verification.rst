@@ -819,6 +819,17 @@ same layout and writes the timing views from it. On the views of run 15
 Liberty case included (+40.0 ps on ``s_axis_tvalid``), and ``make
 handoff-test`` 6 of 6.
 
+Results on the views of run 18
+------------------------------
+
+The views of run 18 (``make signoff RUN=18``, commit ``f1c2035``), whose top
+has a new clock tree, passed the same three checks: the abstract 9 of 9, the
+trial integration 6 of 6 with 1,224 feed-throughs on their own tracks, and
+the Liberty views 6 of 6 at each corner, with the largest difference -10.3 ps
+at slow (earliest clock-to-output of ``m_axis_tdata[12]``) and -3.7 ps at
+fast. On the same views ``make check-handoff-cases`` passed 6 of 6 cases and
+``make handoff-test`` 6 of 6.
+
 RTL freeze
 ----------
 

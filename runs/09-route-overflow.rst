@@ -62,8 +62,9 @@ of the tree's levels only, every global route of the top's flow reports none.
 The partition keeps 3 tracks. Its global router stops once every edge still
 over has free tracks (GRT-9010), after six of its fifty rounds, and a limit of
 100 rounds given outright stopped at the same point with the same 3 tracks.
-Two placements that swell cells where the routes crowd did worse, and were
-not kept:
+Two placements that swell cells where the routes crowd did worse, as did a
+third spare site beside every cell, which raises the placer's density to 0.78;
+none was kept:
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +81,9 @@ not kept:
    * - routability-driven, aimed at 90% of capacity
      - 18 tracks on 17 edges
      - 14 tracks on 12 edges
+   * - three spare sites on each side of every cell, in place of two
+     - 42 tracks on 40 edges
+     - 34 tracks on 33 edges
 
 A lower target density changes nothing: with two spare sites on each side of
 every cell, the placer already raises any target below 0.68 to that uniform

@@ -178,8 +178,8 @@ means the stage was not reached.
      - detailed route; clock pieces below Metal4 13 (cells widened and moved
        across rows, router pin-access options), 1 and 0 (double spacing taken
        off at routing), 0 (tree with double spacing on the upper half of its
-       levels); partition placements that swell cells for routes: overflow
-       32 and 18 tracks
+       levels); partition placements that swell cells for routes or keep
+       three spare sites: overflow 32, 18 and 42 tracks
      - top +0.469 (route stage, kept trial)
      - 0
      - top +0.055 (route stage, fast, kept trial)
