@@ -609,6 +609,17 @@ prints a PASS or FAIL line of its own and fails when an input is missing.
    * - ``check-scan-partition``, ``check-scan-top``
      - a pattern flushed through every chain of the final netlist
      - every bit out after the chain's length
+   * - ``check-antenna-strict``
+     - the kit's antenna deck on the top's merged GDS, with a diode counted
+       only where the gate's own net reaches it below the metal being judged
+     - no marker
+
+The kit's antenna deck counts a gate as protected by any diode on its net,
+also one that only a higher metal joins, so it can pass a long top-level wire
+into a partition gate. ``check-antenna-strict`` takes that allowance out and
+takes about half an hour. ``make check-antenna-strict-case``, a CI step, runs
+it on a gate with 500 um of Metal1 and no diode, where it must fail with
+markers (7 in the first run).
 
 The SDC sets no slew limit on clock paths, so no clock-slew check of our own
 is needed. The sign-off command judges the kit's slew limits on every pin.
