@@ -87,9 +87,17 @@ none was kept:
 
 A lower target density changes nothing: with two spare sites on each side of
 every cell, the placer already raises any target below 0.68 to that uniform
-density. The 3 edges lie in the MAC lanes of the estimator and beside the
-history writer, each one track over, and the detailed router finishes with
-0 violations. The item stays open in ``signoff/pending``.
+density.
+
+In run 18 the first route's 3 edges are vertical, on Metal4, at y = 288 to
+310 um just beyond the east end of history memory 0, in the two gcell
+columns that hold the VSS straps at x = 1,301 and 1,351 um. The nets there
+are the history writer's prediction and buffer buses running north to south,
+and the cells around them are sparse (70 in 70 x 35 um). After repair and
+the diodes, the 3 edges left are two horizontal ones among the estimator's
+MAC lane sums near (610, 547) um and one vertical at (1,285, 292) um, each
+one track over. The detailed router finishes with 0 violations. The item
+stays open in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
