@@ -63,13 +63,14 @@ The partition keeps 3 tracks. Its global router stops once every edge still
 over has free tracks (GRT-9010), after six of its fifty rounds, and a limit of
 100 rounds given outright stopped at the same point with the same 3 tracks.
 Two placements that swell cells where the routes crowd did worse, as did a
-third spare site beside every cell, which raises the placer's density to 0.78;
-none was kept:
+third spare site beside every cell, which raises the placer's density to 0.78.
+Sparser supply straps, since the first route's edges lie in strap columns,
+moved the edges but did not remove them. None was kept:
 
 .. list-table::
    :header-rows: 1
 
-   * - partition placement (run 17)
+   * - partition trial (run 17)
      - first route after the tree
      - after repair and diodes
    * - run 15
@@ -84,6 +85,12 @@ none was kept:
    * - three spare sites on each side of every cell, in place of two
      - 42 tracks on 40 edges
      - 34 tracks on 33 edges
+   * - Metal4 straps at twice the pitch (100.8 um)
+     - 10 tracks on 10 edges
+     - 6 tracks on 6 edges
+   * - Metal4 and Metal5 straps at twice the pitch
+     - 5 tracks on 5 edges
+     - 3 tracks on 3 edges
 
 A lower target density changes nothing: with two spare sites on each side of
 every cell, the placer already raises any target below 0.68 to that uniform

@@ -179,7 +179,8 @@ means the stage was not reached.
        across rows, router pin-access options), 1 and 0 (double spacing taken
        off at routing), 0 (tree with double spacing on the upper half of its
        levels); partition placements that swell cells for routes or keep
-       three spare sites: overflow 32, 18 and 42 tracks
+       three spare sites: overflow 32, 18 and 42 tracks; supply straps at
+       twice the pitch: 10 and 5
      - top +0.469 (route stage, kept trial)
      - 0
      - top +0.055 (route stage, fast, kept trial)
