@@ -60,7 +60,7 @@ spacing rule (``08-clock-trunks.rst``): with double spacing on the upper half
 of the tree's levels only, every global route of the top's flow reports none.
 
 The partition keeps 3 tracks. Its global router stops once every edge still
-over has free tracks (GRT-9010), after six of its fifty rounds, and a limit of
+over has free tracks, after six of its fifty rounds, and a limit of
 100 rounds given outright stopped at the same point with the same 3 tracks.
 Two placements that swell cells where the routes crowd did worse, as did a
 third spare site beside every cell, which raises the placer's density to 0.78.
@@ -121,3 +121,106 @@ stays open in ``signoff/pending``.
    * - top, after repair and diodes
      - 1 track on 1 edge
      - 0
+
+Run 19: trials against the last three tracks
+--------------------------------------------
+
+Run 19 took the partition's clock-tree database of run 18 (commit
+``f1c2035``) through trial versions of the global route stage, and four
+trials through placement as well. Each trial changed one thing, with a reason
+read from run 18's congestion report. None was kept, and the flow is
+unchanged.
+
+The edges left over in these trials lie in the same two places as in run 18:
+among the MAC lane sums between the first lane and the estimator (x = 600 to
+900 um, y = 460 to 590 um) and in the corner east of history memory 0, where
+the interface, the history writer and the buses to history memory 1 meet
+(x = 1,280 to 1,560 um, y = 180 to 320 um). Most of them are in a gcell
+column that holds a Metal4 or TopMetal1 supply strap, where the router gives
+an edge 14 to 16 tracks against 18 or 19 beside it. Each is one track over,
+and the router stops there with free tracks on every such edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition trial (run 19)
+     - first route after the tree
+     - after repair and diodes
+   * - run 18's flow
+     - 3
+     - 3
+   * - two spare sites on each side of the cells within 7.2 um of each edge
+       left over, legalized, then an incremental route (3 rounds)
+     - 3
+     - 7
+   * - the same within 14.4 um
+     - 3
+     - 6
+   * - the same with three spare sites
+     - 3
+     - 9
+   * - global route without slack weights (``-critical_nets_percentage 0``)
+     - 5
+     - 1
+   * - the same on the last incremental route only
+     - 3
+     - 1
+   * - the nets across the edges left over rerouted (3 rounds)
+     - 3
+     - 3 (1 after the trial above)
+   * - first two routes with 0.05 more adjustment on Metal3 to Metal5, the
+       last route with the flow's own
+     - 16
+     - 5
+   * - the same with 0.1 more on Metal4 and Metal5
+     - 37
+     - 13
+   * - nets over 400 um (534) kept on Metal5 and TopMetal1
+     - 3
+     - 0
+   * - the same over 300 um
+     - 34
+     - 2
+   * - the same over 500 um
+     - 29
+     - 20
+   * - nets over 400 um kept on Metal4 to TopMetal1
+     - 1
+     - 1
+   * - the same over 250 um
+     - 7
+     - 2
+   * - interface pins at 1.92 um spacing in place of 1.44 (from the floorplan)
+     - 31
+     - 20
+   * - Metal4 straps 0.6 um wide in place of 1.2 (from the grid), last route
+       without slack weights
+     - 4
+     - 1
+   * - the same with 0.38 um straps
+     - 3
+     - 1
+   * - placement with net weights capped at 2 in place of 5, last route
+       without slack weights
+     - 4
+     - 3
+   * - routability-driven placement with the density capped at 0.75, or at
+       0.72 with cells swollen 1.5 times at most, last route without slack
+       weights
+     - 8
+     - 3
+
+Figures are tracks over the adjusted capacity. Spreading the cells around an
+edge pushes them into neighbours that are just as full, and the overflow
+grows. A stricter capacity in the first routes leaves more edges over even at
+the flow's own capacity, so these regions have little room to give.
+
+Only the layer range of long nets reached 0, and we tested it on the three
+placements of the last two rows before taking it. There it left 4 tracks on
+each, where the flow's own route leaves 3, so the zero belongs to this one
+placement and not to the change. The other changes that ended at 1 track did
+no better on those three placements either (3 tracks each). We kept none of
+them. The item stays open in ``signoff/pending``. Closing it needs more room
+or fewer wires in the MAC lanes and the interface corner. The outline is
+locked, and the detailed router completes with 0 violations, which does not
+call for a change to the frozen RTL.
