@@ -126,19 +126,20 @@ Run 19: trials against the last three tracks
 --------------------------------------------
 
 Run 19 took the partition's clock-tree database of run 18 (commit
-``f1c2035``) through trial versions of the global route stage, and four
-trials through placement as well. Each trial changed one thing, with a reason
-read from run 18's congestion report. None was kept, and the flow is
-unchanged.
+``f1c2035``) through trial versions of the global route stage, and six
+trials through placement as well, two of them from the floorplan or the grid.
+Each trial changed one thing, with a reason read from run 18's congestion
+report, except that the trials from the grid and from placement also took the
+last route without slack weights. None was kept, and the flow is unchanged.
 
 The edges left over in these trials lie in the same two places as in run 18:
 among the MAC lane sums between the first lane and the estimator (x = 600 to
 900 um, y = 460 to 590 um) and in the corner east of history memory 0, where
 the interface, the history writer and the buses to history memory 1 meet
-(x = 1,280 to 1,560 um, y = 180 to 320 um). Most of them are in a gcell
-column that holds a Metal4 or TopMetal1 supply strap, where the router gives
-an edge 14 to 16 tracks against 18 or 19 beside it. Each is one track over,
-and the router stops there with free tracks on every such edge.
+(x = 1,280 to 1,560 um, y = 180 to 320 um). Two of run 18's three lie in a
+gcell column that holds a Metal4 or TopMetal1 supply strap, where the router
+gives the edge 15 or 16 tracks against 18 beside it. Nearly every edge is one
+track over, and the router stops there with free tracks on every such edge.
 
 .. list-table::
    :header-rows: 1
@@ -215,12 +216,17 @@ edge pushes them into neighbours that are just as full, and the overflow
 grows. A stricter capacity in the first routes leaves more edges over even at
 the flow's own capacity, so these regions have little room to give.
 
-Only the layer range of long nets reached 0, and we tested it on the three
-placements of the last two rows before taking it. There it left 4 tracks on
-each, where the flow's own route leaves 3, so the zero belongs to this one
-placement and not to the change. The other changes that ended at 1 track did
-no better on those three placements either (3 tracks each). We kept none of
-them. The item stays open in ``signoff/pending``. Closing it needs more room
-or fewer wires in the MAC lanes and the interface corner. The outline is
-locked, and the detailed router completes with 0 violations, which does not
-call for a change to the frozen RTL.
+Only the layer range of long nets reached 0, and we tested it on the
+placements of the last two rows before taking it. The two routability-driven
+placements came out identical. Their logs give a least feasible density of
+0.754 for the padded cells, above either cap, which we take to be why. On
+these two placements the long-net ranges left 4 tracks each, where the flow's
+own route leaves 3, so the zero belongs to run 18's placement and not to the
+change. Routing without slack weights from the first route left 3 and 2 on
+them (1 on run 18's), for 80 to 90 ps less setup slack at global route. The
+same on the last route only left 3 on both. We kept none of them, since the
+detailed router already completes with 0 violations and none removes the
+overflow in general. The item stays open in ``signoff/pending``. Closing it
+needs more room or fewer wires in the MAC lanes and the interface corner. The
+outline is locked, and a clean detailed route does not call for a change to
+the frozen RTL.

@@ -200,9 +200,9 @@ means the stage was not reached.
      - partition as run 15; top 28,806 cells, 509,999 um2, strip 55.1%
    * - 19
      - partition, trials on the global route of run 18 (``f1c2035``), one
-       change each, four through placement
+       change each, six of them through placement
      - global route; overflow after repair and diodes 0 to 20 tracks against
-       3 (runs/09), none kept; the one trial at 0 left 4 tracks on three
+       3 (runs/09), none kept; the one trial at 0 left 4 tracks on two
        other placements
      - partition +0.207 to +0.315 (global route)
      - 0

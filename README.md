@@ -87,10 +87,10 @@ Open (the first two with their figures in `signoff/pending`):
 - Global route overflow against the adjusted capacity in the partition: 3
   tracks on 3 gcell edges in the MAC lanes and beside the history writer,
   each one track over with real tracks free, where the router stops
-  (runs/09). The top has none. Trials of run 19 on four placements (cell
-  spreading, routing order, strap width, pin spacing, placement and layer
-  ranges) ended at 0 to 20 tracks, and none lowered the overflow on more
-  than one placement, so none was kept.
+  (runs/09). The top has none. Trials of run 19 (cell spreading, routing
+  order, strap width, pin spacing, placement and layer ranges) ended at 0 to
+  20 tracks. The one that reached 0 left 4 tracks on two other placements,
+  and none was kept.
 - Cell counts well above the plan's estimates, within the ceilings.
 - Not in `signoff/pending`, since no target names it: no constraint mode covers
   a scan capture cycle, and no capture pattern has been simulated.
