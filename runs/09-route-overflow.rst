@@ -176,6 +176,9 @@ track over, and the router stops there with free tracks on every such edge.
    * - the same with 0.1 more on Metal4 and Metal5
      - 37
      - 13
+   * - the same with 0.05 more on every layer
+     - 34
+     - 2
    * - nets over 400 um (534) kept on Metal5 and TopMetal1
      - 3
      - 0
