@@ -13,8 +13,39 @@ SHELL := bash
 # netlist (OUT_NETLIST). A stage runs again only when the content of one of
 # its inputs or settings changes: each has a .hash stamp that flow/common/stamp
 # rewrites only then.
-BUILD    := build
 STAMP    := flow/common/stamp
+
+# DESIGN VARIANTS
+# Two outlines of the same RTL, each built in a folder of its own, picked by
+# name: make signoff VARIANT=release-1.1.
+#   release-1.1  the outline frozen for release 1.1: partition 1634.88 x
+#                861.84 um, memories split (the estimator's west, the history
+#                memories east), die 3289.92 x 2056.32 um
+#   diecost      the derivative at the die-cost utilization (specification,
+#                Targets): partition 1610.88 x 846.72 um, memories in columns
+#                (history memories west, the estimator's east), die 3241.92 x
+#                2026.08 um; derived in the floorplan note
+# The channel stays 20.16 um and the strip 332.64 um in both. ROUTED_UTILIZATION
+# is the least that the routed floorplan check accepts in the partition.
+VARIANT ?= release-1.1
+ifeq ($(VARIANT),release-1.1)
+BUILD              := build
+PARTITION_OUTLINE  := PARTITION_WIDTH=1634.88 PARTITION_HEIGHT=861.84
+TOP_OUTLINE        := TOP_WIDTH=3289.92 TOP_HEIGHT=2056.32
+MACRO_ARRANGEMENT  :=
+ROUTED_UTILIZATION := 53
+else ifeq ($(VARIANT),diecost)
+BUILD              := build/diecost
+PARTITION_OUTLINE  := PARTITION_WIDTH=1610.88 PARTITION_HEIGHT=846.72
+TOP_OUTLINE        := TOP_WIDTH=3241.92 TOP_HEIGHT=2026.08
+MACRO_ARRANGEMENT  := MACRO_ARRANGEMENT=columns
+ROUTED_UTILIZATION := 55.5
+else
+$(error unknown VARIANT $(VARIANT): release-1.1 or diecost)
+endif
+# The sign-off configurations take their files from $build, and the
+# derivative's runs and record rows carry its name.
+SIGNOFF_VARS := -D build=$(BUILD) $(if $(filter diecost,$(VARIANT)),-D suffix=-diecost)
 OPENROAD ?= openroad
 
 # KIT
@@ -55,8 +86,8 @@ PART_LEFS   := $(foreach macro,$(PART_MACROS),$(SRAM)/lef/$(macro).lef)
 COMMON      := flow/common/open.tcl flow/common/rules.tcl $(CELL_LIB) $(RC_SCRIPT) tools/flow.mk
 
 # Outline of the north-west copy, memory halo and placement density.
-PART_SETTINGS := PARTITION_WIDTH=1634.88 PARTITION_HEIGHT=861.84 MACRO_HALO=20 PLACE_DENSITY=0.62 PLACE_PADDING=2 \
-                 TOP_ROUTING_LAYER=TopMetal1 SCAN_CHAINS="clk 0 8"
+PART_SETTINGS := $(PARTITION_OUTLINE) MACRO_HALO=20 PLACE_DENSITY=0.62 PLACE_PADDING=2 \
+                 TOP_ROUTING_LAYER=TopMetal1 SCAN_CHAINS="clk 0 8" $(MACRO_ARRANGEMENT)
 
 part_env = DESIGN=gate_partition SDC=$(PART_SDC) LIB_FILES="$(call libs_slow,$(PART_MACROS))" \
            MACRO_LEFS="$(PART_LEFS)" $(PART_SETTINGS)
@@ -224,7 +255,7 @@ TOP_LEFS   := $(foreach macro,$(TOP_MACROS),$(SRAM)/lef/$(macro).lef) $(P)/views
 # Outline derived from the routed runs of both levels (specification,
 # Floorplan): two partitions and a 20.16 um channel wide, two partitions and a
 # 332.64 um strip high, 1.6:1.
-TOP_SETTINGS := TOP_WIDTH=3289.92 TOP_HEIGHT=2056.32 MACRO_HALO=20 PLACE_DENSITY=0.62 \
+TOP_SETTINGS := $(TOP_OUTLINE) MACRO_HALO=20 PLACE_DENSITY=0.62 \
                 TOP_ROUTING_LAYER=TopMetal2 SCAN_CHAINS="clk_bf 0 4 clk_core 4 8"
 
 top_env = DESIGN=doppler_gapfill SDC=$(TOP_SDC) MACRO_LEFS="$(TOP_LEFS)" $(TOP_SETTINGS) \
@@ -318,14 +349,14 @@ check_verdict = case "$$(tail -n 1 $(1))" in "SIGNOFF PARTIAL "*|"SIGNOFF OPEN "
 
 early-partition: $(P)/place.odb
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/gate_partition.toml --early $(P)/place.def --out $(BUILD)/signoff/gate_partition.early \
+	signoff run signoff/gate_partition.toml $(SIGNOFF_VARS) --early $(P)/place.def --out $(BUILD)/signoff/gate_partition.early \
 	  -j $(THREADS) > $(BUILD)/signoff/gate_partition.early.log 2>&1 || true
 	@grep -E '^(FAIL|ERROR|SIGNOFF) ' $(BUILD)/signoff/gate_partition.early.log || true
 	@$(call check_verdict,$(BUILD)/signoff/gate_partition.early.log)
 
 early-top: $(T)/synth.v $(P)/views/gate_partition.lef
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/doppler_gapfill.toml --early $(T)/synth.v --out $(BUILD)/signoff/doppler_gapfill.early \
+	signoff run signoff/doppler_gapfill.toml $(SIGNOFF_VARS) --early $(T)/synth.v --out $(BUILD)/signoff/doppler_gapfill.early \
 	  -j $(THREADS) > $(BUILD)/signoff/doppler_gapfill.early.log 2>&1 || true
 	@grep -E '^(FAIL|ERROR|SIGNOFF) ' $(BUILD)/signoff/doppler_gapfill.early.log || true
 	@$(call check_verdict,$(BUILD)/signoff/doppler_gapfill.early.log)
@@ -364,7 +395,7 @@ bench:
 	for name in doppler_gapfill gate_partition; do \
 	  out=$(BUILD)/signoff/$$name.bench; \
 	  echo "signoff run signoff/$$name.toml --only lock,design,bench,mutants,coverage --out $$out"; \
-	  signoff run signoff/$$name.toml --only lock,design,bench,mutants,coverage --out $$out -j $(THREADS) > $$out.log 2>&1 || true; \
+	  signoff run signoff/$$name.toml $(SIGNOFF_VARS) --only lock,design,bench,mutants,coverage --out $$out -j $(THREADS) > $$out.log 2>&1 || true; \
 	  grep -E '^(FAIL|ERROR) |^        (fail|error) ' $$out.log || true; \
 	  tail -n 1 $$out.log; \
 	  ( $(call check_verdict,$$out.log) ) || failed=1; \
@@ -402,12 +433,14 @@ ci:
 # Rebuilds both levels to GDS from the committed files and runs the sign-off
 # command on each, the partition first because the top's check of levels reads
 # its run, then the project's own checks, the hand-off views and their checks.
-# Every step runs even when one fails.
+# Every step runs even when one fails. SIGNOFF_FLAGS=--record writes the
+# runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: gds-partition views-partition gds-top
 	@mkdir -p $(BUILD)/signoff
 	@failed=0; \
 	for name in gate_partition doppler_gapfill; do \
-	  signoff run signoff/$$name.toml --out $(BUILD)/signoff/$$name -j $(THREADS) > $(BUILD)/signoff/$$name.log 2>&1 \
+	  signoff run signoff/$$name.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name -j $(THREADS) > $(BUILD)/signoff/$$name.log 2>&1 \
 	    || failed=1; \
 	  grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) ' $(BUILD)/signoff/$$name.log || failed=1; \
 	done; \

@@ -16,7 +16,9 @@ set die [$block getDieArea]
 set design [$block getName]
 
 # TARGETS
-# Utilization is judged within 3 points of the target on a routed database.
+# Utilization is judged within 3 points of the target on a routed database,
+# or from ROUTED_UTILIZATION_MIN to 3 points above the target where that is
+# set.
 # Before routing the tree and repairs are still to come (15 to 20% more cell
 # area), so a placed design must lie at most at the target and at most 15
 # points below it.
@@ -174,7 +176,8 @@ check utilization {
     set utilization [expr {100.0 * $cell_area / $free_area}]
     set goal [dict get $target utilization]
     if {$routed} {
-      set low [expr {$goal - 3}]
+      # A variant's outline may set a higher floor (ROUTED_UTILIZATION_MIN).
+      set low [expr {[info exists ::env(ROUTED_UTILIZATION_MIN)] ? $::env(ROUTED_UTILIZATION_MIN) : $goal - 3}]
       set high [expr {$goal + 3}]
     } else {
       set low [expr {$goal - 15}]

@@ -47,11 +47,12 @@ check-rules-top:
 
 # ROUTED FLOORPLAN
 # The placed-design check again on the routed databases, where utilization is
-# judged within 3 points of 56%.
+# judged within 3 points of 56%; the partition's floor is the variant's
+# ROUTED_UTILIZATION.
 check-floorplan-routed-partition:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
-	IN_DB=$(RULES_DB_PARTITION) $(PART_SETTINGS) \
+	IN_DB=$(RULES_DB_PARTITION) $(PART_SETTINGS) ROUTED_UTILIZATION_MIN=$(ROUTED_UTILIZATION) \
 	$(PNR) scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan_partition.log 2>&1 || status=1; \
 	$(call show_check,$(CHECKS_DIR)/floorplan_partition.log); \
 	exit $$status

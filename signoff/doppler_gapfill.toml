@@ -1,14 +1,22 @@
 include = "signoff/doppler_gapfill.limits.toml"
+name = "doppler_gapfill$suffix"
 design = "design.json"
 
 # The whole die with four partitions inside: every tool gets three times its
 # usual time.
 patience = 3
 
+# Every file that the flow builds lies under $build: build for release 1.1,
+# build/diecost for the derivative, which also names its runs and their
+# record with a suffix (signoff run ... -D build=build/diecost -D suffix=-diecost).
+[vars]
+build = "build"
+suffix = ""
+
 [files]
-synth = "build/doppler_gapfill/synth.v"
-def = "build/doppler_gapfill/final.def"
-gds = "build/doppler_gapfill/final.gds"
+synth = "$build/doppler_gapfill/synth.v"
+def = "$build/doppler_gapfill/final.def"
+gds = "$build/doppler_gapfill/final.gds"
 
 # The flow's DEF uses the kit's via rules, which the stock platform LEF lacks.
 [platform]
@@ -16,9 +24,10 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 
 [[macro]]
 name = "gate_partition"
-lef = "build/gate_partition/views/gate_partition.lef"
-gds = "build/gate_partition/final.gds"
-lib = { slow = "build/gate_partition/views/gate_partition_slow.lib", typical = "build/gate_partition/views/gate_partition_typ.lib", fast = "build/gate_partition/views/gate_partition_fast.lib" }
+lef = "$build/gate_partition/views/gate_partition.lef"
+gds = "$build/gate_partition/final.gds"
+report = "$build/signoff/gate_partition/report.json"
+lib = { slow = "$build/gate_partition/views/gate_partition_slow.lib", typical = "$build/gate_partition/views/gate_partition_typ.lib", fast = "$build/gate_partition/views/gate_partition_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"

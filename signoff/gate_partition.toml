@@ -1,10 +1,18 @@
 include = "signoff/gate_partition.limits.toml"
+name = "gate_partition$suffix"
 design = "designs/gate_partition.json"
 
+# Every file that the flow builds lies under $build: build for release 1.1,
+# build/diecost for the derivative, which also names its runs and their
+# record with a suffix (signoff run ... -D build=build/diecost -D suffix=-diecost).
+[vars]
+build = "build"
+suffix = ""
+
 [files]
-synth = "build/gate_partition/synth.v"
-def = "build/gate_partition/final.def"
-gds = "build/gate_partition/final.gds"
+synth = "$build/gate_partition/synth.v"
+def = "$build/gate_partition/final.def"
+gds = "$build/gate_partition/final.gds"
 
 # The flow's DEF uses the kit's via rules, which the stock platform LEF lacks.
 [platform]

@@ -60,15 +60,44 @@ set core_bottom $core_y
 set core_top    [expr {$die_height - $core_y}]
 set row_gap     15.36
 
-# North row, pins down (R0): the error memory at the west end beside the
-# estimator, history 1 at the east end above the interface.
-place_at $errors $core_left [expr {$core_top - [height_of $errors]}] R0
-place_at $history_1 [expr {$core_right - [width_of $history_1]}] [expr {$core_top - [height_of $history_1]}] R0
-
-# South row, pins up (MX): the coefficients at the west end, history 0 next to
-# them, and the interface gap east of history 0.
-place_at $coefficients $core_left $core_bottom MX
-place_at $history_0 [on_site [expr {$core_left + [width_of $coefficients] + $row_gap}]] $core_bottom MX
+# Two arrangements of the memories, named by MACRO_ARRANGEMENT.
+#
+# split (release 1.1): the estimator's memories at the west end of each row and
+# the history memories east of them. North row, pins down (R0): the error
+# memory at the west end beside the estimator, history 1 at the east end above
+# the interface. South row, pins up (MX): the coefficients at the west end,
+# history 0 next to them, and the interface gap east of history 0.
+#
+# columns: each unit between its own memories. The history memories stand at
+# the west end of both rows with the history writer between them; the error
+# memory next to history 1 in the north row and the coefficients next to
+# history 0 in the south row, with the estimator and its MAC lanes between
+# them, and the interface gap at the east end of the south row as before. The
+# wide buses of the writer and of the lanes then run from row to row, and only
+# the narrower interface and sample streams cross from one unit to the other.
+# The north row's spare width is left at the east edge, where its cells reach
+# the band without a pocket between two memories.
+set arrangement [expr {[info exists ::env(MACRO_ARRANGEMENT)] ? $::env(MACRO_ARRANGEMENT) : "split"}]
+switch -- $arrangement {
+  split {
+    place_at $errors $core_left [expr {$core_top - [height_of $errors]}] R0
+    place_at $history_1 [expr {$core_right - [width_of $history_1]}] [expr {$core_top - [height_of $history_1]}] R0
+    place_at $coefficients $core_left $core_bottom MX
+    place_at $history_0 [on_site [expr {$core_left + [width_of $coefficients] + $row_gap}]] $core_bottom MX
+    set interface_after $history_0
+  }
+  columns {
+    place_at $history_1 $core_left [expr {$core_top - [height_of $history_1]}] R0
+    place_at $errors [on_site [expr {$core_left + [width_of $history_1] + $row_gap}]] \
+      [expr {$core_top - [height_of $errors]}] R0
+    place_at $history_0 $core_left $core_bottom MX
+    place_at $coefficients [on_site [expr {$core_left + [width_of $history_0] + $row_gap}]] $core_bottom MX
+    set interface_after $coefficients
+  }
+  default {
+    error "unknown MACRO_ARRANGEMENT $arrangement (split or columns)"
+  }
+}
 
 # KEEP-OUTS
 # A halo around every memory keeps cells off its pin edge and out of the gap
@@ -88,9 +117,9 @@ foreach inst [list $errors $history_1 $coefficients $history_0] {
 cut_rows
 
 # INTERFACE PINS
-# All ports sit on the south edge in the gap east of history 0, on Metal4, so
-# the top reaches them from the strip.
-set pin_start [expr {[[$history_0 getBBox] xMax] / double($dbu) + $halo}]
+# All ports sit on the south edge in the gap east of the south row, on Metal4,
+# so the top reaches them from the strip.
+set pin_start [expr {[[$interface_after getBBox] xMax] / double($dbu) + $halo}]
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 1.44 \
   -exclude top:* -exclude left:* -exclude right:* \
   -exclude bottom:0-[format %.2f $pin_start] \
