@@ -17,7 +17,8 @@ STAMP    := flow/common/stamp
 
 # DESIGN VARIANTS
 # Two outlines of the same RTL, each built in a folder of its own, picked by
-# name: make signoff VARIANT=release-1.1.
+# name. The derivative is the default (release 2.0); release 1.1 is rebuilt
+# with make signoff VARIANT=release-1.1.
 #   release-1.1  the outline frozen for release 1.1: partition 1634.88 x
 #                861.84 um, memories split (the estimator's west, the history
 #                memories east), die 3289.92 x 2056.32 um
@@ -27,19 +28,24 @@ STAMP    := flow/common/stamp
 #                2026.08 um; derived in the floorplan note
 # The channel stays 20.16 um and the strip 332.64 um in both. ROUTED_UTILIZATION
 # is the least that the routed floorplan check accepts in the partition.
-VARIANT ?= release-1.1
+# PARTITION_HOLD_MARGIN is the partition's hold repair margin: with 0.1 the
+# derivative's error memory address ended 8 ps short in flat timing at the
+# fast corner (runs/15).
+VARIANT ?= diecost
 ifeq ($(VARIANT),release-1.1)
 BUILD              := build
 PARTITION_OUTLINE  := PARTITION_WIDTH=1634.88 PARTITION_HEIGHT=861.84
 TOP_OUTLINE        := TOP_WIDTH=3289.92 TOP_HEIGHT=2056.32
 MACRO_ARRANGEMENT  :=
 ROUTED_UTILIZATION := 53
+PARTITION_HOLD_MARGIN := 0.1
 else ifeq ($(VARIANT),diecost)
 BUILD              := build/diecost
 PARTITION_OUTLINE  := PARTITION_WIDTH=1610.88 PARTITION_HEIGHT=846.72
 TOP_OUTLINE        := TOP_WIDTH=3241.92 TOP_HEIGHT=2026.08
 MACRO_ARRANGEMENT  := MACRO_ARRANGEMENT=columns
 ROUTED_UTILIZATION := 55.5
+PARTITION_HOLD_MARGIN := 0.14
 else
 $(error unknown VARIANT $(VARIANT): release-1.1 or diecost)
 endif
@@ -145,7 +151,7 @@ $(P)/place.odb: $(P)/place.hash
 # worse than the global route's estimate. Hold is repaired with a margin too,
 # since the memories' inputs need about 0.9 ns of hold at the slow corner and
 # routing moves it.
-PART_BACK := SETUP_MARGIN=0.2 HOLD_MARGIN=0.1 CTS_ARGS="$(CTS_ARGS)" \
+PART_BACK := SETUP_MARGIN=0.2 HOLD_MARGIN=$(PARTITION_HOLD_MARGIN) CTS_ARGS="$(CTS_ARGS)" \
              ROUTE_ADJUSTMENTS="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15" \
              FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 # A command of the router's own keeps the upper clock nets on Metal4 and
