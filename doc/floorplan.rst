@@ -72,6 +72,94 @@ already 1.6 partition heights tall for 1.6 partition widths. The ratio
 therefore binds the die, and the partition takes the width that its memory
 rows and its cell area need.
 
+Derivative outline (die cost)
+-----------------------------
+
+Release 1.1 routes the partition at 53.3% (run 18) against the 56% that the
+die-cost target sets (specification, Targets). The derivative keeps the RTL,
+the channel of 20.16 um and the strip of 332.64 um, and takes the outline
+again from run 18's routed cell areas with the same arithmetic as above: the
+smallest outline on the 15.12 um grid in height and the 0.48 um site grid in
+width, at 1.6:1, whose partition routes at 56% or the nearest above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - step
+     - arithmetic
+     - result
+   * - partition cells, routed
+     - run 18
+     - 464,978 um2
+   * - partition free area at 56%
+     - 464,978 / 0.56
+     - 830,318 um2
+   * - partition memories, halos and edge rows
+     - 1,409,005 - 872,887 in run 18
+     - 536,118 um2
+   * - partition area needed
+     - 830,318 + 536,118
+     - 1.366 mm2
+   * - partition, 56 x 15.12 high
+     - (1.6 x (2 x 846.72 + 332.64) - 20.16) / 2 = 1610.78, up to the site
+       grid
+     - 1610.88 x 846.72 um, 1.364 mm2
+   * - die
+     - 2 x 1610.88 + 20.16 wide, 2 x 846.72 + 332.64 high
+     - 3241.92 x 2026.08 um, 6.568 mm2, ratio 1.60009
+   * - partition utilization by this arithmetic
+     - 464,978 / (1,363,964 - 536,118)
+     - 56.2%
+   * - strip utilization by this arithmetic
+     - 509,999 / (3241.92 x 332.64 - 168,232 of buffers, halos and keep-outs
+       in run 18)
+     - 56.0%
+
+One step higher (57 x 15.12 um) is release 1.1's outline at 53.3%; one step
+lower (55 x 15.12 um, partition 1586.88 x 831.60 um) gives 59.3% by the same
+arithmetic, above the 59% that the routed floorplan check allows. The
+derivative's die is within the locked ``die_area_um2`` bound (6,765,129 um2).
+Its routed figures from the project's floorplan check are in the run records
+(runs 20 to 22).
+
+With the memories as in release 1.1 ("split" below), the first global route
+of this outline with the released flow ended 25 tracks over after repair
+(run 20), against 3 in run 18. The derivative therefore puts the memories in
+columns (run 21): each unit between its own memories, so that the wide
+memory buses run from row to row and only the narrow streams cross between
+units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - memory
+     - split (release 1.1)
+     - columns (derivative)
+   * - error memory (north row, R0)
+     - west end
+     - next to history memory 1, 15.36 um east of it
+   * - history memory 1 (north row, R0)
+     - east end
+     - west end
+   * - coefficient memory (south row, MX)
+     - west end
+     - next to history memory 0
+   * - history memory 0 (south row, MX)
+     - next to the coefficient memory
+     - west end
+   * - interface pins (south edge, Metal4)
+     - from 20 um east of history memory 0 to 10 um short of the east edge
+     - from 20 um east of the coefficient memory to 10 um short of the east
+       edge (it starts at x = 1240.32 um in both)
+
+In the columns arrangement the north row's spare 100 um stand at the east
+edge, not between the two memories, since a pocket between two memories
+opened onto the estimator's hot spot (run 21). The pin gap and the
+partition's edges are those of release 1.1 shifted with the width, so the top
+lays out its pins, buffers, straps and ports from the same rules.
+
 Partition
 ---------
 
@@ -81,13 +169,13 @@ of 15.12 um, the least common multiple of the 3.78 um row and the 1.68 um
 period of reserved tracks, and its width is on the 0.48 um site grid.
 
 * The memories stand in two rows along the long edges, pins facing the logic
-  band between them. The north row holds the error memory at the west end and
-  history memory 1 at the east end (R0, pins down). The south row holds the
-  coefficient memory at the west end and history memory 0 next to it (MX,
-  pins up).
+  band between them. In release 1.1 the north row holds the error memory at
+  the west end and history memory 1 at the east end (R0, pins down), and the
+  south row the coefficient memory at the west end and history memory 0 next
+  to it (MX, pins up). The derivative puts them in columns (table above).
 * Every memory has a 20 um halo, kept free of cells.
-* The interface pins are on the south (strip-facing) edge in the gap east of
-  history memory 0, near the inner corner, on Metal4.
+* The interface pins are on the south (strip-facing) edge in the gap at the
+  east end of the south row, near the inner corner, on Metal4.
 * The MAC lanes and the sequencer are placed by the placer in the logic band.
 
 Ports

@@ -210,6 +210,29 @@ means the stage was not reached.
      - 0 to 20 tracks
      - 
      - as run 18
+   * - 20
+     - partition of the derivative's outline (1610.88 x 846.72 um) with the
+       released flow and memory arrangement, on release 1.1's netlist
+     - detailed route; overflow 32 tracks at the first global route, 25 after
+       repair (runs/12); not kept
+     - partition +0.230 (flow, after detailed route)
+     - 0
+     - partition +0.062 (flow, fast)
+     - 25 tracks
+     - 0 (router)
+     - partition 56.7% routed (469,661 um2 over 828,144 um2)
+   * - 21
+     - partition of the derivative's outline, floorplan attempts: memories
+       in columns with the north pocket in the middle (attempt 2) and at the
+       east edge (attempt 3), and three trials on attempt 3
+     - detailed route; after repair 10 (attempt 2), 3 (attempt 3, kept), 7,
+       35 and 12 tracks (runs/13, runs/14)
+     - partition +0.192 to +0.295 (flow, after detailed route)
+     - 0
+     - partition +0.028 to +0.054 (flow, fast)
+     - 3 to 35 tracks
+     - 0 (router)
+     - 
 
 Records
 -------
@@ -226,3 +249,7 @@ Records
    08-clock-trunks
    09-route-overflow
    10-timing-and-signoff
+   11-diecost-outline
+   12-diecost-attempt-1
+   13-diecost-attempt-2
+   14-diecost-attempt-3
