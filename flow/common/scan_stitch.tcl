@@ -57,23 +57,60 @@ foreach inst [$block getInsts] {
 }
 
 # A chain must not end on a synchronizer's first stage. Such a flop takes its
-# data from another clock domain, a port or a tie cell.
+# data from another clock domain, a port or a tie cell: directly, through the
+# buffers and inverters that repair put on the net before stitching, or, for
+# another domain, through logic too, as a reset synchronizer's output reaches
+# the other domain through its test-mode bypass. The search stops at every
+# register, latch and macro.
 proc ends_safely {inst} {
   global domain
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
+  set queue [list [list [[$inst findITerm D] getNet] 1]]
+  set seen [dict create]
+  set cells 0
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net direct
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      if {$direct} {
+        return 0
+      }
       continue
     }
-    set driver [$iterm getInst]
-    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
-      return 0
+    if {[dict exists $seen [$net getName]]} {
+      continue
     }
-    if {[info exists domain($driver)] && $domain($driver) ne $domain($inst)} {
-      return 0
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      if {[string match sg13g2_tie* [$master getName]]} {
+        if {$direct} {
+          return 0
+        }
+        continue
+      }
+      if {[info exists domain($driver)]} {
+        if {$domain($driver) ne $domain($inst)} {
+          return 0
+        }
+        continue
+      }
+      if {[$master isBlock] || [$driver findITerm CLK] ne "NULL" || [$driver findITerm GATE] ne "NULL" ||
+          [$driver findITerm GATE_N] ne "NULL"} {
+        continue
+      }
+      if {[incr cells] > 50000} {
+        error "[$inst getName]: more than 50000 cells ahead of its D pin"
+      }
+      set through [regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_[0-9]+$} [$master getName]]
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend queue [list [$input getNet] [expr {$direct && $through}]]
+        }
+      }
     }
   }
   return 1
