@@ -145,6 +145,89 @@ proc clear_clock_pins {nets} {
   puts "clock pin access: [dict size $cells] cells on [llength $nets] upper clock nets, $moved moved, $unresolved not cleared, [llength $loose] left to the legalizer"
 }
 
+# LOW CLOCK WIRES
+# A wire of an upper clock net on Metal1 to Metal3 farther than 0.5 um from
+# the cells and ports of its net, as the routed-rules check counts it. With
+# double spacing the router has reached Metal4 from a clock gate's output by
+# a Metal3 jog of about 1 um to a free track. Such a net is routed again alone,
+# at normal spacing, while every other net is held; a net whose jog stays is
+# left for the check to report.
+proc low_clock_wires {net} {
+  set block [ord::get_db_block]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+  set trunk_level [[[ord::get_db_tech] findLayer Metal4] getRoutingLevel]
+  set allowed {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend allowed [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend allowed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set low 0
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= $trunk_level} {
+      continue
+    }
+    set inside 0
+    foreach area $allowed {
+      lassign $area ax0 ay0 ax1 ay1
+      if {[$shape xMin] >= $ax0 && [$shape yMin] >= $ay0 && [$shape xMax] <= $ax1 && [$shape yMax] <= $ay1} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      incr low
+    }
+  }
+  return $low
+}
+
+proc reroute_low_clock_nets {clock_nets drc_report} {
+  set low_nets [lsearch -all -inline -not -exact [lmap net $clock_nets {
+    expr {[low_clock_wires $net] ? $net : ""}
+  }] ""]
+  if {![llength $low_nets]} {
+    return
+  }
+  set held {}
+  foreach net $clock_nets {
+    if {$net in $low_nets || [$net isDoNotTouch]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  foreach net $low_nets {
+    odb::dbWire_destroy [$net getWire]
+    $net setNonDefaultRule NULL
+  }
+  detailed_route -output_drc $drc_report -verbose 1
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  set left 0
+  foreach net $low_nets {
+    if {[low_clock_wires $net]} {
+      incr left
+    }
+  }
+  puts "low clock wires: [llength $low_nets] upper clock nets routed again at normal spacing, $left still below Metal4"
+}
+
 # ROUTING ORDER
 # The upper clock nets are routed alone and then held while every other net
 # is routed, so that no signal wire takes the Metal4 track above one of their
@@ -162,6 +245,7 @@ proc route_clock_nets_first {nets drc_report} {
     lappend held $net
   }
   detailed_route -output_drc $drc_report -verbose 1
+  reroute_low_clock_nets $clock_nets $drc_report
   foreach net $held {
     $net setDoNotTouch 0
   }
