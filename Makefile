@@ -30,7 +30,8 @@ STAMP    := flow/common/stamp
 # is the least that the routed floorplan check accepts in the partition.
 # PARTITION_HOLD_MARGIN is the partition's hold repair margin: with 0.1 the
 # derivative's error memory address ended 8 ps short in flat timing at the
-# fast corner (runs/15).
+# fast corner (runs/15). RESERVED_TRACKS is the die height over the 1.68 um
+# period of reserved Metal5 tracks, for the hand-off's trial integration.
 VARIANT ?= diecost
 ifeq ($(VARIANT),release-1.1)
 BUILD              := build
@@ -39,6 +40,7 @@ TOP_OUTLINE        := TOP_WIDTH=3289.92 TOP_HEIGHT=2056.32
 MACRO_ARRANGEMENT  :=
 ROUTED_UTILIZATION := 53
 PARTITION_HOLD_MARGIN := 0.1
+RESERVED_TRACKS    := 1224
 else ifeq ($(VARIANT),diecost)
 BUILD              := build/diecost
 PARTITION_OUTLINE  := PARTITION_WIDTH=1610.88 PARTITION_HEIGHT=846.72
@@ -46,6 +48,7 @@ TOP_OUTLINE        := TOP_WIDTH=3241.92 TOP_HEIGHT=2026.08
 MACRO_ARRANGEMENT  := MACRO_ARRANGEMENT=columns
 ROUTED_UTILIZATION := 55.5
 PARTITION_HOLD_MARGIN := 0.14
+RESERVED_TRACKS    := 1206
 else
 $(error unknown VARIANT $(VARIANT): release-1.1 or diecost)
 endif

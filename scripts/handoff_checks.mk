@@ -20,11 +20,16 @@ check-abstract:
 
 # TRIAL INTEGRATION
 # A wrapper die around the abstract with a feed-through on every reserved
-# track and the block's supplies joined on TopMetal2.
-TRIAL_WRAPPER ?= scripts/trial_wrapper.v
+# track and the block's supplies joined on TopMetal2. The wrapper is written
+# for release 1.1's 1,224 tracks; for another variant its feed-through buses
+# are cut to that variant's RESERVED_TRACKS.
+TRIAL_WRAPPER_SOURCE := scripts/trial_wrapper.v
+TRIAL_WRAPPER ?= $(HANDOFF_LOGS)/trial/trial_wrapper.v
 
 check-trial-integration:
 	@mkdir -p $(HANDOFF_LOGS)/trial
+	@grep -q '\[1223:0\] feed_west' $(TRIAL_WRAPPER_SOURCE) || { echo "FAIL inputs  $(TRIAL_WRAPPER_SOURCE) has no [1223:0] feed-through bus"; exit 1; }
+	@sed 's/\[1223:0\] feed_/[$(shell echo $$(($(RESERVED_TRACKS) - 1))):0] feed_/' $(TRIAL_WRAPPER_SOURCE) > $(TRIAL_WRAPPER)
 	@status=0; \
 	THREADS=$(HANDOFF_THREADS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) BLOCK_LEF=$(HANDOFF_LEF) \
 	WRAPPER=$(TRIAL_WRAPPER) TRACKS_SCRIPT=flow/common/tracks.tcl REPORTS=$(HANDOFF_LOGS)/trial $(PART_SETTINGS) \
