@@ -148,3 +148,54 @@ covers it. Bench runs are named by their ``+test=`` argument.
        and cells need, and its height from the die (floorplan, Outline):
        1634.88 x 861.84 um in a 3289.92 x 2056.32 um die.
      - placed-design check (outline ratio of the top)
+
+Review of the derivative outline
+--------------------------------
+
+After release 1.1 the plan gained a derivative with a smaller outline, at the
+die-cost utilization (floorplan, Derivative outline). One review pass read
+the requirements, the plan, the released floorplan note, run records and
+floorplan script, and ran no flow. Its three findings, each with the run that
+covers it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 28 24
+
+   * - finding
+     - failing case
+     - fix
+     - covered by
+   * - The width cut lands on a known overflow site
+     - With the south memory row anchored at the west edge and the interface
+       pins starting at history memory 0's halo, all 24 um of the cut come
+       out of the interface corner, one of release 1.1's two overflow sites,
+       and the band between the memories loses 15 um. The fixes tried in run
+       19 (spreading, pin spacing, layer ranges) did not hold.
+     - The candidate was routed first with the released flow: 25 tracks over
+       after repair, against 3. The floorplan was then redesigned at the
+       cause the map showed: the memories in columns, each unit between its
+       own memories, and the north row's spare width at the east edge (3
+       tracks, clean detailed route).
+     - run 20 (attempt 1), run 21 (attempts 2 and 3 and a further trial),
+       records 12 to 14 of runs/ with the congestion pictures before and
+       after; run 26 (sign-off of the derivative, released as 2.0)
+   * - The RTL fallback breaks the throughput or the bits
+     - A "fewer wires" RTL change that costs a cycle, or narrows a word,
+       breaks the refill of 778 of 900 cycles, the 15-cycle order turnaround,
+       the spectrum of 211 of 256 cycles or the bit-exact output.
+     - No RTL change was made: the derivative is release 1.1's RTL, and its
+       congestion report after attempt 3 names single edges one track over
+       with free tracks around them, no reason to change it.
+     - the locked bench at both levels in the derivative's sign-off runs
+       (refill 778 and spectrum 211 cycles, every output compared with the
+       model); runs 22, 24 and 26
+   * - An RTL change on main changes release 1.1
+     - Both levels synthesize from ``rtl/*.sv`` with one set of settings, and
+       release 1.1 must still rebuild its GDS byte for byte.
+     - The derivative is a variant by name (``VARIANT=diecost``) with its own
+       outline settings, memory arrangement, build folder and sign-off names;
+       ``rtl/`` and release 1.1's settings are unchanged.
+     - ``make signoff VARIANT=release-1.1`` from a fresh clone (run 23), and
+       its GDS again after the last flow change (run 27), each with the GDS
+       checksums of run 18

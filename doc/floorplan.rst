@@ -121,7 +121,7 @@ lower (55 x 15.12 um, partition 1586.88 x 831.60 um) gives 59.3% by the same
 arithmetic, above the 59% that the routed floorplan check allows. The
 derivative's die is within the locked ``die_area_um2`` bound (6,765,129 um2).
 Its routed figures from the project's floorplan check are in the run records
-(runs 20 to 22).
+(runs 20 to 26).
 
 With the memories as in release 1.1 ("split" below), the first global route
 of this outline with the released flow ended 25 tracks over after repair

@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``doppler_gapfill`` is placed in the scanner as one hard macro of 3289.92 x
-2056.32 um. It holds four copies of the hardened partition ``gate_partition``
+``doppler_gapfill`` is placed in the scanner as one hard macro of 3241.92 x
+2026.08 um in release 2.0 (3289.92 x 2056.32 um in release 1.1). It holds four copies of the hardened partition ``gate_partition``
 in a 2x2 grid, a strip of top-level logic 332.64 um high across the full width
 between the north and south rows, and 18 SRAMs. The beamformer stream and the
 clocks enter on the west edge, and the spectrum leaves on the east edge. The
@@ -10,11 +10,14 @@ block routes on Metal1 to TopMetal2. The scanner routes its own nets over it
 on the reserved Metal5 tracks and connects VDD and VSS on the TopMetal2
 straps.
 
-Layout figures below come from run 18 of the run table, the clean ``make
-signoff`` of release 1.1 (commit ``f1c2035``, RTL ``1861a41``), read from
-its routed databases and sign-off runs. It gave SIGNOFF PASS at both levels,
-and every check of the project's passed. The partition's layout is that of
-run 15 byte for byte. The items under Open items still stand.
+Layout figures below come from run 26 of the run table, the ``make signoff``
+of release 2.0 in a fresh clone (commit ``b9cac65``, RTL ``1861a41``), read
+from its routed databases and sign-off runs, with release 1.1's (run 18,
+commit ``f1c2035``) beside them where they differ. Both gave SIGNOFF PASS at
+both levels, and every check of the project's passed. Release 2.0 has the
+same RTL, ports, clocks, modes and rules as release 1.1, with a smaller
+outline and the partition's memories in columns (floorplan note, Derivative
+outline). The items under Open items still stand.
 
 Placement inside the block
 --------------------------
@@ -25,15 +28,15 @@ Placement inside the block
 
    * - instance
      - orientation
-     - lower left corner (um)
+     - lower left corner (um), release 2.0 (release 1.1)
      - place
    * - ``u_partition_0``
      - R0
-     - 0, 1194.48
+     - 0, 1179.36 (0, 1194.48)
      - north-west
    * - ``u_partition_1``
      - MY
-     - 1655.04, 1194.48
+     - 1631.04, 1179.36 (1655.04, 1194.48)
      - north-east
    * - ``u_partition_2``
      - MX
@@ -41,11 +44,11 @@ Placement inside the block
      - south-west
    * - ``u_partition_3``
      - R180
-     - 1655.04, 0
+     - 1631.04, 0 (1655.04, 0)
      - south-east
 
-The strip runs from y = 861.84 to 1194.48 um, and the channel between west and
-east partitions is 20.16 um wide. Every partition has its pins on the edge
+The strip runs from y = 846.72 to 1179.36 um (861.84 to 1194.48 um in release
+1.1), and the channel between west and east partitions is 20.16 um wide. Every partition has its pins on the edge
 that faces the strip, near the vertical centre line of the die.
 
 Pins
@@ -105,10 +108,14 @@ Metal5 from the port on. The exact shapes are in the abstract.
      - TopMetal2
      - straps, see Supplies
 
-The ports and their meaning are in the interface note. The partition has all
-152 signal pins on its south edge (as drawn for the north-west place), on
-Metal4, 0.20 x 0.72 um, between x = 1240.32 and 1624.80 um. Its supply pins
-are TopMetal1 straps over its full height.
+The pin heights above are release 1.1's; release 2.0's are in its abstract,
+on the same edges and layers within the strip's stretch of y = 846.72 to
+1179.36 um (``clk_core`` at 1023.12 um, ``clk_bf`` at 1058.40 um, the scan
+ports from 856.80 to 1169.28 um). The ports and their meaning are in the
+interface note. The partition has all 152 signal pins on its south edge (as
+drawn for the north-west place), on Metal4, 0.20 x 0.72 um, between x =
+1241.76 and 1508.16 um in release 2.0 (1240.32 and 1624.80 um in release 1.1).
+Its supply pins are TopMetal1 straps over its full height.
 
 Clocks and constraints
 ----------------------
@@ -304,9 +311,10 @@ The block has one supply domain, VDD and VSS at 1.2 V nominal (1.08 V at the
 slow corner). Its supply pins are horizontal TopMetal2 straps over the full
 die width:
 
-* 4 um wide, 68 for each net
+* 4 um wide, 67 for each net in release 2.0 (68 in release 1.1)
 * VDD centred at y = 7.56 + 30.24 k um and VSS 15.12 um above each VDD strap
-  (k = 0 to 67), so neighbouring straps are 11.12 um apart
+  (k = 0 to 66 in release 2.0, 0 to 67 in release 1.1), so neighbouring
+  straps are 11.12 um apart
 * each strap a pin over its full length, which the scanner can join at
   either edge
 
@@ -317,10 +325,11 @@ stay under that width, so the rule does not arise between them.
 
 Below TopMetal2 the strip has Metal1 rails, Metal4 and Metal5 straps and
 TopMetal1 straps of its own. The Metal1 rails and Metal5 straps of the strip
-end on the west and east edges between y = 865 and 1191 um, where the routed
-DEF shows them as VDD and VSS pins too. They need no connection. The partitions
-take their supply on TopMetal1 straps (4 um, pitch 60.48 um, 27 for each net),
-which the top's TopMetal2 straps cross and join.
+end on the west and east edges between y = 850 and 1176 um (865 and 1191 um
+in release 1.1), where the routed DEF shows them as VDD and VSS pins too. They
+need no connection. The partitions take their supply on TopMetal1 straps
+(4 um, pitch 60.48 um; 27 for VDD and 26 for VSS in release 2.0, 27 for each
+in release 1.1), which the top's TopMetal2 straps cross and join.
 
 The static IR drop limit is 3% per rail, shared as 2% inside a partition and
 1% at the top, since the drops of the levels add. Each level was analysed at
@@ -350,15 +359,16 @@ included.
    * - reserved tracks
      - n = 4k + 2, the third of every four, at y = 0.84 + 1.68 k um
    * - count and extent
-     - 1,224 tracks (k = 0 to 1223), each over the full width from x = 0 to
-       3289.92 um
+     - release 2.0: 1,206 tracks (k = 0 to 1205), each over the full width
+       from x = 0 to 3241.92 um; release 1.1: 1,224 tracks (k = 0 to 1223)
+       to x = 3289.92 um
    * - in the block
      - an obstruction one wire wide on every reserved track, at both levels
        (``flow/common/rules.tcl``, on the grid of ``flow/common/tracks.tcl``)
 
 The partitions sit on a 15.12 um grid in y (nine reserved pitches), and every
-partition is a multiple of 15.12 um high. A partition's own 513 reserved
-tracks, counted from its own origin, therefore land on the top's in all four
+partition is a multiple of 15.12 um high. A partition's own 504 reserved
+tracks (513 in release 1.1), counted from its own origin, therefore land on the top's in all four
 copies, mirrored or not. The block's Metal5 supply straps lie midway between
 two reserved tracks, and no via of the block reaches Metal5 on a reserved
 track. A scanner net on a reserved track can cross the whole block from west
@@ -379,7 +389,7 @@ then checks them on the routed databases (``make check-rules-partition`` and
    * - rule
      - applied
      - checked on the routed database
-     - run 18
+     - runs 26 and 18
    * - one site of padding on each side of every flip-flop and every cell
        with five or more signal pins
      - list of 21 masters taken from the kit's Liberty, placement padding of
@@ -408,7 +418,8 @@ Results
 -------
 
 These are the figures that the closure runs change, apart from the size and
-utilization under Size by unit. Each row names the run that made it.
+utilization under Size by unit. Each row names the run that made it: run 26
+for release 2.0, and release 1.1's figure of run 18 after it.
 
 .. list-table::
    :header-rows: 1
@@ -421,54 +432,54 @@ utilization under Size by unit. Each row names the run that made it.
      - run
    * - setup slack, slow corner, 5% OCV
      - 0 or more
-     - +0.410 ns (sign-off)
-     - +0.819 ns (sign-off), +0.310 ns flat
-     - 18
+     - +0.075 ns (sign-off); 1.1: +0.410 ns
+     - +0.957 ns (sign-off), +0.293 ns flat; 1.1: +0.819 ns, +0.310 ns flat
+     - 26, 18
    * - hold slack, slow and fast corners
      - 0 or more
-     - +0.059 ns (sign-off)
-     - +0.041 ns (sign-off), +0.028 ns flat at fast
-     - 18
+     - +0.090 ns (sign-off); 1.1: +0.059 ns
+     - +0.076 ns (sign-off), +0.033 ns flat at fast; 1.1: +0.041 ns, +0.028 ns flat
+     - 26, 18
    * - skew of ``clk_core`` over all sinks, flat
      - 0.6 ns
      - 
-     - 0.284 ns slow, 0.127 ns fast (``clk_bf`` 0.062 ns slow)
-     - 18
+     - 0.190 ns slow, 0.141 ns fast (``clk_bf`` 0.077 ns slow); 1.1: 0.284 ns, 0.127 ns (0.062 ns)
+     - 26, 18
    * - static IR drop, VDD
      - 2% partition, 1% top
-     - 0.062%
-     - 0.070% (0.132% for both levels)
-     - 18
+     - 0.067%; 1.1: 0.062%
+     - 0.058%; 1.1: 0.070%
+     - 26, 18
    * - static IR drop, VSS
      - 2% partition, 1% top
-     - 0.060%
-     - 0.060% (0.120% for both levels)
-     - 18
+     - 0.071%; 1.1: 0.060%
+     - 0.060%; 1.1: 0.060%
+     - 26, 18
    * - power on the workload, typical corner
      - 
-     - 23.9 mW
-     - 119.7 mW for the whole block
-     - 18
+     - 26.9 mW; 1.1: 23.9 mW
+     - 131.5 mW for the whole block; 1.1: 119.7 mW
+     - 26, 18
    * - clock wire pieces below Metal4
      - none
-     - 0
-     - 0
-     - 18
+     - 0 (both releases)
+     - 0 (both releases)
+     - 26, 18
    * - global route overflow, adjusted capacity
      - none
-     - 3 tracks
+     - 3 tracks (both releases)
      - 0
-     - 18
+     - 26, 18
    * - antenna markers, diodes counted only on a gate's own net
      - none
      - 
-     - 0 in the merged GDS
-     - 18's GDS
+     - 0 markers in the merged GDS (1.1: 0)
+     - 26, 18's GDS
    * - DRC
      - none
      - 0
      - 0
-     - 18
+     - 26, 18
 
 Power is that of the testbench's workload run, from the gap start to the end
 of the display line, on the final netlists with extracted parasitics. The
@@ -642,19 +653,19 @@ within the cell ceilings of their limits.
      - 12
    * - cells routed
      - 
-     - 31,660
-     - 28,790
-     - 15
+     - 31,460 (1.1: 31,660)
+     - 28,431 (1.1: 28,790)
+     - 26 (15)
    * - routed cells of the whole block
      - 
      - 
-     - 155,430 (four partitions and the top)
-     - 15
+     - 154,271 (four partitions and the top; 1.1: 155,430)
+     - 26 (15)
    * - utilization, standard cells over the core less memories and halos
-     - 56%, routed check 53% to 59%
-     - 53.3% routed
-     - strip 55.1% routed
-     - 15
+     - 56%; routed check 55.5% to 59% for release 2.0, 53% to 59% for 1.1
+     - 56.7% routed (1.1: 53.3%)
+     - strip 55.5% routed (1.1: 55.1%)
+     - 26 (15)
 
 Hand-off views
 --------------
@@ -735,9 +746,14 @@ Open items
 The first two items stand in ``signoff/pending`` with their figures.
 
 * Global route overflow against the adjusted capacity in the partition: 3
-  tracks on 3 gcell edges, each one track over with real tracks free, where
-  the router stops. The top has none. The detailed router finishes with 0
-  violations at both levels.
+  tracks on 3 gcell edges in both releases, each one track over with real
+  tracks free, where the router stops. The top has none. The detailed router
+  finishes with 0 violations at both levels.
+* Release 2.0's partition inputs have less setup margin than release 1.1's
+  (+0.075 ns against +0.410 ns at sign-off, a port budget path from
+  ``cmd_data`` to its register): with the memories in columns the input
+  registers sit by the history writer, about 1 mm from the pins, and not at
+  the pins as the plan's budget intends.
 * Cells at synthesis above the plan's estimates at both levels, within the
   ceilings (Size by unit).
 * No constraint mode covers a capture cycle, and no capture pattern has been

@@ -1,5 +1,5 @@
-Release 1.1
-===========
+Releases
+========
 
 ``doppler_gapfill`` fills the slow-time gaps that interleaved B-mode frames
 leave in the Doppler ensemble of a portable scanner. For each of 128 range
@@ -9,6 +9,108 @@ display line sends the log power of a windowed 64-point FFT of every gate.
 The block is built on IHP SG13G2 at 117.5 MHz as one top level with four
 copies of the hardened partition ``gate_partition`` and 18 SRAMs.
 
+Release 2.0
+-----------
+
+Release 2.0 is commit ``b9cac65``. Its ``make signoff SIGNOFF_FLAGS=--record``
+from a fresh clone is run 26 of the run table, and the figures below come
+from that run. It is release 1.1's RTL (``1861a41``) in the die-cost outline
+that the requirements' utilization target sets (floorplan note, Derivative
+outline): the die shrinks from 3289.92 x 2056.32 um to 3241.92 x 2026.08 um
+(6.765 to 6.568 mm2, 2.9% less), and the partition's memories stand in
+columns, each unit between its own memories. Function, ports, pin edges and
+layers, clocks, modes, rules, memories and every cycle count are those of
+release 1.1. Changes to the flow, each of which leaves release 1.1's GDS as
+it was:
+
+* The partition's hold repair margin is 0.14 ns (0.1 ns in release 1.1), since
+  at 0.1 ns the error memory's address ended 8 ps short in flat timing.
+* Scan stitching follows a flop's fan-in through logic and repair buffers
+  before it ends a chain on it, so that no chain ends on a synchronizer's
+  first stage.
+* An upper clock net that the router took below Metal4 at a pin is routed
+  again alone at normal spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 26 26
+
+   * - target
+     - limit
+     - release 2.0 (run 26)
+     - release 1.1 (run 18)
+   * - refill of one gate
+     - 900 cycles
+     - 778 (testbench workload run)
+     - 778
+   * - spectrum of one gate
+     - 256 cycles
+     - 211
+     - 211
+   * - setup, slow corner, 5% OCV, 0.26 ns uncertainty
+     - 0
+     - partition +0.075 ns, top +0.957 ns, flat +0.293 ns
+     - +0.410, +0.819, +0.310 ns
+   * - hold, slow and fast corners, 0.05 ns uncertainty
+     - 0
+     - partition +0.090 ns, top +0.076 ns, flat +0.033 ns (fast)
+     - +0.059, +0.041, +0.028 ns
+   * - skew within a domain, all sinks, flat
+     - 0.6 ns
+     - ``clk_core`` 0.190 ns, ``clk_bf`` 0.077 ns (slow)
+     - 0.284 ns, 0.062 ns
+   * - static IR drop per rail
+     - 3% (2% partition, 1% top)
+     - VDD 0.067% + 0.058%, VSS 0.071% + 0.060%
+     - VDD 0.062% + 0.070%, VSS 0.060% + 0.060%
+   * - partition utilization
+     - 56%
+     - 56.7% routed (strip 55.5%)
+     - 53.3% (strip 55.1%)
+   * - outline, 1.6:1, within the locked die_area bound
+     - 6,765,129 um2
+     - 3241.92 x 2026.08 um, 6,568,389 um2
+     - 3289.92 x 2056.32 um, 6,765,128 um2
+   * - power on the workload, typical corner
+     - 
+     - partition 26.9 mW, whole block 131.5 mW
+     - 23.9 mW, 119.7 mW
+   * - cells routed, partition and top
+     - 
+     - 31,460 and 28,431
+     - 31,660 and 28,806
+   * - wire length, partition and top
+     - 
+     - 2.114 m and 1.955 m
+     - 2.121 m and 1.964 m
+   * - clock nets above the leaf level below Metal4
+     - none
+     - 0 at both levels
+     - 0
+   * - global route overflow
+     - none
+     - partition 3 tracks (open), top 0
+     - partition 3 tracks, top 0
+   * - antenna rules, diodes counted only on a gate's own net
+     - no marker
+     - 0 markers in the top's merged GDS
+     - 0 markers
+
+In run 26 the partition and the top each reach SIGNOFF PASS from the sign-off
+command, with 29 and 30 checks (the record check had nothing
+to judge, since the run wrote the figures), the project's checks pass 12 of 12
+and of the hand-off checks the abstract and Liberty ones in the run and the
+trial integration on the run's views once its wrapper was cut to the 1,206
+tracks (``70da01f``). ``runs/handoff_manifest_diecost.txt`` is
+the manifest of its hand-off views. The partition's power is higher than in
+release 1.1, nearly all in the clock tree, which the tree builder made of
+larger buffers on the new floorplan; its inputs keep less setup margin, since
+their registers now sit by the history writer. Release 1.1 rebuilt by name in
+the same session (runs 23 and 27) gave the GDS checksums of run 18.
+
+Release 1.1
+-----------
+
 Release 1.1 is commit ``f1c2035``. Its ``make signoff`` from a clean
 checkout is run 18 of the run table, and the figures below come from that run.
 The change from release 1.0 (``0cf5910``) is the top's clock tree, whose
@@ -17,8 +119,8 @@ That removed the nine clock wire pieces below Metal4 and the one track of
 global route overflow that release 1.0 had at the top. The partition's GDS is
 unchanged.
 
-Targets and results
--------------------
+Targets and results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +183,7 @@ partition's global route leaves 3 tracks of overflow, each one track over with
 real tracks free, and the detailed router finishes with 0 violations.
 
 Delivered views
----------------
+~~~~~~~~~~~~~~~
 
 ``make handoff`` writes the views into ``build/handoff/`` and
 ``MANIFEST.txt`` gives each file's size, MD5, run and commit. The manifest of
@@ -99,7 +201,7 @@ every reserved track across the block, and the Liberty views against flat
 timing at slow and fast.
 
 Open items
-----------
+~~~~~~~~~~
 
 The first two stand in ``signoff/pending`` with their figures.
 
@@ -113,10 +215,12 @@ The first two stand in ``signoff/pending`` with their figures.
   been simulated.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout with the IHP SG13G2 kit and the tools listed in the
-README, ``make signoff`` rebuilds both levels from the RTL to GDS, runs the
-sign-off command on each, the project's own checks, the hand-off views and
-their checks. ``make ci`` is the shorter test that CI runs. Build products go
-to ``build/``, which should be a link to a folder under /var/cache.
+README, ``make signoff`` rebuilds release 2.0's two levels from the RTL to
+GDS in ``build/diecost``, runs the sign-off command on each, the project's own
+checks, the hand-off views and their checks; ``make signoff
+VARIANT=release-1.1`` does the same for release 1.1 in ``build/``. ``make ci``
+is the shorter test that CI runs, on the default design. ``build/`` should be
+a link to a folder under /var/cache.

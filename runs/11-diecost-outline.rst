@@ -28,5 +28,5 @@ and ``doppler_gapfill-diecost``, with their own rows in
 
 Measured on the routed databases by the project's floorplan check: the
 candidate with release 1.1's memory arrangement routed at 56.7% (run 20,
-469,661 um2 of cells over 828,144 um2 free); the derivative's figures are in
-the sign-off record of runs 22 and 24.
+469,661 um2 of cells over 828,144 um2 free); release 2.0's are in the
+sign-off record of runs 22 to 26 (runs/15).

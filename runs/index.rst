@@ -233,6 +233,72 @@ means the stage was not reached.
      - 3 to 35 tracks
      - 0 (router)
      - 
+   * - 22
+     - both levels of the derivative (attempt 3), ``make signoff
+       VARIANT=diecost`` in the working tree at ``5cd4392``
+     - SIGNOFF PASS at both levels (29 and 30 checks); flat timing failed
+       hold at fast, -0.008 ns at the error memory's A_ADDR[0] in every copy
+       (runs/15); hand-off not made
+     - partition +0.084, top +1.156 (sign-off); flat +0.261
+     - 0
+     - partition +0.009, top +0.044 (sign-off); flat -0.008 (fast)
+     - partition 3 tracks after repair, top 0
+     - 0 (sign-off drc, both levels)
+     - partition 56.8%, strip 55.7%; die 6,568,389 um2
+   * - 23
+     - release 1.1 by name, ``make signoff VARIANT=release-1.1`` in a fresh
+       clone of ``5cd4392``
+     - GDS equal to run 18's at both levels (MD5); SIGNOFF PASS at both
+       levels; project checks 12 of 12 (the antenna check run again on its
+       own); hand-off checks 3 of 3; 76 minutes
+     - as run 18
+     - 0
+     - as run 18
+     - as run 18
+     - 0
+     - as run 18
+   * - 24
+     - derivative with a partition hold margin of 0.14 ns, ``make signoff``
+       in a fresh clone of ``cdcfa85``
+     - partition SIGNOFF PASS; top SIGNOFF FAIL on crossings (a scan chain
+       ended on a synchronizer's first stage); flat timing passed; routed
+       rules failed on one Metal3 jog of an upper clock net at the top
+     - partition +0.075 (sign-off); flat +0.293
+     - 0
+     - partition +0.090 (sign-off); flat +0.037 (fast)
+     - partition 3 tracks after repair (7 at the first route), top 0
+     - 0 (sign-off drc, both levels)
+     - partition 56.7%, strip 55.7%
+   * - 25
+     - derivative with the scan stitching fix, fresh clone of ``ff85467``
+     - layout; stopped in sign-off after the routed-rules check found two
+       Metal3 jogs of upper clock nets at the top (runs/15)
+     - top +0.359 (flow, detailed route)
+     - 0
+     - top +0.080 (flow, fast)
+     - partition 3, top 0
+     - 0 (router)
+     - 
+   * - 26
+     - release 2.0, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+       of ``b9cac65``
+     - SIGNOFF PASS at both levels (29 and 30 checks); project checks 12 of 12; hand-off checks 2 of 3 in the run (the trial integration's wrapper had release 1.1's 1,224 feed-throughs), 3 of 3 on its views after that check's fix (``70da01f``); 93 minutes
+     - partition +0.075, top +0.957 (sign-off); flat +0.293
+     - 0
+     - partition +0.090, top +0.076 (sign-off); flat +0.033 (fast)
+     - partition 3 tracks after repair, top 0
+     - 0 (sign-off drc, both levels)
+     - partition 56.7% (31,460 cells), strip 55.5% (28,431
+       cells); die 6,568,389 um2
+   * - 27
+     - release 1.1 by name to GDS in a fresh clone of ``b9cac65``
+     - GDS equal to run 18's at both levels (MD5)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as run 18
 
 Records
 -------
@@ -253,3 +319,4 @@ Records
    12-diecost-attempt-1
    13-diecost-attempt-2
    14-diecost-attempt-3
+   15-diecost-signoff

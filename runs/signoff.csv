@@ -16,6 +16,23 @@ doppler_gapfill,setup_slack_ns,0.808921
 doppler_gapfill,synth_cells,23326
 doppler_gapfill,timed_endpoints,18844
 doppler_gapfill,wire_length_um,1.96782e+06
+doppler_gapfill-diecost,bench_refill_cycles,778
+doppler_gapfill-diecost,bench_spectrum_cycles,211
+doppler_gapfill-diecost,bench_workload_end_ns,547955
+doppler_gapfill-diecost,bench_workload_start_ns,107971
+doppler_gapfill-diecost,cell_area_um2,505064
+doppler_gapfill-diecost,core_area_um2,1.05388e+06
+doppler_gapfill-diecost,die_area_um2,6.56839e+06
+doppler_gapfill-diecost,excepted_endpoints,1178
+doppler_gapfill-diecost,exceptions,14
+doppler_gapfill-diecost,hold_slack_ns,0.075699
+doppler_gapfill-diecost,max_delays_ns,8
+doppler_gapfill-diecost,period_ns,8.51
+doppler_gapfill-diecost,power_mw,131.533
+doppler_gapfill-diecost,setup_slack_ns,0.957454
+doppler_gapfill-diecost,synth_cells,23326
+doppler_gapfill-diecost,timed_endpoints,18844
+doppler_gapfill-diecost,wire_length_um,1.9554e+06
 gate_partition,bench_refill_cycles,779
 gate_partition,bench_spectrum_cycles,211
 gate_partition,bench_workload_end_ns,547955
@@ -32,3 +49,19 @@ gate_partition,setup_slack_ns,0.287993
 gate_partition,synth_cells,26276
 gate_partition,timed_endpoints,14770
 gate_partition,wire_length_um,2.12086e+06
+gate_partition-diecost,bench_refill_cycles,778
+gate_partition-diecost,bench_spectrum_cycles,211
+gate_partition-diecost,bench_workload_end_ns,547955
+gate_partition-diecost,bench_workload_start_ns,107971
+gate_partition-diecost,cell_area_um2,470699
+gate_partition-diecost,core_area_um2,1.34534e+06
+gate_partition-diecost,die_area_um2,1.36396e+06
+gate_partition-diecost,excepted_endpoints,0
+gate_partition-diecost,exceptions,4
+gate_partition-diecost,hold_slack_ns,0.089664
+gate_partition-diecost,period_ns,8.51
+gate_partition-diecost,power_mw,26.8535
+gate_partition-diecost,setup_slack_ns,0.07519
+gate_partition-diecost,synth_cells,26276
+gate_partition-diecost,timed_endpoints,14770
+gate_partition-diecost,wire_length_um,2.11428e+06
