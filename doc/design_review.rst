@@ -196,6 +196,6 @@ covers it:
      - The derivative is a variant by name (``VARIANT=diecost``) with its own
        outline settings, memory arrangement, build folder and sign-off names;
        ``rtl/`` and release 1.1's settings are unchanged.
-     - ``make signoff VARIANT=release-1.1`` from a fresh clone (run 23), and
-       its GDS again after the last flow change (run 27), each with the GDS
+     - ``make signoff VARIANT=release-1.1`` from a fresh clone (runs 23 and
+       29), and its GDS after the last flow change (run 27), each with the GDS
        checksums of run 18

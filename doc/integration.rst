@@ -14,7 +14,9 @@ Layout figures below come from run 26 of the run table, the ``make signoff``
 of release 2.0 in a fresh clone (commit ``b9cac65``, RTL ``1861a41``), read
 from its routed databases and sign-off runs, with release 1.1's (run 18,
 commit ``f1c2035``) beside them where they differ. Both gave SIGNOFF PASS at
-both levels, and every check of the project's passed. Release 2.0 has the
+both levels, and every check of the project's passed. Run 28, a plain
+``make signoff`` from a clean checkout of ``8be683b``, rebuilt release 2.0's
+GDS byte for byte with the same figures. Release 2.0 has the
 same RTL, ports, clocks, modes and rules as release 1.1, with a smaller
 outline and the partition's memories in columns (floorplan note, Derivative
 outline). The items under Open items still stand.

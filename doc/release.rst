@@ -101,12 +101,17 @@ command, with 29 and 30 checks (the record check had nothing
 to judge, since the run wrote the figures), the project's checks pass 12 of 12
 and of the hand-off checks the abstract and Liberty ones in the run and the
 trial integration on the run's views once its wrapper was cut to the 1,206
-tracks (``70da01f``). ``runs/handoff_manifest_diecost.txt`` is
-the manifest of its hand-off views. The partition's power is higher than in
+tracks (``70da01f``). A plain ``make signoff`` from a clean checkout of
+``8be683b`` (run 28) then rebuilt both GDS files byte for byte and passed
+every check in the run: SIGNOFF PASS with 30 and 31 checks, the lock and the
+record against run 26's figures included, the project's checks 12 of 12 and
+the hand-off checks 3 of 3. ``runs/handoff_manifest_diecost.txt`` is the
+manifest of run 28's hand-off views. The partition's power is higher than in
 release 1.1, nearly all in the clock tree, which the tree builder made of
 larger buffers on the new floorplan; its inputs keep less setup margin, since
 their registers now sit by the history writer. Release 1.1 rebuilt by name in
-the same session (runs 23 and 27) gave the GDS checksums of run 18.
+the same sessions (runs 23 and 27, and run 29 beside run 28) gave the GDS
+checksums of run 18.
 
 Release 1.1
 -----------

@@ -1,4 +1,4 @@
-Derivative sign-off and release 1.1 by name (runs 22 to 27)
+Derivative sign-off and release 1.1 by name (runs 22 to 29)
 ============================================================
 
 Run 22: both levels of attempt 3, signed off
@@ -156,6 +156,61 @@ The partition's worst setup path is a port budget path: the input arrives
 6.51 ns into the cycle by the budget and its register sits by the history
 writer, about 1 mm from the pin, where release 1.1 had it near the pins
 (+0.410 ns). The top's own paths meet setup by more than a nanosecond.
+
+Run 28: release 2.0 from a clean checkout
+-----------------------------------------
+
+``make signoff`` (no flags) in a fresh clone of commit ``8be683b``, which
+holds the trial integration's fix and run 26's recorded figures, 81 minutes
+with sign-off command 1.6d. Both GDS files are byte for byte those of run 26
+(``5d034bac`` partition, ``32cbc413`` top, as in the run 26 manifest), and
+every check passed in the run::
+
+    SIGNOFF PASS gate_partition-diecost: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS doppler_gapfill-diecost: 31 passed; not applicable: frozen, rebuilt, faults
+    checks: 12 passed, 0 failed
+    hand-off checks: 3 passed, 0 failed
+
+The lock check compared the limits with the locked ones, and the record check
+held the run's figures to run 26's in ``runs/signoff.csv`` (18 and 19 items).
+The project's checks gave the figures of run 26: flat setup +0.293 ns at
+slow, flat hold +0.033 ns at fast, routed partition 56.7% and strip 55.5%,
+skew of ``clk_core`` 0.141 ns at fast. The trial integration passed 6 of 6
+with 1,206 feed-throughs, and Liberty against flat timing differed by 7.3 ps
+at most. The partition's global route left 3 tracks of overflow after repair
+(7 at the first route), on three single edges each one track over: at
+(886, 446) um beside the second MAC lane, whose registers centre at
+(787, 524) um, at (1,015, 490) um on the extrapolator's normalization shift,
+and at (1,123, 338) um among the second lane's products and the
+extrapolator's history registers. The detailed route is clean. Run 28's
+partition GDS is run 26's, so these are run 26's edges too; attempt 3's record
+(runs/14) gives those of run 21, whose hold repair margin was 0.1 ns. The mutants check left the
+same survivors as before, each with its row in the verification note.
+``runs/handoff_manifest_diecost.txt`` is now this run's manifest. Against run
+26's it differs in the run and commit, in the rule scripts' README (the
+track counts of ``70da01f``) and in the three SPEF files' checksums at equal
+sizes, since each SPEF carries the date of its extraction in its header; the
+bodies were not compared, as run 26's files are no longer on the machine.
+
+Run 29: release 1.1 by name, beside run 28
+------------------------------------------
+
+``make gds-top VARIANT=release-1.1`` and then ``make signoff
+VARIANT=release-1.1`` in a second fresh clone of commit ``8be683b``, started
+with run 28 on the same machine. The GDS files are byte for byte those of
+run 18::
+
+    985490c1f1aeddf529b72c988287d4ec  gate_partition/final.gds
+    2f780f1ea55d4c5a034e69ff44ea6a6b  doppler_gapfill/final.gds
+
+    SIGNOFF PASS gate_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS doppler_gapfill: 31 passed; not applicable: frozen, rebuilt, faults
+    checks: 12 passed, 0 failed
+    hand-off checks: 3 passed, 0 failed
+
+Here the lock check compared the limits, and the record check held the
+figures to run 18's. The trial integration used 1,224 feed-throughs, release
+1.1's reserved tracks.
 
 Release 1.1 against release 2.0
 -------------------------------

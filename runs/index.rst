@@ -299,7 +299,29 @@ means the stage was not reached.
      - 
      - 
      - as run 18
-
+   * - 28
+     - release 2.0, ``make signoff`` in a fresh clone of ``8be683b``
+     - SIGNOFF PASS at both levels (30 and 31 checks, lock and record
+       included); project checks 12 of 12; hand-off checks 3 of 3; GDS equal
+       to run 26's at both levels (MD5); 81 minutes
+     - partition +0.075, top +0.957 (sign-off); flat +0.293
+     - 0
+     - partition +0.090, top +0.076 (sign-off); flat +0.033 (fast)
+     - partition 3 tracks after repair, top 0
+     - 0 (sign-off drc, both levels)
+     - as run 26
+   * - 29
+     - release 1.1 by name, ``make gds-top`` then ``make signoff`` with
+       ``VARIANT=release-1.1`` in a fresh clone of ``8be683b``, beside run 28
+     - GDS equal to run 18's at both levels (MD5); SIGNOFF PASS at both
+       levels (30 and 31 checks, lock and record against run 18 included);
+       project checks 12 of 12; hand-off checks 3 of 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as run 18
 Records
 -------
 

@@ -29,11 +29,14 @@ Two designs build from the same RTL, frozen at `1861a41`, each by name
   1610.88 x 846.72 um with the memories in columns, die 3241.92 x 2026.08 um
   (6.568 mm2). It is commit `b9cac65`; its figures come from run 26 of
   `runs/index.rst`, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
-  that commit (runs/15-diecost-signoff.rst).
+  that commit (runs/15-diecost-signoff.rst). Run 28, a plain `make signoff`
+  in a fresh clone of `8be683b`, rebuilt the same GDS byte for byte and gave
+  the same figures, with every check passing in the run.
 - **Release 1.1**, `make signoff VARIANT=release-1.1`: partition 1634.88 x
   861.84 um, die 3289.92 x 2056.32 um (6.765 mm2), commit `f1c2035`, run 18.
-  Rebuilt by name in run 23 (commit `5cd4392`, both levels SIGNOFF PASS) and
-  to GDS in run 27 (commit `b9cac65`), each time with run 18's GDS checksums.
+  Rebuilt by name in run 23 (commit `5cd4392`, both levels SIGNOFF PASS), to
+  GDS in run 27 (commit `b9cac65`) and in run 29 (commit `8be683b`, both
+  levels SIGNOFF PASS), each time with run 18's GDS checksums.
 
 In run 26 both levels of release 2.0 have SIGNOFF PASS from the sign-off
 command, 29 and 30 checks, lock and levels included (the
@@ -41,7 +44,11 @@ record check had nothing to judge, since the run wrote the figures), and all
 12 of the project's checks pass. Of the 3 hand-off checks, the trial
 integration failed in the run on its own wrapper, which had release 1.1's
 1,224 feed-throughs for 1,206 tracks; with the wrapper fixed (`70da01f`) it
-passed 6 of 6 on run 26's views, and the other two passed in the run.
+passed 6 of 6 on run 26's views, and the other two passed in the run. In
+run 28 (commit `8be683b`, from a clean checkout, no flags) both levels gave
+SIGNOFF PASS with 30 and 31 checks, the record check against run 26's
+figures included, the project's checks passed 12 of 12 and the hand-off
+checks 3 of 3.
 One target is still missed at both releases: the partition's global route
 leaves 3 tracks of overflow. It stands in `signoff/pending` with the cell
 counts above the plan's estimates.
@@ -98,22 +105,24 @@ Closed:
   cause the congestion map showed (runs/12 to runs/14): the candidate with
   release 1.1's floorplan ended 25 tracks over, the memories in columns 10,
   and in columns with the spare width at the north-east edge 3.
-- Sign-off of run 26 at both levels as above, and the project's own checks:
+- Sign-off of runs 26 and 28 at both levels as above, and the project's own checks:
   routed rules at both levels (reserved tracks, padding, no clock wire below
   Metal4), flat timing, flat skew, routed floorplan (partition at 55.5% or
   more), TopMetal2 spacing, four-state simulation, scan shift simulation and
   the stricter antenna check.
 - Hand-off views (`make handoff`) and their checks (`make check-handoff`) for
-  release 2.0 (run 26, `runs/handoff_manifest_diecost.txt`) and release 1.1
+  release 2.0 (run 28, `runs/handoff_manifest_diecost.txt`) and release 1.1
   (run 18, `runs/handoff_manifest.txt`).
-- Release 1.1 rebuilt by name with run 18's GDS checksums (runs 23 and 27).
+- Release 1.1 rebuilt by name with run 18's GDS checksums (runs 23, 27 and
+  29).
 
 Open, for both releases (the first two with their figures in `signoff/pending`):
 
 - Global route overflow against the adjusted capacity in the partition: 3
   tracks on 3 gcell edges, each one track over with real tracks free, where
-  the router stops; 0 at the top. In release 2.0 two lie beside the second
-  MAC lane and one on the history writer's pointers (runs/14); in release 1.1
+  the router stops; 0 at the top. In release 2.0 all three lie among the
+  estimator's sums and the extrapolator's registers east of the second MAC
+  lane (runs 26 and 28, runs/15); in release 1.1
   in the MAC lanes and beside the history writer (runs/09). Trials of run 19
   on release 1.1 and further floorplan trials on release 2.0 ended at 0 to
   35 tracks, and none was kept.
@@ -143,6 +152,12 @@ rebuilt both levels from the RTL and gave:
   in the run; the trial integration passed on the run's views once its
   wrapper took the variant's 1,206 tracks (`70da01f`).
 
+A plain `make signoff` from a clean checkout of `8be683b` (run 28, 81
+minutes) rebuilt both GDS files byte for byte and passed everything in the
+run: SIGNOFF PASS with 30 and 31 checks (lock and record against run 26's
+figures included), the project's checks 12 of 12 and the hand-off checks 3
+of 3. Its hand-off manifest is `runs/handoff_manifest_diecost.txt`.
+
 Release 1.1 is commit `f1c2035` (run 18, 72 minutes: SIGNOFF PASS with 30 and
 31 checks, the project's checks 11 of 11, hand-off checks 3 of 3). It is
 built by name with `make signoff VARIANT=release-1.1`: in run 23 (commit
@@ -150,7 +165,11 @@ built by name with `make signoff VARIANT=release-1.1`: in run 23 (commit
 stricter antenna check run again on its own after a command meant for another
 run stopped it) and 3 of 3 hand-off checks, with run 18's GDS checksums
 (`985490c1` partition, `2f780f1e` top); in run 27 (commit `b9cac65`, to GDS
-only) it gave the same checksums again.
+only) and run 29 (commit `8be683b`, in the same session as run 28) it gave
+the same checksums again.
+In run 29 its `make signoff` also passed everything in the run: SIGNOFF PASS
+with 30 and 31 checks (lock and record against run 18's figures included),
+12 of 12 project checks and 3 of 3 hand-off checks.
 Release 1.0 (`0cf5910`, run 16) had nine clock wire pieces below Metal4 at
 the top and one track of global route overflow there. The release notes are
 doc/release.rst.
