@@ -212,6 +212,63 @@ Here the lock check compared the limits, and the record check held the
 figures to run 18's. The trial integration used 1,224 feed-throughs, release
 1.1's reserved tracks.
 
+Run 30: the partition's leaf clock buffers (trials)
+---------------------------------------------------
+
+Release 2.0's partition draws 8.7 mW in its clock tree against release 1.1's
+5.8 mW. The tree builder's log names the cause: it chose ``sg13g2_buf_16``
+for about half of the 410 leaf buffers, each of which drives 8 registers,
+where release 1.1's tree has ``sg13g2_buf_4`` and ``sg13g2_buf_8`` leaves
+(206 against 28 ``buf_16`` in all). Two trials took run 28's placed partition
+through the rest of the flow with the leaf buffer given to the tree builder
+(``-sink_clustering_buffer``), and the sign-off command judged their power
+and slack (``--only power,slack``, not a sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - run 28 (release 2.0)
+     - leaves ``buf_8``
+     - leaves ``buf_4``
+   * - clock buffers
+     - 206 ``buf_16``, 230 ``buf_8``, 57 others
+     - 4 ``buf_16``, 432 ``buf_8``, 77 others
+     - 24 ``buf_16``, 530 ``buf_4``, 12 others
+   * - tree latency at slow, skew (tree builder)
+     - 0.929 to 1.100 ns, 171 ps
+     - 1.061 to 1.197 ns, 136 ps
+     - 1.057 to 1.203 ns, 146 ps
+   * - overflow, first route and after repair
+     - 7 and 3 tracks
+     - 56 and 45 tracks
+     - 7 and 2 tracks
+   * - router violations
+     - 0
+     - 0
+     - 0
+   * - power on the workload, typical: all, clock
+     - 26.9 mW, 8.7 mW
+     - 24.6 mW, 6.5 mW
+     - 23.3 mW, 5.3 mW
+   * - worst setup at slow (sign-off timer)
+     - +0.075 ns
+     - not judged (+0.118 ns by the flow's timer)
+     - +0.007 ns, ``rst_n`` to a write pointer's reset
+   * - worst hold at fast (sign-off timer)
+     - +0.090 ns
+     - not judged (+0.078 ns by the flow's timer)
+     - +0.077 ns
+
+With ``buf_8`` leaves the estimator's band overflowed at the first route (x
+= 800 to 1,100 um), so that trial ends there. With ``buf_4`` leaves the
+partition saves 3.6 mW, and the overflow falls to 2 tracks, but the later
+tree leaves 7 ps of setup on the reset's recovery path, and the top, whose
+tree is balanced to the partition's latency, was not laid out again. Neither
+was taken into release 2.0. The ``buf_4`` leaves are the candidate for a
+later release, together with a setup margin for the reset's port budget and
+a new layout of the top.
+
 Release 1.1 against release 2.0
 -------------------------------
 

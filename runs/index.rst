@@ -322,6 +322,17 @@ means the stage was not reached.
      - 
      - 
      - as run 18
+   * - 30
+     - partition trials on run 28's placement (``8be683b``): the tree's leaf
+       buffer given as ``buf_8`` or ``buf_4``
+     - detailed route; sign-off power and slack only; not kept
+     - ``buf_4``: +0.007 (sign-off)
+     - 0
+     - ``buf_4``: +0.077 (sign-off, fast)
+     - ``buf_8`` 45 tracks, ``buf_4`` 2 tracks after repair
+     - 0 router violations
+     - clock power 6.5 and 5.3 mW against 8.7 mW
+
 Records
 -------
 

@@ -132,7 +132,10 @@ Open, for both releases (the first two with their figures in `signoff/pending`):
 - Release 2.0 only, written down as weaknesses: the partition's inputs keep
   +0.075 ns of setup at sign-off, against +0.410 ns in release 1.1, since
   their registers sit by the history writer about 1 mm from the pins; the
-  partition's clock tree draws 8.7 mW against 5.8 mW.
+  partition's clock tree draws 8.7 mW against 5.8 mW, since the tree builder
+  chose `sg13g2_buf_16` for half of its leaf buffers. In a trial (run 30)
+  `sg13g2_buf_4` leaves drew 5.3 mW with 2 tracks of overflow, but left
+  7 ps of setup at the partition, so release 2.0 keeps its tree.
 
 ## Releases
 
