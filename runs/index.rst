@@ -332,6 +332,16 @@ means the stage was not reached.
      - ``buf_8`` 45 tracks, ``buf_4`` 2 tracks after repair
      - 0 router violations
      - clock power 6.5 and 5.3 mW against 8.7 mW
+   * - 31
+     - both levels of release 2.0 (run 28's sign-off, ``b9cac65``)
+     - power by group and by unit, no new layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - partition 26.853 mW (clock tree 8.699, leaf buffers 6.594), top's
+       own 24.119 mW, block 131.533 mW
 
 Records
 -------
@@ -353,3 +363,4 @@ Records
    13-diecost-attempt-2
    14-diecost-attempt-3
    15-diecost-signoff
+   16-power-breakdown-2.0
