@@ -16,9 +16,10 @@ SHELL := bash
 STAMP    := flow/common/stamp
 
 # DESIGN VARIANTS
-# Two outlines of the same RTL, each built in a folder of its own, picked by
-# name. The derivative is the default (release 2.0); release 1.1 is rebuilt
-# with make signoff VARIANT=release-1.1.
+# Two outlines of the same RTL and, on the second, two clock and port plans,
+# each built in a folder of its own and picked by name. The derivative is the
+# default (release 2.0); release 1.1 is rebuilt with make signoff
+# VARIANT=release-1.1, release 2.1 with VARIANT=lowpower.
 #   release-1.1  the outline frozen for release 1.1: partition 1634.88 x
 #                861.84 um, memories split (the estimator's west, the history
 #                memories east), die 3289.92 x 2056.32 um
@@ -26,7 +27,14 @@ STAMP    := flow/common/stamp
 #                Targets): partition 1610.88 x 846.72 um, memories in columns
 #                (history memories west, the estimator's east), die 3241.92 x
 #                2026.08 um; derived in the floorplan note
-# The channel stays 20.16 um and the strip 332.64 um in both. ROUTED_UTILIZATION
+#   lowpower     release 2.1, the derivative's outline with a planned
+#                partition clock tree (LEAF_BUFFER: the tree builder's leaf
+#                buffer, chosen by power within the clock slew bounds), each
+#                input's first register placed by its pin (PIN_REGISTERS),
+#                and a port budget of its own for the reset (RESET_SHARE: ns
+#                from the pin to the registers' recovery check, where the
+#                other inputs keep 2.0); floorplan note, Clock tree plan
+# The channel stays 20.16 um and the strip 332.64 um in all. ROUTED_UTILIZATION
 # is the least that the routed floorplan check accepts in the partition.
 # PARTITION_HOLD_MARGIN is the partition's hold repair margin: with 0.1 the
 # derivative's error memory address ended 8 ps short in flat timing at the
@@ -49,12 +57,24 @@ MACRO_ARRANGEMENT  := MACRO_ARRANGEMENT=columns
 ROUTED_UTILIZATION := 55.5
 PARTITION_HOLD_MARGIN := 0.14
 RESERVED_TRACKS    := 1206
+else ifeq ($(VARIANT),lowpower)
+BUILD              := build/lowpower
+PARTITION_OUTLINE  := PARTITION_WIDTH=1610.88 PARTITION_HEIGHT=846.72
+TOP_OUTLINE        := TOP_WIDTH=3241.92 TOP_HEIGHT=2026.08
+MACRO_ARRANGEMENT  := MACRO_ARRANGEMENT=columns
+ROUTED_UTILIZATION := 56.0
+PARTITION_HOLD_MARGIN := 0.14
+RESERVED_TRACKS    := 1206
+PIN_REGISTERS      := PIN_REGISTERS=1
+LEAF_BUFFER        := -sink_clustering_buffer sg13g2_buf_4
+RESET_SHARE        := 4.0
 else
-$(error unknown VARIANT $(VARIANT): release-1.1 or diecost)
+$(error unknown VARIANT $(VARIANT): release-1.1, diecost or lowpower)
 endif
 # The sign-off configurations take their files from $build, and the
 # derivative's runs and record rows carry its name.
-SIGNOFF_VARS := -D build=$(BUILD) $(if $(filter diecost,$(VARIANT)),-D suffix=-diecost)
+SIGNOFF_VARS := -D build=$(BUILD) $(if $(filter diecost,$(VARIANT)),-D suffix=-diecost) \
+                $(if $(filter lowpower,$(VARIANT)),-D suffix=-lowpower -D release=-2.1)
 OPENROAD ?= openroad
 
 # KIT
@@ -96,7 +116,8 @@ COMMON      := flow/common/open.tcl flow/common/rules.tcl $(CELL_LIB) $(RC_SCRIP
 
 # Outline of the north-west copy, memory halo and placement density.
 PART_SETTINGS := $(PARTITION_OUTLINE) MACRO_HALO=20 PLACE_DENSITY=0.62 PLACE_PADDING=2 \
-                 TOP_ROUTING_LAYER=TopMetal1 SCAN_CHAINS="clk 0 8" $(MACRO_ARRANGEMENT)
+                 TOP_ROUTING_LAYER=TopMetal1 SCAN_CHAINS="clk 0 8" $(MACRO_ARRANGEMENT) $(PIN_REGISTERS) \
+                 $(if $(RESET_SHARE),RESET_SHARE=$(RESET_SHARE))
 
 part_env = DESIGN=gate_partition SDC=$(PART_SDC) LIB_FILES="$(call libs_slow,$(PART_MACROS))" \
            MACRO_LEFS="$(PART_LEFS)" $(PART_SETTINGS)
@@ -138,7 +159,7 @@ $(P)/pdn.odb: $(P)/pdn.hash
 	$(PNR) flow/partition/pdn.tcl > $(P)/pdn/log.txt 2>&1 || { tail -20 $(P)/pdn/log.txt; exit 1; }
 
 $(P)/place.hash: FORCE $(P)/pdn.odb flow/partition/place.tcl flow/common/scan_stitch.tcl flow/common/picture.tcl \
-                 flow/common/gates.tcl $(PART_SDC) $(COMMON)
+                 flow/common/gates.tcl flow/common/pin_registers.tcl $(PART_SDC) $(COMMON)
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(PART_SETTINGS)
 
 $(P)/place.odb: $(P)/place.hash
@@ -154,7 +175,7 @@ $(P)/place.odb: $(P)/place.hash
 # worse than the global route's estimate. Hold is repaired with a margin too,
 # since the memories' inputs need about 0.9 ns of hold at the slow corner and
 # routing moves it.
-PART_BACK := SETUP_MARGIN=0.2 HOLD_MARGIN=$(PARTITION_HOLD_MARGIN) CTS_ARGS="$(CTS_ARGS)" \
+PART_BACK := SETUP_MARGIN=0.2 HOLD_MARGIN=$(PARTITION_HOLD_MARGIN) CTS_ARGS="$(strip $(CTS_ARGS) $(LEAF_BUFFER))" \
              ROUTE_ADJUSTMENTS="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15" \
              FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 # A command of the router's own keeps the upper clock nets on Metal4 and

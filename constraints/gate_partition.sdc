@@ -42,5 +42,14 @@ set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max [expr {$period - $capture_share}] $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 
+# The reset has a budget of its own where RESET_SHARE is given (release 2.1):
+# it reaches about 3,200 reset pins across the partition, while the top
+# delivers it from the strip's reset synchronizer well inside its own half
+# (design review, Review of the power recovery). The partition then has
+# RESET_SHARE ns from the pin to its registers' recovery check.
+if {[info exists ::env(RESET_SHARE)]} {
+  set_input_delay {*}$outside -max [expr {$period - $::env(RESET_SHARE)}] [get_ports rst_n]
+}
+
 set_output_delay {*}$outside -max $capture_share [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]

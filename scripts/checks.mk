@@ -83,6 +83,7 @@ flat_top_modes    := func constraints/doppler_gapfill.func.sdc shift constraints
 
 # $(1) script, $(2) level, $(3) corner, $(4) log
 flat_run = THREADS=$(CHECK_THREADS) CORNER=$(3) LIB_FILES="$(call libs_$(3),$(flat_$(2)_macros))" \
+           $(if $(RESET_SHARE),RESET_SHARE=$(RESET_SHARE)) \
            DESIGN=$(flat_$(2)_design) NETLISTS="$(flat_$(2)_netlists)" \
            SPEF_FILES="$(call flat_$(2)_spef,$(corner_$(3)))" MODES="$(flat_$(2)_modes)" \
            $(PNR) scripts/$(1) > $(4) 2>&1 || status=1; \

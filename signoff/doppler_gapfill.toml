@@ -1,4 +1,4 @@
-include = "signoff/doppler_gapfill.limits.toml"
+include = ["signoff/doppler_gapfill.limits.toml", "signoff/doppler_gapfill.release$release.toml"]
 name = "doppler_gapfill$suffix"
 design = "design.json"
 
@@ -7,11 +7,15 @@ design = "design.json"
 patience = 3
 
 # Every file that the flow builds lies under $build: build for release 1.1,
-# build/diecost for the derivative, which also names its runs and their
-# record with a suffix (signoff run ... -D build=build/diecost -D suffix=-diecost).
+# build/diecost for release 2.0, which also names its runs and their record
+# with a suffix (signoff run ... -D build=build/diecost -D suffix=-diecost).
+# The modes come from signoff/doppler_gapfill.release$release.toml: releases
+# 1.1 and 2.0 share the default file, release 2.1 adds its power goal there
+# (-D build=build/lowpower -D suffix=-lowpower -D release=-2.1).
 [vars]
 build = "build"
 suffix = ""
+release = ""
 
 [files]
 synth = "$build/doppler_gapfill/synth.v"
@@ -41,14 +45,6 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/doppler_gapfill.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/doppler_gapfill.shift.sdc"]
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,13 +1,17 @@
-include = "signoff/gate_partition.limits.toml"
+include = ["signoff/gate_partition.limits.toml", "signoff/gate_partition.release$release.toml"]
 name = "gate_partition$suffix"
 design = "designs/gate_partition.json"
 
 # Every file that the flow builds lies under $build: build for release 1.1,
-# build/diecost for the derivative, which also names its runs and their
-# record with a suffix (signoff run ... -D build=build/diecost -D suffix=-diecost).
+# build/diecost for release 2.0, which also names its runs and their record
+# with a suffix (signoff run ... -D build=build/diecost -D suffix=-diecost).
+# Modes and port budgets come from signoff/gate_partition.release$release.toml:
+# releases 1.1 and 2.0 share the default file, release 2.1 gives the reset a
+# budget of its own (-D build=build/lowpower -D suffix=-lowpower -D release=-2.1).
 [vars]
 build = "build"
 suffix = ""
+release = ""
 
 [files]
 synth = "$build/gate_partition/synth.v"
@@ -30,32 +34,6 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # The FFT buffer, for the top's RTL in the bench that tests the partition in place
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/gate_partition.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gate_partition.shift.sdc"]
-
-# Port budgets of the partition: the capturing side has 2.0 ns from the pin to
-# its register, and the launching side the rest of the period.
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 6.51]
-output_ns = [0.0, 2.0]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 38.0]
-output_ns = [0.0, 2.0]
-driver = "sg13g2_buf_2"
-load_ff = 20
 
 [[inserted]]
 hold = { scan_en = 0 }

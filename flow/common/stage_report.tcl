@@ -25,6 +25,37 @@ proc clock_sink_spread {corner} {
     [expr {[lindex $latest 0] - [lindex $earliest 0]}] {*}$earliest {*}$latest
 }
 
+# RESET DISTRIBUTION
+# Where the design has a reset input rst_n (the partition): its insertion
+# delay from the pin to the registers' reset pins, and the worst recovery
+# slack there, as the pins' late arrivals and slacks give them, which the
+# slow corner sets.
+proc reset_distribution {} {
+  set port [get_ports -quiet rst_n]
+  if {$port eq ""} {
+    return ""
+  }
+  set start [get_property $port arrival_max_rise]
+  set low ""
+  set high ""
+  set worst ""
+  foreach pin [get_pins -hierarchical -quiet */RESET_B] {
+    set arrival [get_property $pin arrival_max_rise]
+    set slack [get_property $pin slack_max_rise]
+    if {$arrival eq "" || $slack eq "" || $slack > 1e20} {
+      continue
+    }
+    if {$low eq "" || $arrival < $low} { set low $arrival }
+    if {$high eq "" || $arrival > [lindex $high 0]} { set high [list $arrival [get_full_name $pin]] }
+    if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack [get_full_name $pin]] }
+  }
+  if {$worst eq ""} {
+    return "no timed reset pin"
+  }
+  format "insertion %.3f to %.3f ns from the pin (latest at %s), worst recovery slack %.3f ns at %s" \
+    [expr {$low - $start}] [expr {[lindex $high 0] - $start}] [lindex $high 1] {*}$worst
+}
+
 # STAGE FIGURES
 proc report_stage {stage} {
   set block [ord::get_db_block]
@@ -61,6 +92,9 @@ proc report_stage {stage} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     foreach corner {slow fast} {
       puts "$corner clock arrival spread over all sinks [clock_sink_spread $corner]"
+    }
+    if {[get_ports -quiet rst_n] ne ""} {
+      puts "reset rst_n, late over both corners: [reset_distribution]"
     }
     report_clock_skew -setup
     report_clock_skew -hold

@@ -10,9 +10,22 @@ source [file join [file dirname [info script]] .. common rules.tcl]
 set spread_padding [list -pad_left $::env(PLACE_PADDING) -pad_right $::env(PLACE_PADDING)]
 global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}$spread_padding
 
+# INPUT REGISTERS
+# With PIN_REGISTERS set (release 2.1), each input's first register is put by
+# its pin before the scan chains are stitched, and held there while the rest
+# is placed again around it.
+set pin_registers {}
+if {[info exists ::env(PIN_REGISTERS)] && $::env(PIN_REGISTERS)} {
+  source [file join [file dirname [info script]] .. common pin_registers.tcl]
+  set pin_registers [pin_registers_place [file join $::env(REPORTS) pin_registers.txt]]
+}
+
 # SCAN CHAINS
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 global_placement -incremental -density $::env(PLACE_DENSITY) {*}$spread_padding
+if {[llength $pin_registers]} {
+  pin_registers_release $pin_registers
+}
 check_gates "global placement" 0
 
 # REPAIR AND LEGALIZE
