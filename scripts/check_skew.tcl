@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 
 set limit 0.6
+# The memory read budget and the memories' input hold assume a clock slew of
+# at most 0.19 ns at their clock pins at the slow corner (architecture plan,
+# Timing budgets; Power recovery after release 2.0). MEMORY_SLEW_LIMIT
+# overrides it, for the check's own failing case.
+set memory_slew_limit [expr {[info exists ::env(MEMORY_SLEW_LIMIT)] ? $::env(MEMORY_SLEW_LIMIT) : 0.19}]
 set failures 0
 set items 0
 
@@ -54,6 +59,8 @@ foreach {mode sdc} $::env(MODES) {
     set early_high ""
     set memories 0
     set on_source 0
+    set memory_slew ""
+    set register_slew ""
     foreach pin $sinks {
       set late [get_property $pin arrival_max_rise]
       set early [get_property $pin arrival_min_rise]
@@ -77,6 +84,14 @@ foreach {mode sdc} $::env(MODES) {
         set is_memory($master) [get_property [lindex [get_lib_cells */$master] 0] is_memory]
       }
       incr memories $is_memory($master)
+      set slew [get_property $pin slew_max_rise]
+      if {$is_memory($master)} {
+        if {$memory_slew eq "" || $slew > [lindex $memory_slew 0]} {
+          set memory_slew [list $slew $pin]
+        }
+      } elseif {$register_slew eq "" || $slew > [lindex $register_slew 0]} {
+        set register_slew [list $slew $pin]
+      }
       set driver [driver_of $pin]
       if {$driver ne "" && [get_full_name $driver] in $sources} {
         incr on_source
@@ -87,6 +102,13 @@ foreach {mode sdc} $::env(MODES) {
     set text [format "spread %.3f ns (limit %.1f) over %d sinks, %d of them memory pins; late arrivals %.3f at %s to %.3f at %s; early spread %.3f ns" \
       $spread $limit [llength $sinks] $memories \
       [lindex $late_low 0] [get_full_name [lindex $late_low 1]] [lindex $late_high 0] [get_full_name [lindex $late_high 1]] $early_spread]
+    # Clock slew at the memory clock pins, judged at the slow corner only
+    if {$memory_slew ne "" && [string match slow* $::env(CORNER)]} {
+      set slew_text [format "worst %.3f ns at %s (limit %.2f); register clock pins worst %.3f ns at %s" \
+        [lindex $memory_slew 0] [get_full_name [lindex $memory_slew 1]] $memory_slew_limit \
+        [lindex $register_slew 0] [get_full_name [lindex $register_slew 1]]]
+      report "$item memory slew" [expr {[lindex $memory_slew 0] <= $memory_slew_limit}] $slew_text
+    }
     if {$on_source} {
       report $item 0 "no clock tree, $on_source sinks hang on the clock port; $text"
     } else {
