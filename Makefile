@@ -29,7 +29,9 @@ STAMP    := flow/common/stamp
 #                2026.08 um; derived in the floorplan note
 #   lowpower     release 2.1, the derivative's outline with a planned
 #                partition clock tree (LEAF_BUFFER: the tree builder's leaf
-#                buffer, chosen by power within the clock slew bounds), each
+#                buffer, chosen by power within the clock slew bounds;
+#                TOP_LEAF_BUFFER the same at the top, where buf_2 missed
+#                setup), each
 #                input's first register placed by its pin (PIN_REGISTERS),
 #                and a port budget of its own for the reset (RESET_SHARE: ns
 #                from the pin to the registers' recovery check, where the
@@ -66,7 +68,8 @@ ROUTED_UTILIZATION := 56.0
 PARTITION_HOLD_MARGIN := 0.14
 RESERVED_TRACKS    := 1206
 PIN_REGISTERS      := PIN_REGISTERS=1
-LEAF_BUFFER        := -sink_clustering_buffer sg13g2_buf_4
+LEAF_BUFFER        := -sink_clustering_buffer sg13g2_buf_2
+TOP_LEAF_BUFFER    := -sink_clustering_buffer sg13g2_buf_4
 RESET_SHARE        := 4.0
 else
 $(error unknown VARIANT $(VARIANT): release-1.1, diecost or lowpower)

@@ -24,7 +24,14 @@ detailed_placement
 # otherwise give it to every level, and the short nets below the clock gates
 # of the history arbiter and the input FIFO then found no Metal4 and Metal5
 # room where those gates crowd the strip, so they dropped to Metal3.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -apply_ndr half
+#
+# TOP_CTS_ARGS, where the variant sets it, names the leaf buffer as in the
+# partition (floorplan note, Clock tree plan).
+set tree_args {}
+if {[info exists ::env(TOP_CTS_ARGS)]} {
+  set tree_args $::env(TOP_CTS_ARGS)
+}
+clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -apply_ndr half {*}$tree_args
 report_cts
 
 # PARTITION CLOCK PINS
