@@ -342,6 +342,39 @@ means the stage was not reached.
      - 
      - partition 26.853 mW (clock tree 8.699, leaf buffers 6.594), top's
        own 24.119 mW, block 131.533 mW
+   * - 32
+     - release 2.1 trials (``d4dc31a``, ``0b616c7``, ``282dd6a``): leaf
+       buffers ``buf_4``, ``buf_2``, ``buf_1`` in the partition, ``buf_2``
+       and ``buf_4`` at the top
+     - sign-off of both levels for two of them; power, slack and clocks for
+       the rest
+     - partition +0.399 (``buf_4``), +0.351 (``buf_2``), +0.422 (``buf_1``),
+       sign-off; top with ``buf_2`` leaves -0.014 (flow)
+     - 0
+     - +0.071, +0.066, +0.068 (sign-off, fast)
+     - 1, 2 and 13 tracks after repair
+     - 0 router violations
+     - partition 22.575, 21.701, 21.882 mW; ``buf_2`` chosen
+   * - 33
+     - both levels of release 2.1, ``282dd6a``, clean clone, ``--record``
+     - GDS; SIGNOFF PASS at both levels (29 and 30 checks, goals with
+       118 mW included); project checks 11 of 12 (routed floorplan: partition
+       55.4%, listed); hand-off checks 3 of 3
+     - partition +0.351, top +0.484 (sign-off)
+     - 0
+     - partition +0.066, top +0.049 (sign-off, fast)
+     - partition 2 tracks, top 0
+     - 0
+     - block 110.723 mW (goal 118), partition 21.701 mW; partition 55.4%
+   * - 34
+     - releases 2.0 and 1.1 by name at ``d4dc31a`` and ``282dd6a``
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - GDS equal to runs 26 and 18 (MD5) at both commits
 
 Records
 -------
@@ -364,3 +397,4 @@ Records
    14-diecost-attempt-3
    15-diecost-signoff
    16-power-breakdown-2.0
+   17-power-recovery

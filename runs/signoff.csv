@@ -33,6 +33,23 @@ doppler_gapfill-diecost,setup_slack_ns,0.957454
 doppler_gapfill-diecost,synth_cells,23326
 doppler_gapfill-diecost,timed_endpoints,18844
 doppler_gapfill-diecost,wire_length_um,1.9554e+06
+doppler_gapfill-lowpower,bench_refill_cycles,778
+doppler_gapfill-lowpower,bench_spectrum_cycles,211
+doppler_gapfill-lowpower,bench_workload_end_ns,547955
+doppler_gapfill-lowpower,bench_workload_start_ns,107971
+doppler_gapfill-lowpower,cell_area_um2,506858
+doppler_gapfill-lowpower,core_area_um2,1.05388e+06
+doppler_gapfill-lowpower,die_area_um2,6.56839e+06
+doppler_gapfill-lowpower,excepted_endpoints,1178
+doppler_gapfill-lowpower,exceptions,14
+doppler_gapfill-lowpower,hold_slack_ns,0.049227
+doppler_gapfill-lowpower,max_delays_ns,8
+doppler_gapfill-lowpower,period_ns,8.51
+doppler_gapfill-lowpower,power_mw,110.723
+doppler_gapfill-lowpower,setup_slack_ns,0.48385
+doppler_gapfill-lowpower,synth_cells,23326
+doppler_gapfill-lowpower,timed_endpoints,18844
+doppler_gapfill-lowpower,wire_length_um,1.95997e+06
 gate_partition,bench_refill_cycles,779
 gate_partition,bench_spectrum_cycles,211
 gate_partition,bench_workload_end_ns,547955
@@ -65,3 +82,19 @@ gate_partition-diecost,setup_slack_ns,0.07519
 gate_partition-diecost,synth_cells,26276
 gate_partition-diecost,timed_endpoints,14770
 gate_partition-diecost,wire_length_um,2.11428e+06
+gate_partition-lowpower,bench_refill_cycles,778
+gate_partition-lowpower,bench_spectrum_cycles,211
+gate_partition-lowpower,bench_workload_end_ns,547955
+gate_partition-lowpower,bench_workload_start_ns,107971
+gate_partition-lowpower,cell_area_um2,460010
+gate_partition-lowpower,core_area_um2,1.34534e+06
+gate_partition-lowpower,die_area_um2,1.36396e+06
+gate_partition-lowpower,excepted_endpoints,0
+gate_partition-lowpower,exceptions,4
+gate_partition-lowpower,hold_slack_ns,0.066151
+gate_partition-lowpower,period_ns,8.51
+gate_partition-lowpower,power_mw,21.701
+gate_partition-lowpower,setup_slack_ns,0.351481
+gate_partition-lowpower,synth_cells,26276
+gate_partition-lowpower,timed_endpoints,14770
+gate_partition-lowpower,wire_length_um,2.11306e+06
