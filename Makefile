@@ -17,9 +17,9 @@ STAMP    := flow/common/stamp
 
 # DESIGN VARIANTS
 # Two outlines of the same RTL and, on the second, two clock and port plans,
-# each built in a folder of its own and picked by name. The derivative is the
-# default (release 2.0); release 1.1 is rebuilt with make signoff
-# VARIANT=release-1.1, release 2.1 with VARIANT=lowpower.
+# each built in a folder of its own and picked by name. Release 2.1 is the
+# default (VARIANT=lowpower); release 2.0 is rebuilt with make signoff
+# VARIANT=diecost, release 1.1 with VARIANT=release-1.1.
 #   release-1.1  the outline frozen for release 1.1: partition 1634.88 x
 #                861.84 um, memories split (the estimator's west, the history
 #                memories east), die 3289.92 x 2056.32 um
@@ -42,7 +42,7 @@ STAMP    := flow/common/stamp
 # derivative's error memory address ended 8 ps short in flat timing at the
 # fast corner (runs/15). RESERVED_TRACKS is the die height over the 1.68 um
 # period of reserved Metal5 tracks, for the hand-off's trial integration.
-VARIANT ?= diecost
+VARIANT ?= lowpower
 ifeq ($(VARIANT),release-1.1)
 BUILD              := build
 PARTITION_OUTLINE  := PARTITION_WIDTH=1634.88 PARTITION_HEIGHT=861.84
