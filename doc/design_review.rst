@@ -199,3 +199,66 @@ covers it:
      - ``make signoff VARIANT=release-1.1`` from a fresh clone (runs 23 and
        29), and its GDS after the last flow change (run 27), each with the GDS
        checksums of run 18
+
+Review of the power recovery
+----------------------------
+
+After release 2.0 the plan gained a power recovery on the die-cost outline,
+released as 2.1 (floorplan, Clock tree plan). One review pass read the
+requirements, the plan, the released project's run records, floorplan note
+and sign-off configurations, and two of the kit's Liberty files, and ran no
+flow. Its four findings, each with the run that covers it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 28 24
+
+   * - finding
+     - failing case
+     - fix
+     - covered by
+   * - The power targets do not add up
+     - Each partition counts four times and the top's own share is 24.1 mW.
+       A partition whose tree just meets release 1.1's 5.8 mW draws
+       23.95 mW, so the block draws 119.9 mW, over 118; the top's added
+       clock delay, the reset's distribution and the hold repair are paid
+       from the same figures.
+     - Budgets derived from 118 mW: a partition at most 23.4 mW with its
+       tree at most 5.3 mW, the top's own share at most 24.1 mW after its
+       tree is balanced again. The block's 118 mW is a ``power_mw`` goal in
+       release 2.1's own sign-off configuration.
+     - power by group and by unit before (run 31, runs/16) and after (runs
+       32 and 33, runs/17), from the sign-off power check on the same
+       workload and window
+   * - The reset keeps a budget meant for a register at the pin
+     - In run 30 ``rst_n`` to a history writer write pointer ended at
+       +0.007 ns: it had the 2.0 ns capture share of every input, while its
+       endpoints lie about 1 mm from the pin gap, and no pin can move west.
+     - ``rst_n`` has its own port budget of 4.0 ns in both modes
+       (``RESET_SHARE``), taken from the top's side, where flat timing of
+       release 2.0 had 4.18 ns to spare on the same paths; the partition's
+       stage reports give its insertion delay and worst recovery slack.
+     - worst reset recovery paths of the partition and flat, at both corners
+       and in both modes, before (runs 28 and 30) and after (runs 32 and 33)
+   * - The first candidate takes the partition under 56%
+     - Run 30's tree replaces most ``buf_16`` and ``buf_8`` leaves with
+       ``buf_4``, about 6,000 um2 less, which takes the partition from 56.7%
+       to about 55.9%; the routed floorplan check accepted 55.5% for this
+       outline, so the miss would pass unnoticed.
+     - The tree's area change is counted before the tree is chosen (floorplan,
+       Clock tree plan), release 2.1's routed floorplan check holds the
+       partition at 56.0%, and the figure under it is a listed miss with its
+       cause (README, Open; ``signoff/pending``).
+     - the routed floorplan check of release 2.1 (runs 32 and 33)
+   * - Leaf sizing rests on a limit the constraints do not set
+     - Neither SDC limits clock slew, and the fanout limit of 8 already sets
+       the cluster size. A weaker leaf on a memory clock pin raises the
+       memory's address hold at slow from 0.92 ns (0.19 ns clock slew) to
+       1.06 ns (0.35 ns) on about 500 repaired inputs a partition.
+     - Clusters stay at 8 sinks; the leaf is chosen within the sign-off's
+       slew bar at the register clock pins and 0.19 ns at the memory clock
+       pins at slow, which the project's flat skew check now judges at every
+       memory clock pin of each level (it was seen to fail with the limit
+       set to 0.05 ns). The SDC sets no clock slew limit.
+     - clock slew at the memory and register clock pins at each corner, hold
+       repair cells and area, before and after (runs 28, 32 and 33)

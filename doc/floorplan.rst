@@ -160,6 +160,138 @@ opened onto the estimator's hot spot (run 21). The pin gap and the
 partition's edges are those of release 1.1 shifted with the width, so the top
 lays out its pins, buffers, straps and ports from the same rules.
 
+Clock tree plan (release 2.1)
+-----------------------------
+
+Release 2.0's partition tree draws 8.7 mW of the partition's 26.9 mW: the tree
+builder, left to its defaults on the columns floorplan, gave 191 of its 410
+leaves ``sg13g2_buf_16`` and 173 ``sg13g2_buf_8`` (run 31, runs/16). Release
+2.1 (``VARIANT=lowpower``) keeps release 2.0's outline, memory columns and
+RTL, and plans the tree (architecture plan, Power recovery after release
+2.0).
+
+* Leaf clusters hold at most 8 sinks, the kit's fanout limit, as before
+  (``-sink_clustering_size 8``).
+* The leaf buffer is chosen by power within two slew bounds: the sign-off's
+  bar of 150 ps at the register clock pins at the typical corner, and
+  0.19 ns at the memory clock pins at the slow corner, which the memory read
+  budget and the memories' input hold assume. The SDC sets no clock slew
+  limit; the project's flat skew check judges the memory bound at every
+  memory clock pin, and the sign-off's clocks check judges the register bound.
+  Each candidate was laid out from the same placement (release 2.1's, with
+  the input registers at their pins) and judged with the sign-off command's
+  power, slack and clocks checks (run 32; ``buf_8`` in run 30 on release
+  2.0's placement):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - leaf buffer
+       - partition (mW)
+       - clock tree and gates (mW)
+       - tree area (um2)
+       - register clock slew, typ (ps)
+       - memory clock slew, slow (ns)
+       - setup, sign-off (ns)
+       - overflow after repair
+     * - builder's choice (release 2.0, run 28)
+       - 26.853
+       - 8.715
+       - 15,484
+       - 60.4
+       - 0.094
+       - +0.075
+       - 3
+     * - ``buf_8`` (run 30, on release 2.0's placement)
+       - 
+       - 6.5
+       - 
+       - 
+       - 
+       - 
+       - 45
+     * - ``buf_4``
+       - 22.575
+       - 4.561
+       - 7,492
+       - 61.1
+       - 0.070
+       - +0.399
+       - 1
+     * - ``buf_2``, chosen
+       - 21.701
+       - 3.811
+       - 5,260
+       - 97.8
+       - 0.062
+       - +0.351
+       - 2
+     * - ``buf_1``
+       - 21.882
+       - 4.017
+       - 6,737
+       - 122.2
+       - 0.082
+       - +0.422
+       - 13
+
+  ``buf_1`` cannot drive a cluster of 8 within the builder's own slew target,
+  so the builder splits the clusters (686 leaves against 427) and the tree
+  draws more than with ``buf_2``. ``buf_2`` is the least power within both
+  bounds.
+* Gated branches stay under their clock gates: the extrapolator's nine
+  gates (``u_estimator/u_extrapolator``) each get a tree of their own below
+  the gate, which the builder balances against the free branches.
+* The upper levels stay on Metal4 and Metal5 as before (manufacturability
+  rules; the project's routed-rules check).
+* Latency. The partition's clock latency at the slow corner (mean over its
+  registers, as the sign-off reports it) goes from 1.127 ns in release 2.0 to
+  1.302 ns, so the top delays its own registers by about 0.25 ns more to
+  meet them (arrivals 2.10 to 2.20 ns against 1.84 to 1.96 ns at slow). The target was that this added delay,
+  paid in the top's tree, keep the top's own share at or under release 2.0's
+  24.1 mW; it came to 23.919 mW, with 3,245 um2 more of clock buffers at
+  the top (17,865 against 14,620 um2).
+* The top's tree is built the same way, balanced to the partition views'
+  latency. With ``buf_2`` leaves at the top as well, its registers arrived
+  0.19 ns after the partitions' middle and the top missed setup by 14 ps in
+  the flow (run 32), so the top takes ``buf_4`` leaves (``TOP_LEAF_BUFFER``),
+  the cell its builder had chosen for most of its leaves in release 2.0.
+
+The tree's area change counts against utilization. Release 2.1's partition
+tree takes 5,260 um2 against release 2.0's 15,484 um2; with the input
+registers at their pins and the other repairs the partition's cells come to
+460,010 um2, 55.4% in the routed floorplan check against the 56% of the
+specification (release 2.0: 470,699 um2, 56.7%). The figure under 56% is a
+listed miss (``signoff/pending``): only cells without function could fill
+the gap, and the outline is fixed by the plan.
+
+Inputs registered at the pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 the placer put the 52 input registers (``cmd_*_q``,
+``win_req_*_q``) by the history writer, about 1 mm west of the pin gap, and
+the inputs kept +0.075 ns of setup. In release 2.1 each input whose only load
+is a register's data pin has that register placed in the nearest free row
+slot to its pin after the first global placement, held there while the scan
+chains are stitched and the rest is placed again, then handed back to the
+legalizer (``PIN_REGISTERS``; ``flow/common/pin_registers.tcl``). The
+farthest lies 40.7 um from its pin. The reset, the clock, the scan and the
+test inputs have no such register.
+
+The reset's own budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` reaches about 3,200 reset pins across the partition. It keeps its
+own port budget in both modes: the partition has 4.0 ns from the pin to its
+registers' recovery check (``RESET_SHARE``), where every other input keeps
+2.0 ns, and the top the rest. The top's side had 4.18 ns to spare on the same
+paths in release 2.0's flat timing (run 28). The reset's distribution is the
+repair's buffer tree on that budget; the flow's stage reports give its
+insertion delay and worst recovery slack: 0.757 to 2.618 ns from the pin and
++0.693 ns at the end of the flow, +0.639 ns at sign-off at the slow corner
+against the +0.2 ns planned (release 2.0: +0.280 ns on the shared 2.0 ns
+budget).
+
 Partition
 ---------
 

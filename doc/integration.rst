@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``doppler_gapfill`` is placed in the scanner as one hard macro of 3241.92 x
-2026.08 um in release 2.0 (3289.92 x 2056.32 um in release 1.1). It holds four copies of the hardened partition ``gate_partition``
+2026.08 um in releases 2.1 and 2.0 (3289.92 x 2056.32 um in release 1.1). It holds four copies of the hardened partition ``gate_partition``
 in a 2x2 grid, a strip of top-level logic 332.64 um high across the full width
 between the north and south rows, and 18 SRAMs. The beamformer stream and the
 clocks enter on the west edge, and the spectrum leaves on the east edge. The
@@ -20,6 +20,14 @@ GDS byte for byte with the same figures. Release 2.0 has the
 same RTL, ports, clocks, modes and rules as release 1.1, with a smaller
 outline and the partition's memories in columns (floorplan note, Derivative
 outline). The items under Open items still stand.
+
+Release 2.1 is release 2.0's block with a planned clock tree, the partition's
+input registers at its pins and the partition's reset on a budget of its own
+(floorplan note, Clock tree plan). Its ports, pins, outline, abstract,
+modes and rules are release 2.0's. What the scanner sees change is the
+block's clock insertion delay (Port budgets) and its power. Its figures come
+from run 33, ``make signoff VARIANT=lowpower SIGNOFF_FLAGS=--record`` in a
+clean clone of ``282dd6a``, and stand first in Results.
 
 Placement inside the block
 --------------------------
@@ -255,9 +263,23 @@ each corner, not from the clock pin. At the scanner's level the 5.6 ns and
 block's mean insertion delay. Sign-off also holds the registers on port paths
 within 2% of the period or 300 ps of that mean.
 
+The block's mean insertion delay of ``clk_core`` at its own registers is
+2.172 ns at the slow corner in release 2.1 (sign-off figure
+``clock_latency_ns``, run 33), against 1.898 ns in release 2.0 (run 26): the
+top's registers are clocked about 0.25 ns later to meet the partitions' new
+tree. The scanner's budgets above count from that mean, so they do not move.
+
 Inside the block, the partition ports are registered on the partition side,
 and the side that captures a path between the levels gets 2.0 ns from the
-partition pin to its register.
+partition pin to its register. In release 2.1 the partition's input
+registers stand by their pins (at most 40.7 um away), and its reset
+``rst_n`` has its own budget in both modes: 4.0 ns from the pin to the
+recovery check of its registers, the top the rest of the period. The top
+delivers the reset from its synchronizer in the strip; flat timing of release
+2.0 had 4.18 ns to spare on those paths. The partition's clock latency, mean
+over its registers at the slow corner, is 1.302 ns in release 2.1 against
+1.127 ns in release 2.0; its timing views carry it, and the top's tree is
+balanced to it.
 
 Scan
 ----
@@ -420,8 +442,9 @@ Results
 -------
 
 These are the figures that the closure runs change, apart from the size and
-utilization under Size by unit. Each row names the run that made it: run 26
-for release 2.0, and release 1.1's figure of run 18 after it.
+utilization under Size by unit. Each row names the run that made it: run 33
+for release 2.1 first, then run 26 for release 2.0 (2.0:), and release 1.1's
+figure of run 18 (1.1:).
 
 .. list-table::
    :header-rows: 1
@@ -434,34 +457,34 @@ for release 2.0, and release 1.1's figure of run 18 after it.
      - run
    * - setup slack, slow corner, 5% OCV
      - 0 or more
-     - +0.075 ns (sign-off); 1.1: +0.410 ns
-     - +0.957 ns (sign-off), +0.293 ns flat; 1.1: +0.819 ns, +0.310 ns flat
-     - 26, 18
+     - +0.351 ns (sign-off); 2.0: +0.075 ns; 1.1: +0.410 ns
+     - +0.484 ns (sign-off), +0.172 ns flat; 2.0: +0.957 ns, +0.293 ns flat; 1.1: +0.819 ns, +0.310 ns flat
+     - 33, 26, 18
    * - hold slack, slow and fast corners
      - 0 or more
-     - +0.090 ns (sign-off); 1.1: +0.059 ns
-     - +0.076 ns (sign-off), +0.033 ns flat at fast; 1.1: +0.041 ns, +0.028 ns flat
-     - 26, 18
+     - +0.066 ns (sign-off); 2.0: +0.090 ns; 1.1: +0.059 ns
+     - +0.049 ns (sign-off), +0.038 ns flat at fast; 2.0: +0.076 ns, +0.033 ns flat; 1.1: +0.041 ns, +0.028 ns flat
+     - 33, 26, 18
    * - skew of ``clk_core`` over all sinks, flat
      - 0.6 ns
      - 
-     - 0.190 ns slow, 0.141 ns fast (``clk_bf`` 0.077 ns slow); 1.1: 0.284 ns, 0.127 ns (0.062 ns)
-     - 26, 18
+     - 0.231 ns slow, 0.111 ns fast (``clk_bf`` 0.071 ns slow); 2.0: 0.190 ns slow, 0.141 ns fast (``clk_bf`` 0.077 ns slow); 1.1: 0.284 ns, 0.127 ns (0.062 ns)
+     - 33, 26, 18
    * - static IR drop, VDD
      - 2% partition, 1% top
-     - 0.067%; 1.1: 0.062%
-     - 0.058%; 1.1: 0.070%
-     - 26, 18
+     - 0.056%; 2.0: 0.067%; 1.1: 0.062%
+     - 0.062%; 2.0: 0.058%; 1.1: 0.070%
+     - 33, 26, 18
    * - static IR drop, VSS
      - 2% partition, 1% top
-     - 0.071%; 1.1: 0.060%
-     - 0.060%; 1.1: 0.060%
-     - 26, 18
+     - 0.052%; 2.0: 0.071%; 1.1: 0.060%
+     - 0.055%; 2.0: 0.060%; 1.1: 0.060%
+     - 33, 26, 18
    * - power on the workload, typical corner
      - 
-     - 26.9 mW; 1.1: 23.9 mW
-     - 131.5 mW for the whole block; 1.1: 119.7 mW
-     - 26, 18
+     - 21.7 mW; 2.0: 26.9 mW; 1.1: 23.9 mW
+     - 110.7 mW for the whole block (goal 118 mW); 2.0: 131.5 mW; 1.1: 119.7 mW
+     - 33, 26, 18
    * - clock wire pieces below Metal4
      - none
      - 0 (both releases)
@@ -469,9 +492,9 @@ for release 2.0, and release 1.1's figure of run 18 after it.
      - 26, 18
    * - global route overflow, adjusted capacity
      - none
-     - 3 tracks (both releases)
+     - 2 tracks; 3 tracks in 2.0 and 1.1
      - 0
-     - 26, 18
+     - 33, 26, 18
    * - antenna markers, diodes counted only on a gate's own net
      - none
      - 
@@ -745,18 +768,22 @@ shapes on those layers keep the kit's spacing to them.
 Open items
 ----------
 
-The first two items stand in ``signoff/pending`` with their figures.
+The first three items stand in ``signoff/pending`` with their figures.
 
-* Global route overflow against the adjusted capacity in the partition: 3
-  tracks on 3 gcell edges in both releases, each one track over with real
-  tracks free, where the router stops. The top has none. The detailed router
-  finishes with 0 violations at both levels.
-* Release 2.0's partition inputs have less setup margin than release 1.1's
-  (+0.075 ns against +0.410 ns at sign-off, a port budget path from
-  ``cmd_data`` to its register): with the memories in columns the input
-  registers sit by the history writer, about 1 mm from the pins, and not at
-  the pins as the plan's budget intends.
+* Release 2.1's partition routes at 55.4% against the specification's 56%:
+  the clock tree chosen by power takes 5,260 um2 of buffers against release
+  2.0's 15,484 um2, and the outline is release 2.0's. Its routed floorplan
+  check fails on that figure.
+* Global route overflow against the adjusted capacity in the partition: 2
+  tracks on 2 gcell edges in release 2.1, 3 tracks on 3 edges in releases
+  2.0 and 1.1, each one track over with real tracks free, where the router
+  stops. The top has none. The detailed router finishes with 0 violations at
+  both levels.
 * Cells at synthesis above the plan's estimates at both levels, within the
   ceilings (Size by unit).
 * No constraint mode covers a capture cycle, and no capture pattern has been
   simulated (Scan).
+* Release 2.0's partition inputs keep +0.075 ns of setup at sign-off, since
+  its input registers sit by the history writer about 1 mm from the pins;
+  release 2.1 places them at the pins (+0.351 ns, now set by a scan input's
+  path to its chain's first flop).

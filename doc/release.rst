@@ -9,6 +9,89 @@ display line sends the log power of a windowed 64-point FFT of every gate.
 The block is built on IHP SG13G2 at 117.5 MHz as one top level with four
 copies of the hardened partition ``gate_partition`` and 18 SRAMs.
 
+Release 2.1
+-----------
+
+Release 2.1 is commit ``282dd6a``, built by name with ``VARIANT=lowpower``
+and the default once run 33 had passed. The commits after it change the
+default, records, documents and report scripts only. Its ``make signoff
+VARIANT=lowpower SIGNOFF_FLAGS=--record`` from a clean clone of ``282dd6a``
+is run 33 of the run table, and the figures below come from that run. It is release 2.0's RTL
+(``1861a41``), outline and memory columns, with the power of release 2.0
+recovered at its causes (architecture plan, Power recovery after release
+2.0; runs 31 to 33):
+
+* The partition's clock tree is planned: leaf clusters of at most 8 sinks,
+  ``sg13g2_buf_2`` leaves, the least power of four candidates within the
+  sign-off's 150 ps register clock slew and the 0.19 ns memory clock slew
+  at slow (floorplan note, Clock tree plan). The tree draws 3.8 mW against
+  8.7 mW and takes 5,260 um2 against 15,484 um2.
+* The top's tree takes ``sg13g2_buf_4`` leaves and is balanced to the
+  partition views' new latency (1.302 ns against 1.127 ns); ``buf_2`` leaves
+  at the top missed setup by 14 ps in the flow.
+* Each partition input's first register is placed by its pin, at most
+  40.7 um away; the partition's worst setup is +0.351 ns against +0.075 ns.
+* The partition's reset has its own port budget of 4.0 ns in both modes; its
+  worst recovery slack is +0.639 ns against +0.280 ns.
+* The project's flat skew check also holds the memory clock slew at 0.19 ns
+  at the slow corner, and release 2.1's sign-off holds the block's power at
+  118 mW (goal ``power_mw``).
+
+The block draws 110.7 mW on the workload at the typical corner, against
+131.5 mW in release 2.0: 21.7 mW a partition and 23.9 mW of the top's own.
+Its partition routes at 55.4% against the specification's 56%, a listed
+miss (``signoff/pending``). Every flow change leaves releases 2.0 and 1.1
+byte for byte (run 34).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 26 26
+
+   * - target
+     - limit
+     - release 2.1 (run 33)
+     - release 2.0 (run 26)
+   * - power on the workload, typical corner
+     - 118 mW for release 2.1
+     - 110.7 mW; 21.7 mW a partition, 23.9 mW the top's own
+     - 131.5 mW; 26.9 mW, 24.1 mW
+   * - refill of one gate, spectrum of one gate
+     - 900, 256 cycles
+     - 778, 211
+     - 778, 211
+   * - setup, slow corner, 5% OCV, 0.26 ns uncertainty
+     - 0; partition +0.2 ns for release 2.1
+     - partition +0.351 ns, top +0.484 ns, flat +0.172 ns
+     - +0.075, +0.957, +0.293 ns
+   * - partition reset recovery, slow
+     - +0.2 ns for release 2.1
+     - +0.639 ns
+     - +0.280 ns
+   * - hold, slow and fast corners, 0.05 ns uncertainty
+     - 0
+     - partition +0.066 ns, top +0.049 ns, flat +0.038 ns (fast)
+     - +0.090, +0.076, +0.033 ns
+   * - skew within a domain, all sinks, flat
+     - 0.6 ns
+     - ``clk_core`` 0.231 ns, ``clk_bf`` 0.071 ns (slow)
+     - 0.190 ns, 0.077 ns
+   * - memory clock slew, slow
+     - 0.19 ns
+     - 0.063 ns partition, 0.064 ns top
+     - 0.094 ns partition
+   * - partition utilization, routed
+     - 56%
+     - 55.4%, a listed miss (strip 55.7%)
+     - 56.7% (strip 55.5%)
+   * - static IR drop, partition + top
+     - 2% + 1%
+     - VDD 0.056% + 0.062%, VSS 0.052% + 0.055%
+     - VDD 0.067% + 0.058%, VSS 0.071% + 0.060%
+   * - global route overflow after repair
+     - none; at most 3 tracks for release 2.1
+     - partition 2 tracks, top 0
+     - 3, 0
+
 Release 2.0
 -----------
 
