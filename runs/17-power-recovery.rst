@@ -115,6 +115,16 @@ at fast; ``clk_bf`` 0.071 ns. Memory clock slew at slow: 0.063 ns worst in
 the partition, 0.064 ns at the top's FFT buffer 0, against 0.19 ns; the
 worst register clock pin 0.158 ns at slow.
 
+Run 34: releases 2.0 and 1.1 by name
+------------------------------------
+
+In clean clones, ``make gds-top VARIANT=diecost`` and ``make gds-top
+VARIANT=release-1.1`` from the RTL at ``d4dc31a`` (the reset budget, input
+registers and stage reports), then again at ``282dd6a`` (the top's leaf
+option), where the top's stages ran again. Both times the GDS came out as
+released: ``5d034bac`` (partition) and ``32cbc413`` (top) for release 2.0,
+as run 26; ``985490c1`` and ``2f780f1e`` for release 1.1, as run 18.
+
 Release 2.0 against release 2.1
 -------------------------------
 
@@ -177,3 +187,188 @@ extrapolator's ``result_shift[2]``). The 0.23 ns between the two readings was
 not traced to its cause in this run; the partition's tree is later and
 slower-edged than release 2.0's, which the flat timing sees under the top's
 clock. It is above zero and not a target, and is written down as a weakness.
+
+Power, before and after
+-----------------------
+
+The sign-off power check on the same ``workload`` test, window (107,971 to
+547,955 ns) and typical corner as release 2.0, broken down by
+``scripts/power_breakdown.py``: ``runs/power_2.1_partition.txt`` and
+``runs/power_2.1_top.txt`` (run 33), against ``runs/power_2.0_*.txt``
+(run 31).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - partition 2.0 (mW)
+     - partition 2.1 (mW)
+     - top's own 2.0 (mW)
+     - top's own 2.1 (mW)
+   * - clock tree, upper levels
+     - 2.105
+     - 0.891
+     - 1.321
+     - 1.259
+   * - clock tree, leaf buffers
+     - 6.594
+     - 2.904
+     - 3.117
+     - 3.029
+   * - clock gates
+     - 0.017
+     - 0.016
+     - 0.061
+     - 0.061
+   * - registers
+     - 14.164
+     - 13.968
+     - 12.679
+     - 12.647
+   * - memories
+     - 0.648
+     - 0.649
+     - 2.739
+     - 2.738
+   * - logic
+     - 3.325
+     - 3.273
+     - 4.202
+     - 4.187
+   * - total
+     - 26.853
+     - 21.701
+     - 24.119
+     - 23.919
+   * - block, four partitions and the top
+     - 
+     - 
+     - 131.533
+     - 110.723
+
+By unit, the partition's saving is nearly all clock: the estimator from
+18.827 to 15.506 mW (tree 5.837 to 2.702), the history writer from 4.958 to
+3.711 mW (tree 1.990 to 0.796). Registers and logic moved by under 0.2 mW.
+The top's own share fell by 0.2 mW although its registers are clocked about
+0.25 ns later: its upper levels and leaves draw 4.288 mW against 4.438 mW.
+
+The partition's tree
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (run 28)
+     - release 2.1 (run 33)
+   * - buffers by cell
+     - 207 ``buf_16``, 229 ``buf_8``, 1 ``buf_4``, 1 ``buf_1``, 55
+       inverters
+     - 479 ``buf_2``, 21 ``buf_4``, 15 ``buf_8``, 5 ``buf_16``, 4 ``buf_1``
+   * - leaves
+     - 410
+     - 444 (434 ``buf_2``)
+   * - tree area
+     - 15,484 um2
+     - 5,260 um2
+   * - latency, mean over the registers (sign-off), slow / typical / fast
+     - 1.127 / 0.731 / 0.502 ns
+     - 1.302 / 0.830 / 0.555 ns
+   * - arrival spread over all sinks, slow / fast (flow)
+     - 0.196 / 0.068 ns
+     - 0.214 / 0.096 ns
+   * - skew over all 3,198 sinks, the project's flat skew check, slow / fast
+     - 0.178 / 0.084 ns
+     - 0.218 / 0.096 ns
+   * - skew at the partition (sign-off)
+     - 0.129 ns
+     - 0.184 ns
+   * - register clock slew, typical (sign-off)
+     - 60.4 ps
+     - 97.8 ps
+   * - memory clock slew, slow, worst pin
+     - 0.094 ns (the flow's timer on the routed database)
+     - 0.063 ns (``u_err``'s port B; the top's FFT buffer 0: 0.064 ns)
+   * - register clock slew, slow, worst pin
+     - 0.094 ns (the flow's timer on the routed database)
+     - 0.158 ns
+   * - hold repair
+     - 246 cells, 3,201 um2 (top: 56, 559 um2)
+     - 229 cells, 2,814 um2 (top: 41, 459 um2)
+
+Worst paths
+-----------
+
+From the sign-off timing reports by ``scripts/worst_paths.py``
+(``runs/paths_2.0_*.txt``, ``runs/paths_2.1_*.txt``; both modes give the
+same paths, since the ports keep the same absolute shares), and the flat
+figures from the project's flat timing check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - check
+     - release 2.0 (run 28)
+     - release 2.1 (run 33)
+   * - partition
+     - setup, slow
+     - +0.075 ns, ``cmd_data[9]`` to ``cmd_data_q[9]``
+     - +0.351 ns, ``scan_in[2]`` to ``u_history_writer/buffer_data[1][30]``
+       (the chain's first flop)
+   * - partition
+     - recovery, slow
+     - +0.280 ns, ``rst_n`` to a history writer ``write_pointer``
+     - +0.639 ns, the same kind of endpoint
+   * - partition
+     - hold, fast
+     - +0.090 ns, into history memory 0
+     - +0.066 ns, into history memory 0
+   * - partition
+     - removal, fast
+     - +0.234 ns
+     - +0.235 ns
+   * - top
+     - setup, slow
+     - +0.958 ns, in the FFT butterfly
+     - +0.484 ns, FFT buffer 0's read to its data register
+   * - top
+     - recovery, slow
+     - +5.076 ns
+     - +4.330 ns
+   * - top
+     - hold, fast
+     - +0.076 ns, into FFT buffer 0
+     - +0.049 ns, into FFT buffer 0
+   * - flat
+     - setup, slow
+     - +0.293 ns
+     - +0.172 ns, a MAC lane register (``g_lane[0].u_lane/y_reg[13]``) in
+       each partition copy
+   * - flat
+     - hold, fast
+     - +0.033 ns
+     - +0.038 ns
+   * - flat
+     - reset recovery into the partitions, slow: func / shift
+     - +4.18 / +3.50 ns
+     - +3.78 / +3.65 ns, to the same history writer write pointers
+   * - flat
+     - reset recovery into the partitions, fast: func / shift
+     - +6.56 / +6.09 ns
+     - +6.43 / +6.17 ns
+   * - flat
+     - reset removal, slow / fast (the input FIFO's ``s_axis_tready``)
+     - +0.70 / +0.23 ns
+     - +0.75 / +0.25 ns
+
+Pictures
+--------
+
+* ``runs/lowpower_partition_congestion.png``: gcell edges over capacity
+  after the first global route of release 2.1's partition (5 tracks on 5
+  edges in the estimator; 2 after repair).
+* ``runs/lowpower_partition_route.png`` and ``runs/lowpower_top_route.png``:
+  the routed layouts.
+* ``runs/lowpower_partition_clock.png`` and ``runs/lowpower_top_clock.png``:
+  clock nets above the leaf level by layer.
