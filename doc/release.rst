@@ -37,6 +37,11 @@ recovered at its causes (architecture plan, Power recovery after release
   at the slow corner, and release 2.1's sign-off holds the block's power at
   118 mW (goal ``power_mw``).
 
+A plain ``make signoff`` from a clean checkout of ``a6ec087``, where release
+2.1 is the default, is run 35: the same GDS, SIGNOFF PASS at both levels with
+the record check against run 33 included, the same project and hand-off
+results.
+
 The block draws 110.7 mW on the workload at the typical corner, against
 131.5 mW in release 2.0: 21.7 mW a partition and 23.9 mW of the top's own.
 Its partition routes at 55.4% against the specification's 56%, a listed

@@ -1,5 +1,5 @@
-Release 2.1: power recovery on the die-cost outline (runs 32 and 33)
-====================================================================
+Release 2.1: power recovery on the die-cost outline (runs 32 to 35)
+===================================================================
 
 Release 2.1 (``VARIANT=lowpower``) is release 2.0's RTL, outline and memory
 columns with a planned clock tree, the input registers at their pins and the
@@ -114,6 +114,18 @@ Flat skew of ``clk_core`` over all 15,711 sinks: 0.231 ns at slow, 0.111 ns
 at fast; ``clk_bf`` 0.071 ns. Memory clock slew at slow: 0.063 ns worst in
 the partition, 0.064 ns at the top's FFT buffer 0, against 0.19 ns; the
 worst register clock pin 0.158 ns at slow.
+
+Run 35: a plain make signoff of the default
+-------------------------------------------
+
+``make signoff RUN=35`` in a clean clone of ``a6ec087``, where release 2.1
+is the default, with no variant and no flag; 62 minutes. The GDS equals run
+33's at both levels (``c0d69f54``, ``2855f200``). SIGNOFF PASS
+``gate_partition-lowpower`` (30 checks) and ``doppler_gapfill-lowpower``
+(31 checks), the record check against run 33's figures included (18 and 19
+items) with the goals. The project's checks gave 11 of 12 with the same
+listed failure (routed floorplan, partition 55.4%), and the hand-off checks 3
+of 3; its hand-off abstract equals run 33's (MD5 ``8eff73d1``).
 
 Run 34: releases 2.0 and 1.1 by name
 ------------------------------------

@@ -375,6 +375,18 @@ means the stage was not reached.
      - 
      - 
      - GDS equal to runs 26 and 18 (MD5) at both commits
+   * - 35
+     - both levels of release 2.1, the default, ``a6ec087``, clean clone,
+       plain ``make signoff``
+     - GDS equal to run 33's; SIGNOFF PASS at both levels (30 and 31 checks,
+       record against run 33 included); project checks 11 of 12 (the same
+       listed miss); hand-off checks 3 of 3
+     - as run 33
+     - 0
+     - as run 33
+     - as run 33
+     - 0
+     - as run 33
 
 Records
 -------

@@ -154,8 +154,8 @@ Open (the first three with their figures in `signoff/pending`):
 
 Release 2.1 is commit `282dd6a`, the default from the commit after its run.
 The commits after it change the default, records, documents and report
-scripts only; this README's figures come from run 33 (release 2.1), run 26
-and 28 (release 2.0) and run 18 (release 1.1).
+scripts only; this README's figures come from run 33 (release 2.1, run 35
+the same), runs 26 and 28 (release 2.0) and run 18 (release 1.1).
 `make signoff VARIANT=lowpower SIGNOFF_FLAGS=--record RUN=33` from a clean
 clone of it (run 33) rebuilt both levels from the RTL and gave:
 
@@ -167,6 +167,12 @@ clone of it (run 33) rebuilt both levels from the RTL and gave:
 - The hand-off views and their checks: 3 of 3 (abstract with the 1,206
   reserved tracks, trial integration, Liberty within 9.4 ps of flat timing).
   Its hand-off manifest is `runs/handoff_manifest_lowpower.txt`.
+
+A plain `make signoff` from a clean checkout of `a6ec087`, where release 2.1
+is the default (run 35, 62 minutes), rebuilt both GDS files byte for byte and
+gave SIGNOFF PASS with 30 and 31 checks (record against run 33's figures
+included), the project's checks 11 of 12 with the same listed miss, and the
+hand-off checks 3 of 3.
 
 In the same session releases 2.0 and 1.1 were rebuilt to GDS by name at
 `d4dc31a` and at `282dd6a` (run 34) and gave their checksums at both commits:
