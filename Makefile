@@ -16,10 +16,11 @@ SHELL := bash
 STAMP    := flow/common/stamp
 
 # DESIGN VARIANTS
-# Two outlines of the same RTL and, on the second, two clock and port plans,
-# each built in a folder of its own and picked by name. Release 2.1 is the
-# default (VARIANT=lowpower); release 2.0 is rebuilt with make signoff
-# VARIANT=diecost, release 1.1 with VARIANT=release-1.1.
+# Three outlines of the same RTL and, on the second and third, two clock and
+# port plans, each built in a folder of its own and picked by name. Release
+# 2.1 is the default (VARIANT=lowpower); release 2.2 is built with make
+# signoff VARIANT=compact, release 2.0 with VARIANT=diecost, release 1.1 with
+# VARIANT=release-1.1.
 #   release-1.1  the outline frozen for release 1.1: partition 1634.88 x
 #                861.84 um, memories split (the estimator's west, the history
 #                memories east), die 3289.92 x 2056.32 um
@@ -36,8 +37,21 @@ STAMP    := flow/common/stamp
 #                and a port budget of its own for the reset (RESET_SHARE: ns
 #                from the pin to the registers' recovery check, where the
 #                other inputs keep 2.0); floorplan note, Clock tree plan
+#   compact      release 2.2, release 2.1's plan on an outline taken again
+#                from release 2.1's routed cell areas (floorplan note, Area
+#                recovery): partition 1586.88 x 831.60 um, die 3193.92 x
+#                1995.84 um; the partition's Metal5 straps at twice the
+#                pitch (METAL5_PITCH) and its setup repair after the tree
+#                with 0.3 ns in hand (CTS_SETUP_MARGIN), both from runs/18;
+#                at the top the clock cells with two upper clock pins are
+#                placed for Metal4 access first, mirrored where no shift
+#                clears them (TOP_CLOCK_PIN_FLIP, flow/common/clock_access.tcl)
 # The channel stays 20.16 um and the strip 332.64 um in all. ROUTED_UTILIZATION
 # is the least that the routed floorplan check accepts in the partition.
+# PLACED_UTILIZATION, where given, is the most that the placed floorplan check
+# accepts there in place of 56%: release 2.1's partition cells grew by 2.13%
+# from placement to the routed database (450,396 to 460,010 um2, run 33), so
+# a placement at 57.7% routes at 58.9%, under the routed ceiling of 59%.
 # PARTITION_HOLD_MARGIN is the partition's hold repair margin: with 0.1 the
 # derivative's error memory address ended 8 ps short in flat timing at the
 # fast corner (runs/15). RESERVED_TRACKS is the die height over the 1.68 um
@@ -71,13 +85,30 @@ PIN_REGISTERS      := PIN_REGISTERS=1
 LEAF_BUFFER        := -sink_clustering_buffer sg13g2_buf_2
 TOP_LEAF_BUFFER    := -sink_clustering_buffer sg13g2_buf_4
 RESET_SHARE        := 4.0
+else ifeq ($(VARIANT),compact)
+BUILD              := build/compact
+PARTITION_OUTLINE  := PARTITION_WIDTH=1586.88 PARTITION_HEIGHT=831.60
+TOP_OUTLINE        := TOP_WIDTH=3193.92 TOP_HEIGHT=1995.84
+MACRO_ARRANGEMENT  := MACRO_ARRANGEMENT=columns
+ROUTED_UTILIZATION := 56.0
+PLACED_UTILIZATION := 57.7
+PARTITION_HOLD_MARGIN := 0.14
+RESERVED_TRACKS    := 1188
+METAL5_PITCH       := METAL5_PITCH=33.6
+CTS_SETUP_MARGIN   := CTS_SETUP_MARGIN=0.3
+TOP_CLOCK_PIN_FLIP := CLOCK_PIN_FLIP=1
+PIN_REGISTERS      := PIN_REGISTERS=1
+LEAF_BUFFER        := -sink_clustering_buffer sg13g2_buf_2
+TOP_LEAF_BUFFER    := -sink_clustering_buffer sg13g2_buf_4
+RESET_SHARE        := 4.0
 else
-$(error unknown VARIANT $(VARIANT): release-1.1, diecost or lowpower)
+$(error unknown VARIANT $(VARIANT): release-1.1, diecost, lowpower or compact)
 endif
 # The sign-off configurations take their files from $build, and the
 # derivative's runs and record rows carry its name.
 SIGNOFF_VARS := -D build=$(BUILD) $(if $(filter diecost,$(VARIANT)),-D suffix=-diecost) \
-                $(if $(filter lowpower,$(VARIANT)),-D suffix=-lowpower -D release=-2.1)
+                $(if $(filter lowpower,$(VARIANT)),-D suffix=-lowpower -D release=-2.1) \
+                $(if $(filter compact,$(VARIANT)),-D suffix=-compact -D release=-2.2)
 OPENROAD ?= openroad
 
 # KIT
@@ -119,7 +150,7 @@ COMMON      := flow/common/open.tcl flow/common/rules.tcl $(CELL_LIB) $(RC_SCRIP
 
 # Outline of the north-west copy, memory halo and placement density.
 PART_SETTINGS := $(PARTITION_OUTLINE) MACRO_HALO=20 PLACE_DENSITY=0.62 PLACE_PADDING=2 \
-                 TOP_ROUTING_LAYER=TopMetal1 SCAN_CHAINS="clk 0 8" $(MACRO_ARRANGEMENT) $(PIN_REGISTERS) \
+                 TOP_ROUTING_LAYER=TopMetal1 SCAN_CHAINS="clk 0 8" $(MACRO_ARRANGEMENT) $(PIN_REGISTERS) $(METAL5_PITCH) \
                  $(if $(RESET_SHARE),RESET_SHARE=$(RESET_SHARE))
 
 part_env = DESIGN=gate_partition SDC=$(PART_SDC) LIB_FILES="$(call libs_slow,$(PART_MACROS))" \
@@ -178,7 +209,7 @@ $(P)/place.odb: $(P)/place.hash
 # worse than the global route's estimate. Hold is repaired with a margin too,
 # since the memories' inputs need about 0.9 ns of hold at the slow corner and
 # routing moves it.
-PART_BACK := SETUP_MARGIN=0.2 HOLD_MARGIN=$(PARTITION_HOLD_MARGIN) CTS_ARGS="$(strip $(CTS_ARGS) $(LEAF_BUFFER))" \
+PART_BACK := SETUP_MARGIN=0.2 $(CTS_SETUP_MARGIN) HOLD_MARGIN=$(PARTITION_HOLD_MARGIN) CTS_ARGS="$(strip $(CTS_ARGS) $(LEAF_BUFFER))" \
              ROUTE_ADJUSTMENTS="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15" \
              FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 # A command of the router's own keeps the upper clock nets on Metal4 and
@@ -396,7 +427,7 @@ early-top: $(T)/synth.v $(P)/views/gate_partition.lef
 
 # FLOORPLAN CHECKS
 check-floorplan-partition: $(P)/place.odb
-	IN_DB=$(P)/place.odb $(PART_SETTINGS) $(PNR) scripts/check_floorplan.tcl > $(P)/check_floorplan.log 2>&1 \
+	IN_DB=$(P)/place.odb $(PART_SETTINGS) $(if $(PLACED_UTILIZATION),PLACED_UTILIZATION_MAX=$(PLACED_UTILIZATION)) $(PNR) scripts/check_floorplan.tcl > $(P)/check_floorplan.log 2>&1 \
 	  || { cat $(P)/check_floorplan.log; exit 1; }
 	@grep -E '^(PASS|FAIL|all|[0-9]+ of)' $(P)/check_floorplan.log
 

@@ -21,7 +21,8 @@ set design [$block getName]
 # set.
 # Before routing the tree and repairs are still to come (15 to 20% more cell
 # area), so a placed design must lie at most at the target and at most 15
-# points below it.
+# points below it, unless PLACED_UTILIZATION_MAX gives a ceiling derived from
+# a variant's measured growth.
 set targets {
   gate_partition {
     utilization 56 top_layer TopMetal1 own_chains 8
@@ -180,8 +181,14 @@ check utilization {
       set low [expr {[info exists ::env(ROUTED_UTILIZATION_MIN)] ? $::env(ROUTED_UTILIZATION_MIN) : $goal - 3}]
       set high [expr {$goal + 3}]
     } else {
+      # A variant whose tree and repairs grow its cells by less may set a
+      # higher ceiling (PLACED_UTILIZATION_MAX), never above the routed one.
       set low [expr {$goal - 15}]
-      set high $goal
+      set high [expr {[info exists ::env(PLACED_UTILIZATION_MAX)] ? $::env(PLACED_UTILIZATION_MAX) : $goal}]
+      if {$high > $goal + 3} {
+        report utilization 0 "placed ceiling $high% lies above the routed ceiling of [expr {$goal + 3}]%"
+        set high $goal
+      }
     }
     report utilization [expr {$utilization >= $low && $utilization <= $high}] [format \
       "%.1f%% (%.0f um2 of cells over %.0f um2 free, target %g%%, %s allows %g to %g)" \

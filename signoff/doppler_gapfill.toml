@@ -11,7 +11,9 @@ patience = 3
 # with a suffix (signoff run ... -D build=build/diecost -D suffix=-diecost).
 # The modes come from signoff/doppler_gapfill.release$release.toml: releases
 # 1.1 and 2.0 share the default file, release 2.1 adds its power goal there
-# (-D build=build/lowpower -D suffix=-lowpower -D release=-2.1).
+# (-D build=build/lowpower -D suffix=-lowpower -D release=-2.1), and release
+# 2.2 its corners and its die-area and power goals (-D build=build/compact
+# -D suffix=-compact -D release=-2.2).
 [vars]
 build = "build"
 suffix = ""

@@ -7,7 +7,9 @@ design = "designs/gate_partition.json"
 # with a suffix (signoff run ... -D build=build/diecost -D suffix=-diecost).
 # Modes and port budgets come from signoff/gate_partition.release$release.toml:
 # releases 1.1 and 2.0 share the default file, release 2.1 gives the reset a
-# budget of its own (-D build=build/lowpower -D suffix=-lowpower -D release=-2.1).
+# budget of its own (-D build=build/lowpower -D suffix=-lowpower -D release=-2.1),
+# and release 2.2 keeps that budget and adds its corners and its outline's goal
+# (-D build=build/compact -D suffix=-compact -D release=-2.2).
 [vars]
 build = "build"
 suffix = ""

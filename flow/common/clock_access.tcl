@@ -5,7 +5,10 @@
 # up to 6 um instead, which the clock layer rule does not allow. So each cell
 # on those nets is moved by whole sites until no part of such a pin lies near
 # a strap and no such pin of another net stands within a track of it, and
-# held while the other cells are legalized around it.
+# held while the other cells are legalized around it. Where a variant sets
+# CLOCK_PIN_FLIP, cells with two such pins choose before the others, and a
+# cell that no shift clears is also tried mirrored in its row, which takes a
+# pin at one end of the cell to the other.
 proc clear_clock_pins {nets} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -49,6 +52,8 @@ proc clear_clock_pins {nets} {
     }
   }
 
+  set ::clock_pin_cells $cells
+
   # PLACEMENT
   # Cells are taken by name, so the result does not depend on the order of the
   # database, and each keeps the shift of fewest sites that clears its pins.
@@ -56,15 +61,38 @@ proc clear_clock_pins {nets} {
   set footprints {}
   set loose {}
   set moved 0
+  set flips 0
   set unresolved 0
   set core [$block getCoreArea]
-  foreach name [lsort [dict keys $cells]] {
+  set order [lsort [dict keys $cells]]
+  if {[info exists ::env(CLOCK_PIN_FLIP)] && $::env(CLOCK_PIN_FLIP)} {
+    # Cells with two pins on upper clock nets (clock gates between two trunk
+    # nets) have the fewest places that clear both, so they choose first.
+    # lsort is a merge sort, so names stay in order among equals.
+    set order [lsort -command {apply {{a b} {
+      expr {[llength [dict get $::clock_pin_cells $b]] - [llength [dict get $::clock_pin_cells $a]]}
+    }}} $order]
+  }
+  foreach name $order {
     set inst [$block findInst $name]
     lassign [$inst getLocation] x0 y0
     set width [[$inst getMaster] getWidth]
     set chosen ""
     set cleared 0
-    foreach need_pins {1 0} {
+    set flipped 0
+    set tries {{1 0} {0 0}}
+    if {[info exists ::env(CLOCK_PIN_FLIP)] && $::env(CLOCK_PIN_FLIP)} {
+      set tries {{1 0} {1 1} {0 0}}
+    }
+    foreach try $tries {
+      lassign $try need_pins flip
+      set pins [dict get $cells $name]
+      if {$flip} {
+        set pins [lmap pin $pins {
+          lassign $pin offset py net left right
+          list [expr {$width - $offset}] $py $net [expr {$width - $right}] [expr {$width - $left}]
+        }]
+      }
       for {set step 0} {$step <= 2 * $max_shift && $chosen eq ""} {incr step} {
         set shift [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site_width}]
         set x [expr {$x0 + $shift}]
@@ -79,7 +107,7 @@ proc clear_clock_pins {nets} {
             break
           }
         }
-        foreach pin [dict get $cells $name] {
+        foreach pin $pins {
           if {!$clear || !$need_pins} {
             break
           }
@@ -103,6 +131,8 @@ proc clear_clock_pins {nets} {
         if {$clear} {
           set chosen $x
           set cleared $need_pins
+          set flipped $flip
+          set chosen_pins $pins
         }
       }
     }
@@ -114,11 +144,16 @@ proc clear_clock_pins {nets} {
       lappend loose $name
       continue
     }
-    if {$chosen != $x0} {
+    if {$chosen != $x0 || $flipped} {
       incr moved
       $inst setLocation $chosen $y0
     }
-    foreach pin [dict get $cells $name] {
+    if {$flipped} {
+      incr flips
+      $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+      $inst setLocation $chosen $y0
+    }
+    foreach pin $chosen_pins {
       lassign $pin offset py net left right
       lappend settled [list [expr {$chosen + $offset}] $py $net]
     }
@@ -142,7 +177,7 @@ proc clear_clock_pins {nets} {
     lassign $entry inst status
     $inst setPlacementStatus $status
   }
-  puts "clock pin access: [dict size $cells] cells on [llength $nets] upper clock nets, $moved moved, $unresolved not cleared, [llength $loose] left to the legalizer"
+  puts "clock pin access: [dict size $cells] cells on [llength $nets] upper clock nets, $moved moved, $unresolved not cleared, [llength $loose] left to the legalizer[expr {$flips ? ", $flips mirrored" : ""}]"
 }
 
 # LOW CLOCK WIRES

@@ -17,8 +17,12 @@ source [file join [file dirname [info script]] .. common clock_nets.tcl]
 source [file join [file dirname [info script]] .. common tree_constraints.tcl]
 
 # REPAIR
+# CTS_SETUP_MARGIN, where a variant gives it, replaces SETUP_MARGIN here only:
+# this repair works ahead of the first global route, and a wider margin here
+# adds its cells before the router has placed any wire, where the same margin
+# at the global route stage adds them where the routes already crowd.
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin [expr {[info exists ::env(CTS_SETUP_MARGIN)] ? $::env(CTS_SETUP_MARGIN) : $::env(SETUP_MARGIN)}]
 
 # The memories' address, data and mask inputs need 0.8 to 1.0 ns of hold at the
 # slow corner, and their hold checks move with the input slew. Hold is repaired

@@ -17,8 +17,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal5 straps are 0.9 um wide and centred midway between two reserved tracks
 # (y = 1.68 k um from the die origin), so they and their vias keep clear of
 # every reserved track. A VSS strap follows each VDD strap 8.4 um higher.
+# METAL5_PITCH, a multiple of 1.68 um, sets the distance from one VDD strap to
+# the next (16.8 um unless a variant gives it): a horizontal gcell edge among
+# the straps keeps about three Metal5 tracks fewer than one between them.
 set metal5_width 0.9
-set metal5_pitch 16.8
+set metal5_pitch [expr {[info exists ::env(METAL5_PITCH)] ? $::env(METAL5_PITCH) : 16.8}]
+if {abs($metal5_pitch / 1.68 - round($metal5_pitch / 1.68)) > 1e-6 || $metal5_pitch < 16.8} {
+  error "METAL5_PITCH $metal5_pitch um is not a multiple of 1.68 um of at least 16.8 um"
+}
 set metal5_step  8.4
 set core [$block getCoreArea]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
