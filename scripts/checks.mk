@@ -2,7 +2,7 @@ include tools/sim.mk
 
 .PHONY: checks check-rules-partition check-rules-top check-skew-partition check-skew-top check-flat-timing \
         check-tm2-top check-xprop check-scan-partition check-scan-top check-floorplan-routed-partition \
-        check-floorplan-routed-top check-antenna-strict check-antenna-strict-case
+        check-floorplan-routed-top check-antenna-strict check-antenna-strict-case trace-setup
 
 # Each check reads what the flow and the sign-off runs have left in build/ and
 # builds nothing. Its log is in build/checks, and the lines of its own are
@@ -81,6 +81,12 @@ flat_top_spef      = . $(SIGNOFF_TOP)/parasitics/$(1).spef \
                      $(foreach index,0 1 2 3,u_partition_$(index) $(SIGNOFF_PARTITION)/parasitics/$(1).spef)
 flat_top_modes    := func constraints/doppler_gapfill.func.sdc shift constraints/doppler_gapfill.shift.sdc
 
+# $(1) level, $(2) corner: the settings of a flat session
+flat_env = THREADS=$(CHECK_THREADS) CORNER=$(2) LIB_FILES="$(call libs_$(2),$(flat_$(1)_macros))" \
+           $(if $(RESET_SHARE),RESET_SHARE=$(RESET_SHARE)) \
+           DESIGN=$(flat_$(1)_design) NETLISTS="$(flat_$(1)_netlists)" \
+           SPEF_FILES="$(call flat_$(1)_spef,$(corner_$(2)))" MODES="$(flat_$(1)_modes)"
+
 # $(1) script, $(2) level, $(3) corner, $(4) log
 flat_run = THREADS=$(CHECK_THREADS) CORNER=$(3) LIB_FILES="$(call libs_$(3),$(flat_$(2)_macros))" \
            $(if $(RESET_SHARE),RESET_SHARE=$(RESET_SHARE)) \
@@ -102,6 +108,24 @@ check-skew-top:
 	$(call flat_run,check_skew.tcl,top,slow,$(CHECKS_DIR)/skew_top_slow.log) \
 	$(call flat_run,check_skew.tcl,top,fast,$(CHECKS_DIR)/skew_top_fast.log) \
 	exit $$status
+
+# TRACE OF ONE ENDPOINT
+# A reading for the run record, not a check: the worst setup path into
+# TRACE_ENDPOINT, a pin within the partition, with both clock networks
+# expanded, read on the partition alone and on the block flat (in the first
+# copy) at the slow corner in func mode (runs/18, the flat setup trace).
+TRACE_ENDPOINT ?= u_estimator/g_lane[0].u_lane/y_reg[13]$$_DFF_P_/D
+trace-setup:
+	@mkdir -p $(CHECKS_DIR)
+	@for level in partition top; do \
+	  case $$level in \
+	    partition) $(call flat_env,partition,slow) ENDPOINT='$(TRACE_ENDPOINT)' \
+	      $(PNR) scripts/trace_endpoint.tcl > $(CHECKS_DIR)/trace_$$level.log 2>&1 ;; \
+	    top) $(call flat_env,top,slow) ENDPOINT='u_partition_0/$(TRACE_ENDPOINT)' \
+	      $(PNR) scripts/trace_endpoint.tcl > $(CHECKS_DIR)/trace_$$level.log 2>&1 ;; \
+	  esac || { tail -n 5 $(CHECKS_DIR)/trace_$$level.log; exit 1; }; \
+	  echo "$$(grep -m1 '^design' $(CHECKS_DIR)/trace_$$level.log): $$(grep -m1 'slack (' $(CHECKS_DIR)/trace_$$level.log | tr -s ' ')"; \
+	done
 
 check-flat-timing:
 	@mkdir -p $(CHECKS_DIR)
