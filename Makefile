@@ -45,7 +45,10 @@ STAMP    := flow/common/stamp
 #                with 0.3 ns in hand (CTS_SETUP_MARGIN), both from runs/18;
 #                at the top the clock cells with two upper clock pins are
 #                placed for Metal4 access first, mirrored where no shift
-#                clears them (TOP_CLOCK_PIN_FLIP, flow/common/clock_access.tcl)
+#                clears them (TOP_CLOCK_PIN_FLIP, flow/common/clock_access.tcl),
+#                and the top repairs hold with 0.15 ns in hand
+#                (TOP_HOLD_MARGIN, 0.1 in the others): with 0.1 an FFT
+#                buffer's data input ended 25 ps short at fast in sign-off
 # The channel stays 20.16 um and the strip 332.64 um in all. ROUTED_UTILIZATION
 # is the least that the routed floorplan check accepts in the partition.
 # PLACED_UTILIZATION, where given, is the most that the placed floorplan check
@@ -97,6 +100,7 @@ RESERVED_TRACKS    := 1188
 METAL5_PITCH       := METAL5_PITCH=33.6
 CTS_SETUP_MARGIN   := CTS_SETUP_MARGIN=0.3
 TOP_CLOCK_PIN_FLIP := CLOCK_PIN_FLIP=1
+TOP_HOLD_MARGIN    := 0.15
 PIN_REGISTERS      := PIN_REGISTERS=1
 LEAF_BUFFER        := -sink_clustering_buffer sg13g2_buf_2
 TOP_LEAF_BUFFER    := -sink_clustering_buffer sg13g2_buf_4

@@ -20,7 +20,7 @@ $(T)/floorplan.odb $(T)/pdn.odb $(T)/place.odb: private THREADS := $(TOP_THREADS
 # Where the variant names a leaf buffer for the top's tree (TOP_LEAF_BUFFER),
 # the tree builder takes it; where it sets TOP_CLOCK_PIN_FLIP, the clock pin
 # placement lets gates choose first and tries mirrored cells.
-TOP_BACK := CTS_MAX_SKEW=0.15 PARTITION_CLOCK_BUFFER=sg13g2_buf_2 SETUP_MARGIN=0.05 HOLD_MARGIN=0.1 \
+TOP_BACK := CTS_MAX_SKEW=0.15 PARTITION_CLOCK_BUFFER=sg13g2_buf_2 SETUP_MARGIN=0.05 HOLD_MARGIN=$(or $(TOP_HOLD_MARGIN),0.1) \
             $(if $(TOP_LEAF_BUFFER),TOP_CTS_ARGS="$(TOP_LEAF_BUFFER)") $(TOP_CLOCK_PIN_FLIP) \
             ROUTE_ADJUSTMENTS="Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1" \
             FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
