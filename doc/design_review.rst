@@ -262,3 +262,57 @@ flow. Its four findings, each with the run that covers it:
        set to 0.05 ns). The SDC sets no clock slew limit.
      - clock slew at the memory and register clock pins at each corner, hold
        repair cells and area, before and after (runs 28, 32 and 33)
+
+Review of the area recovery
+---------------------------
+
+After release 2.1 the plan gained an area recovery on a smaller die, built as
+release 2.2 (floorplan, Area recovery). One review pass read the
+requirements, the plan, the released project's floorplan note, run records,
+floorplan check and floorplan scripts, and the kit's memory LEF files, and
+ran no flow. Its three findings, each with the run that covers it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 28 24
+
+   * - finding
+     - failing case
+     - fix
+     - covered by
+   * - Candidate A fails the placed floorplan check that CI runs
+     - The placed check allowed a placed partition at most 56%, assuming 15
+       to 20% growth to route. Release 2.1's tree and hold repair add only
+       about 2%, so candidate A places at about 57.5% and would fail the
+       check that CI runs on the default design.
+     - Release 2.2's placed ceiling, 57.7%, is derived from run 33's
+       measured growth from placement to the routed database (2.13% in the
+       partition), written with its reason beside the routed floor in the
+       Makefile (``PLACED_UTILIZATION``); the check fails a ceiling above
+       the routed one of 59%.
+     - run 33's placed and routed cell areas at both levels (run 36); the
+       placed check on candidate A, passing at 57.2% against 57.7% and seen
+       failing with the ceiling at 57.0% and at 60% (run 37), and in CI on
+       release 2.2
+   * - Candidate B passes the top's routed check by 0.3 points
+     - B's strip is 53.3% against the floor of 53%, with 2,900 um2 of room,
+       and the top's routed cells moved by 1% between releases 1.1 and 2.0;
+       its extra strip rows hold no cells.
+     - A is tried first, and B only if a floorplan redesign of A cannot
+       route or routes above 59%; each candidate's margins are stated.
+     - candidate A at global route with the released flow and two changes
+       at the cause (run 37), its routed floorplan check at both levels
+       (runs 38 and 41: partition 58.9%, strip 57.2%); B was not needed
+   * - The setup target may already be missed once flat timing is traced
+     - The partition's sign-off read +0.400 ns at ``g_lane[0].u_lane/y_reg[13]``
+       and flat timing +0.172 ns. If the partition's reading is the
+       optimistic one, release 2.1 is 0.028 ns under its +0.2 ns target.
+     - The trace comes first; a correction sets release 2.2's baseline and
+       release 2.1's setup is listed beside its utilization miss. The trace
+       found that sign-off times the cells with an earlier revision of the
+       kit's Liberty than the flow and the flat checks; release 2.2's
+       sign-off files give the slow and fast corners the kit's own, and
+       release 2.1's +0.172 ns is listed (``signoff/pending``).
+     - the term-by-term trace on run 33's databases (run 36, runs/18), and
+       release 2.2's setup at the partition and flat on the same endpoint,
+       +0.321 ns in both, +0.322 ns in sign-off (run 41)

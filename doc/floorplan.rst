@@ -292,6 +292,87 @@ insertion delay and worst recovery slack: 0.757 to 2.618 ns from the pin and
 against the +0.2 ns planned (release 2.0: +0.280 ns on the shared 2.0 ns
 budget).
 
+Area recovery (release 2.2)
+---------------------------
+
+Release 2.1 routes the partition at 55.4% on release 2.0's outline, which was
+derived for a tree with 10,000 um2 more buffers (architecture plan, Area
+recovery after release 2.1). Release 2.2 keeps release 2.1's RTL, tree plan,
+input registers, reset budget, memory columns, 20.16 um channels and
+332.64 um strip, and takes the outline again from run 33's routed cell areas
+with the arithmetic of the derivative outline above. Heights stay on the
+15.12 um grid, so the only step that reaches 56% on a smaller die is a
+partition one step lower, candidate A:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - step
+     - arithmetic
+     - result
+   * - partition cells, routed
+     - run 33
+     - 460,010 um2
+   * - partition memories, halos and edge rows
+     - 1,363,964 - 830,222 in run 33
+     - 533,742 um2
+   * - partition, 55 x 15.12 high
+     - (1.6 x (2 x 831.60 + 332.64) - 20.16) / 2 = 1586.59, up to the site
+       grid
+     - 1586.88 x 831.60 um, 1.320 mm2
+   * - die
+     - 2 x 1586.88 + 20.16 wide, 2 x 831.60 + 332.64 high
+     - 3193.92 x 1995.84 um, 6.375 mm2, ratio 1.60029, 3.0% under release
+       2.1's 6.568 mm2
+   * - partition utilization by this arithmetic
+     - 460,010 / (1,319,649 - 533,742)
+     - 58.5%
+   * - strip utilization by this arithmetic
+     - 506,858 / (3193.92 x 332.64 - 167,869 of buffers, halos and
+       keep-outs in run 33)
+     - 56.7%
+   * - reserved Metal5 tracks
+     - 1995.84 / 1.68 at the top, 831.60 / 1.68 in each copy
+     - 1,188 and 495
+
+Candidate B, the fallback (strip 347.76 um, partition 1598.88 x 831.60 um,
+die 3217.92 x 2010.96 um), gives 57.8% and 53.3% by the same arithmetic; it
+was not needed.
+
+The partition's memory rows keep their order and their west anchor, so the
+24 um of width come out of the north row's pocket at the east edge (76.5 um
+left of 100.5) and the interface gap, which still starts at x = 1240.32 um
+and now ends 10 um short of the east edge at 1576.88 um (336.56 um for 152
+pins). The band between the history memories loses its 15.12 um of height
+(416.48 to 401.36 um). The top lays out its pins, FFT buffers, TopMetal2
+straps and ports from the same rules as before, and the reserved-track phase
+maps onto itself in the mirrored copies, since every height and offset stays
+on the 15.12 um grid.
+
+The placed floorplan check holds a placed partition at 56% at most, since it
+assumes that the tree and the repairs add 15 to 20% to the cells. In release
+2.1 they added 2.13% (450,396 um2 placed, 460,010 um2 routed, run 33), and
+the top's 4.16% (486,617 to 506,858 um2). Release 2.2's placed ceiling is
+therefore 59% / 1.0213 = 57.7% (``PLACED_UTILIZATION``), which never lies
+above the routed ceiling of 59%; the placed check fails a ceiling set above
+it, and failed at 57.0% on candidate A's 57.2% placement.
+
+Candidate A with the released flow ended its global route 4 tracks over after
+repair, on four horizontal edges among the estimator's sums and reflection
+coefficients (x = 828 to 1,152 um, y = 446 to 490 um), where an edge among
+the Metal5 straps keeps 14 to 16 tracks against 18 between them. Release 2.2
+therefore sets the partition's Metal5 straps at twice the pitch (33.6 um from
+one VDD strap to the next, ``METAL5_PITCH``), which left 1 track, and repairs
+setup after the tree with 0.3 ns in hand (``CTS_SETUP_MARGIN``), ahead of any
+wire, which took the routed setup from +0.173 to +0.254 ns in the flow and
+left 2 tracks (runs/18, run 37).
+
+The routed floorplan check of run 41 gives the real figures: the partition
+at 58.9% (463,383 um2 of cells over 786,204 um2), 0.4 points above the
+arithmetic and 0.1 under the ceiling, and the strip at 57.2% (512,252 over
+894,919 um2), since the top's cells grew by 1.1% against release 2.1's.
+
 Partition
 ---------
 

@@ -1,8 +1,9 @@
 Integration notes
 =================
 
-``doppler_gapfill`` is placed in the scanner as one hard macro of 3241.92 x
-2026.08 um in releases 2.1 and 2.0 (3289.92 x 2056.32 um in release 1.1). It holds four copies of the hardened partition ``gate_partition``
+``doppler_gapfill`` is placed in the scanner as one hard macro of 3193.92 x
+1995.84 um in release 2.2, 3241.92 x 2026.08 um in releases 2.1 and 2.0
+(3289.92 x 2056.32 um in release 1.1). It holds four copies of the hardened partition ``gate_partition``
 in a 2x2 grid, a strip of top-level logic 332.64 um high across the full width
 between the north and south rows, and 18 SRAMs. The beamformer stream and the
 clocks enter on the west edge, and the spectrum leaves on the east edge. The
@@ -29,6 +30,16 @@ block's clock insertion delay (Port budgets) and its power. Its figures come
 from run 33, ``make signoff VARIANT=lowpower SIGNOFF_FLAGS=--record`` in a
 clean clone of ``282dd6a``, and stand first in Results.
 
+Release 2.2 is release 2.1's block on a smaller outline: the partition is
+1586.88 x 831.60 um, the die 3193.92 x 1995.84 um (6.375 mm2 against 6.568),
+with the same strip of 332.64 um, channel of 20.16 um, memory columns, ports,
+clocks, modes and rules (floorplan note, Area recovery). What the scanner
+sees change is the outline, the pins' heights within the strip, the number of
+reserved tracks (1,188), the block's clock insertion delay and its power. Its
+figures come from run 39, ``make signoff VARIANT=compact
+SIGNOFF_FLAGS=--record`` in a clean clone, and are given below beside
+release 2.1's where they differ.
+
 Placement inside the block
 --------------------------
 
@@ -38,15 +49,16 @@ Placement inside the block
 
    * - instance
      - orientation
-     - lower left corner (um), release 2.0 (release 1.1)
+     - lower left corner (um), releases 2.1 and 2.0 (release 1.1); release
+       2.2
      - place
    * - ``u_partition_0``
      - R0
-     - 0, 1179.36 (0, 1194.48)
+     - 0, 1179.36 (0, 1194.48); 0, 1164.24
      - north-west
    * - ``u_partition_1``
      - MY
-     - 1631.04, 1179.36 (1655.04, 1194.48)
+     - 1631.04, 1179.36 (1655.04, 1194.48); 1607.04, 1164.24
      - north-east
    * - ``u_partition_2``
      - MX
@@ -54,11 +66,11 @@ Placement inside the block
      - south-west
    * - ``u_partition_3``
      - R180
-     - 1631.04, 0 (1655.04, 0)
+     - 1631.04, 0 (1655.04, 0); 1607.04, 0
      - south-east
 
 The strip runs from y = 846.72 to 1179.36 um (861.84 to 1194.48 um in release
-1.1), and the channel between west and east partitions is 20.16 um wide. Every partition has its pins on the edge
+1.1, 831.60 to 1164.24 um in release 2.2), and the channel between west and east partitions is 20.16 um wide. Every partition has its pins on the edge
 that faces the strip, near the vertical centre line of the die.
 
 Pins
@@ -121,10 +133,15 @@ Metal5 from the port on. The exact shapes are in the abstract.
 The pin heights above are release 1.1's; release 2.0's are in its abstract,
 on the same edges and layers within the strip's stretch of y = 846.72 to
 1179.36 um (``clk_core`` at 1023.12 um, ``clk_bf`` at 1058.40 um, the scan
-ports from 856.80 to 1169.28 um). The ports and their meaning are in the
+ports from 856.80 to 1169.28 um). Release 2.2's lie within y = 831.60 to
+1164.24 um: ``clk_core`` at 986.16 um and ``clk_bf`` at 994.14 um on Metal5,
+``rst_core_n`` and ``rst_bf_n`` at 930.72 and 942.48 um, the stream from
+934.08 to 1031.52 um, the output from 949.20 to 1006.32 um and the scan ports
+from 841.68 to 1154.16 um (read from run 39's routed top). The ports and their meaning are in the
 interface note. The partition has all 152 signal pins on its south edge (as
 drawn for the north-west place), on Metal4, 0.20 x 0.72 um, between x =
-1241.76 and 1508.16 um in release 2.0 (1240.32 and 1624.80 um in release 1.1).
+1241.76 and 1508.16 um in releases 2.2, 2.1 and 2.0 (1240.32 and 1624.80 um
+in release 1.1).
 Its supply pins are TopMetal1 straps over its full height.
 
 Clocks and constraints
@@ -267,7 +284,8 @@ The block's mean insertion delay of ``clk_core`` at its own registers is
 2.172 ns at the slow corner in release 2.1 (sign-off figure
 ``clock_latency_ns``, run 33), against 1.898 ns in release 2.0 (run 26): the
 top's registers are clocked about 0.25 ns later to meet the partitions' new
-tree. The scanner's budgets above count from that mean, so they do not move.
+tree. In release 2.2 it is 2.058 ns (run 41, on the kit's Liberty). The
+scanner's budgets above count from that mean, so they do not move.
 
 Inside the block, the partition ports are registered on the partition side,
 and the side that captures a path between the levels gets 2.0 ns from the
@@ -278,8 +296,8 @@ recovery check of its registers, the top the rest of the period. The top
 delivers the reset from its synchronizer in the strip; flat timing of release
 2.0 had 4.18 ns to spare on those paths. The partition's clock latency, mean
 over its registers at the slow corner, is 1.302 ns in release 2.1 against
-1.127 ns in release 2.0; its timing views carry it, and the top's tree is
-balanced to it.
+1.127 ns in release 2.0, and 1.232 ns in release 2.2 (run 41, on the kit's
+Liberty); its timing views carry it, and the top's tree is balanced to it.
 
 Scan
 ----
@@ -335,9 +353,11 @@ The block has one supply domain, VDD and VSS at 1.2 V nominal (1.08 V at the
 slow corner). Its supply pins are horizontal TopMetal2 straps over the full
 die width:
 
-* 4 um wide, 67 for each net in release 2.0 (68 in release 1.1)
+* 4 um wide, 67 for each net in releases 2.1 and 2.0 (68 in release 1.1, 66
+  in release 2.2)
 * VDD centred at y = 7.56 + 30.24 k um and VSS 15.12 um above each VDD strap
-  (k = 0 to 66 in release 2.0, 0 to 67 in release 1.1), so neighbouring
+  (k = 0 to 66 in releases 2.1 and 2.0, 0 to 67 in release 1.1, 0 to 65 in
+  release 2.2), so neighbouring
   straps are 11.12 um apart
 * each strap a pin over its full length, which the scanner can join at
   either edge
@@ -350,10 +370,10 @@ stay under that width, so the rule does not arise between them.
 Below TopMetal2 the strip has Metal1 rails, Metal4 and Metal5 straps and
 TopMetal1 straps of its own. The Metal1 rails and Metal5 straps of the strip
 end on the west and east edges between y = 850 and 1176 um (865 and 1191 um
-in release 1.1), where the routed DEF shows them as VDD and VSS pins too. They
+in release 1.1, 833 and 1161 um in release 2.2), where the routed DEF shows them as VDD and VSS pins too. They
 need no connection. The partitions take their supply on TopMetal1 straps
-(4 um, pitch 60.48 um; 27 for VDD and 26 for VSS in release 2.0, 27 for each
-in release 1.1), which the top's TopMetal2 straps cross and join.
+(4 um, pitch 60.48 um; 27 for VDD and 26 for VSS in releases 2.1 and 2.0,
+27 for each in release 1.1, 26 for each in release 2.2), which the top's TopMetal2 straps cross and join.
 
 The static IR drop limit is 3% per rail, shared as 2% inside a partition and
 1% at the top, since the drops of the levels add. Each level was analysed at
@@ -383,16 +403,17 @@ included.
    * - reserved tracks
      - n = 4k + 2, the third of every four, at y = 0.84 + 1.68 k um
    * - count and extent
-     - release 2.0: 1,206 tracks (k = 0 to 1205), each over the full width
-       from x = 0 to 3241.92 um; release 1.1: 1,224 tracks (k = 0 to 1223)
-       to x = 3289.92 um
+     - releases 2.1 and 2.0: 1,206 tracks (k = 0 to 1205), each over the
+       full width from x = 0 to 3241.92 um; release 1.1: 1,224 tracks (k = 0
+       to 1223) to x = 3289.92 um; release 2.2: 1,188 tracks (k = 0 to 1187)
+       to x = 3193.92 um
    * - in the block
      - an obstruction one wire wide on every reserved track, at both levels
        (``flow/common/rules.tcl``, on the grid of ``flow/common/tracks.tcl``)
 
 The partitions sit on a 15.12 um grid in y (nine reserved pitches), and every
 partition is a multiple of 15.12 um high. A partition's own 504 reserved
-tracks (513 in release 1.1), counted from its own origin, therefore land on the top's in all four
+tracks (513 in release 1.1, 495 in release 2.2), counted from its own origin, therefore land on the top's in all four
 copies, mirrored or not. The block's Metal5 supply straps lie midway between
 two reserved tracks, and no via of the block reaches Metal5 on a reserved
 track. A scanner net on a reserved track can cross the whole block from west
@@ -442,8 +463,9 @@ Results
 -------
 
 These are the figures that the closure runs change, apart from the size and
-utilization under Size by unit. Each row names the run that made it: run 33
-for release 2.1 first, then run 26 for release 2.0 (2.0:), and release 1.1's
+utilization under Size by unit. Each row names the run that made it: run 41
+for release 2.2 first (2.2:, on the kit's Liberty at slow and fast), run 33
+for release 2.1, then run 26 for release 2.0 (2.0:), and release 1.1's
 figure of run 18 (1.1:).
 
 .. list-table::
@@ -457,34 +479,34 @@ figure of run 18 (1.1:).
      - run
    * - setup slack, slow corner, 5% OCV
      - 0 or more
-     - +0.351 ns (sign-off); 2.0: +0.075 ns; 1.1: +0.410 ns
-     - +0.484 ns (sign-off), +0.172 ns flat; 2.0: +0.957 ns, +0.293 ns flat; 1.1: +0.819 ns, +0.310 ns flat
-     - 33, 26, 18
+     - 2.2: +0.322 ns; +0.351 ns (sign-off), +0.172 ns on the kit's Liberty (run 36); 2.0: +0.075 ns; 1.1: +0.410 ns
+     - 2.2: +0.119 ns, +0.118 ns flat; +0.484 ns (sign-off), +0.172 ns flat; 2.0: +0.957 ns, +0.293 ns flat; 1.1: +0.819 ns, +0.310 ns flat
+     - 41, 33, 26, 18
    * - hold slack, slow and fast corners
      - 0 or more
-     - +0.066 ns (sign-off); 2.0: +0.090 ns; 1.1: +0.059 ns
-     - +0.049 ns (sign-off), +0.038 ns flat at fast; 2.0: +0.076 ns, +0.033 ns flat; 1.1: +0.041 ns, +0.028 ns flat
-     - 33, 26, 18
+     - 2.2: +0.037 ns; +0.066 ns (sign-off); 2.0: +0.090 ns; 1.1: +0.059 ns
+     - 2.2: +0.052 ns, +0.037 ns flat; +0.049 ns (sign-off), +0.038 ns flat at fast; 2.0: +0.076 ns, +0.033 ns flat; 1.1: +0.041 ns, +0.028 ns flat
+     - 41, 33, 26, 18
    * - skew of ``clk_core`` over all sinks, flat
      - 0.6 ns
      - 
-     - 0.231 ns slow, 0.111 ns fast (``clk_bf`` 0.071 ns slow); 2.0: 0.190 ns slow, 0.141 ns fast (``clk_bf`` 0.077 ns slow); 1.1: 0.284 ns, 0.127 ns (0.062 ns)
+     - 2.2: 0.193 ns slow, 0.096 ns fast (``clk_bf`` 0.073 ns slow); 0.231 ns slow, 0.111 ns fast (``clk_bf`` 0.071 ns slow); 2.0: 0.190 ns slow, 0.141 ns fast (``clk_bf`` 0.077 ns slow); 1.1: 0.284 ns, 0.127 ns (0.062 ns)
      - 33, 26, 18
    * - static IR drop, VDD
      - 2% partition, 1% top
-     - 0.056%; 2.0: 0.067%; 1.1: 0.062%
-     - 0.062%; 2.0: 0.058%; 1.1: 0.070%
-     - 33, 26, 18
+     - 2.2: 0.071%; 0.056%; 2.0: 0.067%; 1.1: 0.062%
+     - 2.2: 0.048%; 0.062%; 2.0: 0.058%; 1.1: 0.070%
+     - 41, 33, 26, 18
    * - static IR drop, VSS
      - 2% partition, 1% top
-     - 0.052%; 2.0: 0.071%; 1.1: 0.060%
-     - 0.055%; 2.0: 0.060%; 1.1: 0.060%
-     - 33, 26, 18
+     - 2.2: 0.067%; 0.052%; 2.0: 0.071%; 1.1: 0.060%
+     - 2.2: 0.051%; 0.055%; 2.0: 0.060%; 1.1: 0.060%
+     - 41, 33, 26, 18
    * - power on the workload, typical corner
      - 
-     - 21.7 mW; 2.0: 26.9 mW; 1.1: 23.9 mW
-     - 110.7 mW for the whole block (goal 118 mW); 2.0: 131.5 mW; 1.1: 119.7 mW
-     - 33, 26, 18
+     - 2.2: 21.7 mW; 21.7 mW; 2.0: 26.9 mW; 1.1: 23.9 mW
+     - 2.2: 110.5 mW for the whole block (goal 112 mW); 110.7 mW (goal 118 mW); 2.0: 131.5 mW; 1.1: 119.7 mW
+     - 41, 33, 26, 18
    * - clock wire pieces below Metal4
      - none
      - 0 (both releases)
@@ -492,9 +514,9 @@ figure of run 18 (1.1:).
      - 26, 18
    * - global route overflow, adjusted capacity
      - none
-     - 2 tracks; 3 tracks in 2.0 and 1.1
+     - 2 tracks in 2.2 and 2.1; 3 tracks in 2.0 and 1.1
      - 0
-     - 33, 26, 18
+     - 41, 33, 26, 18
    * - antenna markers, diodes counted only on a gate's own net
      - none
      - 
@@ -768,14 +790,18 @@ shapes on those layers keep the kit's spacing to them.
 Open items
 ----------
 
-The first three items stand in ``signoff/pending`` with their figures.
+The first four items stand in ``signoff/pending`` with their figures.
 
+* Release 2.1's partition setup is +0.172 ns at slow on the kit's Liberty,
+  alone and flat (run 36), under its +0.2 ns target; its own sign-off read
+  +0.351 ns on an earlier revision of the cell library. Release 2.2 reads
+  +0.322 ns on the kit's.
 * Release 2.1's partition routes at 55.4% against the specification's 56%:
   the clock tree chosen by power takes 5,260 um2 of buffers against release
   2.0's 15,484 um2, and the outline is release 2.0's. Its routed floorplan
   check fails on that figure.
 * Global route overflow against the adjusted capacity in the partition: 2
-  tracks on 2 gcell edges in release 2.1, 3 tracks on 3 edges in releases
+  tracks on 2 gcell edges in releases 2.2 and 2.1, 3 tracks on 3 edges in releases
   2.0 and 1.1, each one track over with real tracks free, where the router
   stops. The top has none. The detailed router finishes with 0 violations at
   both levels.

@@ -9,11 +9,106 @@ display line sends the log power of a windowed 64-point FFT of every gate.
 The block is built on IHP SG13G2 at 117.5 MHz as one top level with four
 copies of the hardened partition ``gate_partition`` and 18 SRAMs.
 
+Release 2.2
+-----------
+
+Release 2.2 is commit ``6a5f8a3``, built by name with ``VARIANT=compact``
+and the default once run 41 had passed. The commits after it change the
+default, records and documents only. Its ``make signoff VARIANT=compact
+SIGNOFF_FLAGS=--record`` from a clean clone of ``6a5f8a3`` is run 41 of the
+run table, and the figures below come from that run. It is release 2.1's RTL
+(``1861a41``), tree plan, input registers and reset budget on a smaller
+outline (architecture plan, Area recovery after release 2.1; runs 36 to 41):
+
+* The outline is taken again from release 2.1's routed cell areas: partition
+  1586.88 x 831.60 um (one 15.12 um step lower, 24 um narrower), die
+  3193.92 x 1995.84 um, 6.375 mm2 against 6.568 mm2 (3.0% less), with the
+  same strip, channels and memory columns (floorplan note, Area recovery).
+  The partition routes at 58.9% and the strip at 57.2%.
+* The partition's Metal5 supply straps stand at twice the pitch (33.6 um),
+  which took the global route from 4 tracks over to 1, and its setup is
+  repaired with 0.3 ns in hand after the tree; 2 tracks remain, each one
+  over.
+* The top's clock gates choose their places for Metal4 access before the
+  buffers around them, mirrored where needed, and the top repairs hold with
+  0.15 ns in hand.
+* The trace of release 2.1's flat setup found that sign-off timed the cells
+  with an earlier revision of the kit's Liberty than the flow and the flat
+  checks, 0.228 ns apart on a MAC lane path (runs/18). Release 2.2's
+  sign-off names the kit's Liberty at the slow and fast corners; at the
+  typical corner, where power is read, it keeps sign-off's, the basis of
+  release 2.1's 110.7 mW.
+* Release 2.2's sign-off holds the die below release 2.1's 6,568,389 um2 and
+  the block's power at 112 mW (goals ``die_area_um2`` and ``power_mw``); the
+  placed floorplan check holds the partition at 57.7%, derived from release
+  2.1's growth from placement to route.
+
+The block draws 110.5 mW on the workload at the typical corner, against
+110.7 mW in release 2.1, on a die 3.0% smaller. Both levels have SIGNOFF PASS
+(29 and 30 checks), the project's checks pass 12 of 12 and the hand-off
+checks 3 of 3; every flow change leaves releases 2.1, 2.0 and 1.1 byte for
+byte (run 40). Release 2.1's setup on the kit's Liberty, +0.172 ns, is now
+listed against its +0.2 ns target (``signoff/pending``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 26 26
+
+   * - target
+     - limit
+     - release 2.2 (run 41)
+     - release 2.1 (runs 33 and 36)
+   * - die area
+     - below 6,568,389 um2 for release 2.2
+     - 6,374,553 um2 (3193.92 x 1995.84 um)
+     - 6,568,389 um2 (3241.92 x 2026.08 um)
+   * - power on the workload, typical corner
+     - 112 mW for release 2.2
+     - 110.5 mW; 21.7 mW a partition, 23.9 mW the top's own
+     - 110.7 mW; 21.7 mW, 23.9 mW
+   * - refill of one gate, spectrum of one gate
+     - 900, 256 cycles
+     - 778, 211
+     - 778, 211
+   * - setup, slow corner, 5% OCV, 0.26 ns uncertainty
+     - 0; partition +0.2 ns
+     - partition +0.322 ns, top +0.119 ns, flat +0.118 ns (kit's Liberty)
+     - partition +0.351 ns (sign-off's library), +0.172 ns (kit's), top
+       +0.484 ns, flat +0.172 ns
+   * - partition reset recovery, slow
+     - +0.2 ns
+     - +0.772 ns
+     - +0.639 ns
+   * - hold, slow and fast corners, 0.05 ns uncertainty
+     - 0
+     - partition +0.037 ns, top +0.052 ns, flat +0.037 ns (fast)
+     - +0.066, +0.049, +0.038 ns
+   * - skew within a domain, all sinks, flat
+     - 0.6 ns
+     - ``clk_core`` 0.193 ns, ``clk_bf`` 0.073 ns (slow)
+     - 0.231 ns, 0.071 ns
+   * - memory clock slew, slow
+     - 0.19 ns
+     - 0.064 ns partition and top
+     - 0.063 ns, 0.064 ns
+   * - partition utilization, routed
+     - 56 to 59%; strip 53 to 59%
+     - 58.9% (strip 57.2%)
+     - 55.4%, a listed miss (strip 55.7%)
+   * - static IR drop, partition + top
+     - 2% + 1%
+     - VDD 0.071% + 0.048%, VSS 0.067% + 0.051%
+     - VDD 0.056% + 0.062%, VSS 0.052% + 0.055%
+   * - global route overflow after repair
+     - at most 3 tracks
+     - partition 2 tracks, top 0
+     - 2, 0
+
 Release 2.1
 -----------
 
 Release 2.1 is commit ``282dd6a``, built by name with ``VARIANT=lowpower``
-and the default once run 33 had passed. The commits after it change the
+and the default once run 33 had passed, until release 2.2 passed. The commits after it change the
 default, records, documents and report scripts only. Its ``make signoff
 VARIANT=lowpower SIGNOFF_FLAGS=--record`` from a clean clone of ``282dd6a``
 is run 33 of the run table, and the figures below come from that run. It is release 2.0's RTL

@@ -387,6 +387,75 @@ means the stage was not reached.
      - as run 33
      - 0
      - as run 33
+   * - 36
+     - release 2.1's databases of run 33, read again: the flat setup trace,
+       sign-off with the kit's Liberty at slow and fast, placed and routed
+       cell areas
+     - no new layout
+     - partition +0.172 on the kit's Liberty, alone and flat at
+       ``g_lane[0].u_lane/y_reg[13]`` (+0.400 in sign-off's); +0.173
+       (sign-off, kit's Liberty)
+     - 0
+     - partition +0.045 (sign-off, kit's Liberty, fast)
+     - 
+     - 
+     - cells 450,396 placed and 460,010 um2 routed (partition), 486,617 and
+       506,858 um2 (top); placed ceiling 57.7% derived
+   * - 37
+     - release 2.2's candidate A, partition at 1586.88 x 831.60 um, three
+       attempts (working trees of ``24f51b6``)
+     - global route for all; detailed route for two
+     - A1 +0.211 (global route); A2 +0.173, A3 +0.254 routed (flow)
+     - 0
+     - A2 +0.092, A3 +0.069 (flow, fast)
+     - A1 4, A2 1, A3 2 tracks after repair; A2 with 0.3 ns at both
+       repairs 5
+     - 0 router violations
+     - placed 57.2% (449,933 over 786,204 um2); A3 kept
+   * - 38
+     - both levels of release 2.2, working tree of ``24f51b6``
+     - GDS; ``make signoff`` without ``--record``: every sign-off check but
+       the record passed; one top clock wire on Metal3 (routed rules), then
+       fixed in the top's clock pin placement
+     - partition +0.322, top +0.139 (sign-off)
+     - 0
+     - partition +0.037, top +0.003 (sign-off, fast)
+     - partition 2 tracks, top 0
+     - 0
+     - block 110.49 mW; partition 58.9% routed
+   * - 39
+     - both levels of release 2.2, ``3573709``, clean clone, ``--record``,
+       stopped
+     - GDS; SIGNOFF PASS for the partition (29 checks); the top's slack
+       check failed on one hold endpoint at fast; stopped
+     - partition +0.322 (sign-off)
+     - 0
+     - partition +0.037; top -0.025 at FFT buffer 1 (sign-off, fast)
+     - partition 2 tracks, top 0
+     - 0
+     - partition GDS equal to run 38's
+   * - 40
+     - releases 2.1, 2.0 and 1.1 by name at ``3573709``, up to date at
+       ``6a5f8a3``
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - GDS equal to runs 33, 26 and 18 (MD5)
+   * - 41
+     - both levels of release 2.2, ``6a5f8a3``, clean clone, ``--record``
+     - GDS; SIGNOFF PASS at both levels (29 and 30 checks, die-area and
+       112 mW goals included); project checks 12 of 12; hand-off
+       checks 3 of 3
+     - partition +0.322, top +0.119 (sign-off, kit's Liberty); flat +0.118
+     - 0
+     - partition +0.037, top +0.052 (sign-off, fast); flat +0.037
+     - partition 2 tracks, top 0
+     - 0
+     - block 110.511 mW (goal 112); die 6,374,553 um2; partition 58.9%,
+       strip 57.2%
 
 Records
 -------
@@ -410,3 +479,4 @@ Records
    15-diecost-signoff
    16-power-breakdown-2.0
    17-power-recovery
+   18-area-recovery

@@ -16,6 +16,23 @@ doppler_gapfill,setup_slack_ns,0.808921
 doppler_gapfill,synth_cells,23326
 doppler_gapfill,timed_endpoints,18844
 doppler_gapfill,wire_length_um,1.96782e+06
+doppler_gapfill-compact,bench_refill_cycles,778
+doppler_gapfill-compact,bench_spectrum_cycles,211
+doppler_gapfill-compact,bench_workload_end_ns,547955
+doppler_gapfill-compact,bench_workload_start_ns,107971
+doppler_gapfill-compact,cell_area_um2,512252
+doppler_gapfill-compact,core_area_um2,1.03828e+06
+doppler_gapfill-compact,die_area_um2,6.37455e+06
+doppler_gapfill-compact,excepted_endpoints,1178
+doppler_gapfill-compact,exceptions,14
+doppler_gapfill-compact,hold_slack_ns,0.05171
+doppler_gapfill-compact,max_delays_ns,8
+doppler_gapfill-compact,period_ns,8.51
+doppler_gapfill-compact,power_mw,110.511
+doppler_gapfill-compact,setup_slack_ns,0.118668
+doppler_gapfill-compact,synth_cells,23326
+doppler_gapfill-compact,timed_endpoints,18844
+doppler_gapfill-compact,wire_length_um,1.96608e+06
 doppler_gapfill-diecost,bench_refill_cycles,778
 doppler_gapfill-diecost,bench_spectrum_cycles,211
 doppler_gapfill-diecost,bench_workload_end_ns,547955
@@ -66,6 +83,22 @@ gate_partition,setup_slack_ns,0.287993
 gate_partition,synth_cells,26276
 gate_partition,timed_endpoints,14770
 gate_partition,wire_length_um,2.12086e+06
+gate_partition-compact,bench_refill_cycles,778
+gate_partition-compact,bench_spectrum_cycles,211
+gate_partition-compact,bench_workload_end_ns,547955
+gate_partition-compact,bench_workload_start_ns,107971
+gate_partition-compact,cell_area_um2,463383
+gate_partition-compact,core_area_um2,1.30132e+06
+gate_partition-compact,die_area_um2,1.31965e+06
+gate_partition-compact,excepted_endpoints,0
+gate_partition-compact,exceptions,4
+gate_partition-compact,hold_slack_ns,0.036931
+gate_partition-compact,period_ns,8.51
+gate_partition-compact,power_mw,21.6586
+gate_partition-compact,setup_slack_ns,0.321841
+gate_partition-compact,synth_cells,26276
+gate_partition-compact,timed_endpoints,14770
+gate_partition-compact,wire_length_um,2.06202e+06
 gate_partition-diecost,bench_refill_cycles,778
 gate_partition-diecost,bench_spectrum_cycles,211
 gate_partition-diecost,bench_workload_end_ns,547955
