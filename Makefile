@@ -18,9 +18,9 @@ STAMP    := flow/common/stamp
 # DESIGN VARIANTS
 # Three outlines of the same RTL and, on the second and third, two clock and
 # port plans, each built in a folder of its own and picked by name. Release
-# 2.1 is the default (VARIANT=lowpower); release 2.2 is built with make
-# signoff VARIANT=compact, release 2.0 with VARIANT=diecost, release 1.1 with
-# VARIANT=release-1.1.
+# 2.2 is the default (VARIANT=compact); release 2.1 is built with make
+# signoff VARIANT=lowpower, release 2.0 with VARIANT=diecost, release 1.1
+# with VARIANT=release-1.1.
 #   release-1.1  the outline frozen for release 1.1: partition 1634.88 x
 #                861.84 um, memories split (the estimator's west, the history
 #                memories east), die 3289.92 x 2056.32 um
@@ -59,7 +59,7 @@ STAMP    := flow/common/stamp
 # derivative's error memory address ended 8 ps short in flat timing at the
 # fast corner (runs/15). RESERVED_TRACKS is the die height over the 1.68 um
 # period of reserved Metal5 tracks, for the hand-off's trial integration.
-VARIANT ?= lowpower
+VARIANT ?= compact
 ifeq ($(VARIANT),release-1.1)
 BUILD              := build
 PARTITION_OUTLINE  := PARTITION_WIDTH=1634.88 PARTITION_HEIGHT=861.84

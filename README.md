@@ -14,25 +14,34 @@ copies of the hardened partition `gate_partition` (history writer, Burg
 estimator on two complex 16x14 MAC lanes, forward extrapolator, sequencer,
 four memories each), 18 SRAMs in all.
 
-![routed top of release 2.1, run 33 of runs/index.rst](runs/lowpower_top_route.png)
+![routed top of release 2.2, run 41 of runs/index.rst](runs/compact_top_route.png)
 
-The routed top of release 2.1 (run 33): the four partitions 2x2, the strip of
+The routed top of release 2.2 (run 41): the four partitions 2x2, the strip of
 top logic between the rows, the stream in on the west edge and the spectrum
 out on the east edge.
 
 ## Targets and results
 
-Three designs build from the same RTL, frozen at `1861a41`, each by name
+Four designs build from the same RTL, frozen at `1861a41`, each by name
 (`VARIANT` in the Makefile):
 
-- **Release 2.1**, the default (`VARIANT=lowpower`, built in
-  `build/lowpower/`): release 2.0's outline and memory columns with a planned
-  clock tree (`sg13g2_buf_2` leaves in the partition, `sg13g2_buf_4` at the
-  top), each input's first register placed by its pin, and a port budget of
-  its own for the partition's reset (floorplan note, Clock tree plan). Its
-  figures come from run 33 of `runs/index.rst`, `make signoff
-  VARIANT=lowpower SIGNOFF_FLAGS=--record RUN=33` in a clean clone of
-  `282dd6a` (runs/17-power-recovery.rst).
+- **Release 2.2**, the default (`VARIANT=compact`, built in
+  `build/compact/`): release 2.1's RTL, clock tree plan, input registers and
+  reset budget on a smaller outline taken again from release 2.1's routed
+  cell areas: partition 1586.88 x 831.60 um, die 3193.92 x 1995.84 um
+  (6.375 mm2, 3.0% less), the partition's Metal5 straps at twice the pitch,
+  its setup repaired with 0.3 ns in hand after the tree, and the top's hold
+  with 0.15 ns (floorplan note, Area recovery). Its sign-off times the slow
+  and fast corners with the kit's own Liberty, which the flow and the flat
+  checks read (runs/18, the flat setup trace). Its figures come from run 41
+  of `runs/index.rst`, `make signoff VARIANT=compact SIGNOFF_FLAGS=--record
+  RUN=41` in a clean clone of `6a5f8a3` (runs/18-area-recovery.rst).
+- **Release 2.1**, `make signoff VARIANT=lowpower`: release 2.0's outline
+  and memory columns with a planned clock tree (`sg13g2_buf_2` leaves in the
+  partition, `sg13g2_buf_4` at the top), each input's first register placed
+  by its pin, and a port budget of its own for the partition's reset
+  (floorplan note, Clock tree plan); commit `282dd6a`, figures from run 33
+  (runs/17-power-recovery.rst).
 - **Release 2.0**, `make signoff VARIANT=diecost`: partition 1610.88 x
   846.72 um with the memories in columns, die 3241.92 x 2026.08 um
   (6.568 mm2), commit `b9cac65`, figures from run 26 (runs/15); run 28
@@ -40,42 +49,48 @@ Three designs build from the same RTL, frozen at `1861a41`, each by name
 - **Release 1.1**, `make signoff VARIANT=release-1.1`: partition 1634.88 x
   861.84 um, die 3289.92 x 2056.32 um (6.765 mm2), commit `f1c2035`, run 18.
 
-In run 33 both levels of release 2.1 have SIGNOFF PASS from the sign-off
-command, 29 and 30 checks, lock, levels and goals included (the block's
-118 mW power goal among them; the record check had nothing to judge, since
-the run wrote the figures). The project's checks passed 11 of 12: the routed
-floorplan check failed on the partition's 55.4% against 56%, a listed miss
-(below). The hand-off checks passed 3 of 3.
+In run 41 both levels of release 2.2 have SIGNOFF PASS from the sign-off
+command, 29 and 30 checks, lock, levels and goals included (the block's die
+area below release 2.1's and its 112 mW power goal among them; the record
+check had nothing to judge, since the run wrote the figures). The project's checks passed 12 of 12, the
+routed floorplan check with the partition at 58.9% and the strip at 57.2%
+among them, and the hand-off checks 3 of 3.
 
-Releases 2.0 and 1.1 were rebuilt to GDS by name in the same session as run
-33 (run 34: commits `d4dc31a` and `282dd6a`, the last flow change), with
-their checksums: `5d034bac` and `32cbc413` (2.0, run 26), `985490c1` and
-`2f780f1e` (1.1, run 18).
+Releases 2.1, 2.0 and 1.1 were rebuilt to GDS by name in the same session
+(run 40, at `3573709`, and found up to date at `6a5f8a3`, the last flow
+change), with their checksums: `c0d69f54` and `2855f200` (2.1, run 33),
+`5d034bac` and `32cbc413` (2.0, run 26), `985490c1` and `2f780f1e` (1.1,
+run 18).
 
-| target | limit | release 2.1 (run 33) | release 2.0 (run 26) | release 1.1 (run 18) |
-|---|---|---|---|---|
-| refill of one gate (partition) | 900 cycles | 778 (bench `workload`) | 778 | 778 |
-| all 128 gates refilled | 29,375 cycles (0.25 ms) | 24,674 (bench `workload`) | 24,674 | 24,674 |
-| spectrum of one gate (top) | 256 cycles | 211 (bench `workload`) | 211 | 211 |
-| power on the workload, typical corner | 118 mW for release 2.1 (goal) | 110.7 mW: 21.7 mW a partition (clock 3.8), top's own 23.9 | 131.5 mW: 26.9 a partition (clock 8.7), top's own 24.1 | 119.7 mW: 23.9 a partition (clock 5.8) |
-| setup at 8.51 ns, slow corner, 5% OCV, 0.26 ns uncertainty | 0; partition +0.2 ns for release 2.1 | partition +0.351 ns, top +0.484 ns (sign-off); flat +0.172 ns | partition +0.075, top +0.957; flat +0.293 ns | partition +0.410, top +0.819; flat +0.310 ns |
-| partition reset recovery, slow | +0.2 ns for release 2.1 | +0.639 ns (sign-off) | +0.280 ns | |
-| hold, slow and fast corners, 0.05 ns uncertainty | 0 | partition +0.066 ns, top +0.049 ns (sign-off); flat +0.038 ns at fast | partition +0.090, top +0.076; flat +0.033 ns | partition +0.059, top +0.041; flat +0.028 ns |
-| skew within a domain, all sinks flat | 0.6 ns | `clk_core` 0.231 ns slow, 0.111 ns fast; `clk_bf` 0.071 ns | `clk_core` 0.190 ns slow, 0.141 ns fast; `clk_bf` 0.077 ns | `clk_core` 0.284, 0.127; `clk_bf` 0.062 ns |
-| clock slew at the memory clock pins, slow | 0.19 ns | 0.063 ns in the partition, 0.064 ns at the top (flat skew check) | 0.094 ns (partition, flow's timer) | |
-| partition utilization (routed floorplan check) | 56% | 55.4% (strip 55.7%), listed miss | 56.7% (strip 55.5%) | 53.3% (strip 55.1%) |
-| channels between partitions | at most 40 um | 20.16 um | 20.16 um | 20.16 um |
-| outline, 1.6:1, within the locked die_area bound | 6,765,129 um2 | 3241.92 x 2026.08 um, 1.60009, 6,568,389 um2 | same | 3289.92 x 2056.32 um, 1.59991, 6,765,128 um2 |
-| static IR drop | 3% per rail: 2% partition, 1% top | VDD 0.056% + 0.062%, VSS 0.052% + 0.055% | VDD 0.067% + 0.058%, VSS 0.071% + 0.060% | VDD 0.062% + 0.070%, VSS 0.060% + 0.060% |
-| reserved Metal5 tracks, padding | none used, every listed cell padded | pass at both levels (1,206 tracks, all four copies on the top's) | pass at both levels (1,206 tracks) | pass (1,224 tracks) |
-| clock nets above the leaf level on Metal4 and Metal5 only | none below Metal4 | 0 wire pieces below Metal4 at both levels | 0 | 0 |
-| global route overflow | none; for release 2.1 no worse than 3 tracks | partition 2 tracks, top 0 (0 router violations) | partition 3 tracks, top 0 | partition 3, top 0 |
-| antenna rules, diodes counted only on a gate's own net | no marker | 0 markers in the top's merged GDS | 0 markers in the top's merged GDS | 0 markers |
-| TopMetal2 spacing (TM2.bR) | 5 um | no line over 5 um wide (2 of 2 checks) | no line over 5 um wide | same |
-| hand-off views against the layout | | abstract, trial integration on all 1,206 reserved tracks, Liberty within 9.4 ps of flat timing | 1,206 tracks, Liberty within 7.3 ps of flat timing | 1,224 tracks, within 10.3 ps |
-| partition cells | about 17,000 (estimate) | 26,280 at synthesis, 31,683 routed, 460,010 um2 | 26,280, 31,460, 470,699 um2 | 26,280, 31,660 |
-| top cells | about 14,000 (estimate) | 23,332 at synthesis, 28,777 routed, 506,858 um2 | 23,332, 28,431, 505,064 um2 | 23,332, 28,806 |
-| wire length | | partition 2.113 m, top 1.960 m | 2.114 m, 1.955 m | 2.121 m, 1.964 m |
+Release 2.1's setup figures below are sign-off's, which read the cells with
+an earlier revision of the kit's Liberty; on the kit's own Liberty its
+partition reads +0.172 ns at slow (run 36), under its +0.2 ns target, a
+listed miss. Release 2.2's are on the kit's Liberty at slow and fast.
+
+| target | limit | release 2.2 (run 41) | release 2.1 (run 33) | release 2.0 (run 26) | release 1.1 (run 18) |
+|---|---|---|---|---|---|
+| refill of one gate (partition) | 900 cycles | 778 (bench `workload`) | 778 (bench `workload`) | 778 | 778 |
+| all 128 gates refilled | 29,375 cycles (0.25 ms) | 24,674 (bench `workload`) | 24,674 (bench `workload`) | 24,674 | 24,674 |
+| spectrum of one gate (top) | 256 cycles | 211 (bench `workload`) | 211 (bench `workload`) | 211 | 211 |
+| power on the workload, typical corner | 118 mW for release 2.1, 112 mW for release 2.2 (goals) | 110.5 mW: 21.7 mW a partition (clock 3.8), top's own 23.9 (goal 112 mW) | 110.7 mW: 21.7 mW a partition (clock 3.8), top's own 23.9 | 131.5 mW: 26.9 a partition (clock 8.7), top's own 24.1 | 119.7 mW: 23.9 a partition (clock 5.8) |
+| setup at 8.51 ns, slow corner, 5% OCV, 0.26 ns uncertainty | 0; partition +0.2 ns for releases 2.1 and 2.2 | partition +0.322 ns, top +0.119 ns (sign-off, kit's Liberty); flat +0.118 ns; partition alone and flat +0.321 ns at `g_lane[1].u_lane/y_reg[31]` | partition +0.351 ns, top +0.484 ns (sign-off); flat +0.172 ns | partition +0.075, top +0.957; flat +0.293 ns | partition +0.410, top +0.819; flat +0.310 ns |
+| partition reset recovery, slow | +0.2 ns for releases 2.1 and 2.2 | +0.772 ns (sign-off) | +0.639 ns (sign-off) | +0.280 ns | |
+| hold, slow and fast corners, 0.05 ns uncertainty | 0 | partition +0.037 ns, top +0.052 ns (sign-off); flat +0.037 ns at fast | partition +0.066 ns, top +0.049 ns (sign-off); flat +0.038 ns at fast | partition +0.090, top +0.076; flat +0.033 ns | partition +0.059, top +0.041; flat +0.028 ns |
+| skew within a domain, all sinks flat | 0.6 ns | `clk_core` 0.193 ns slow, 0.096 ns fast; `clk_bf` 0.073 ns | `clk_core` 0.231 ns slow, 0.111 ns fast; `clk_bf` 0.071 ns | `clk_core` 0.190 ns slow, 0.141 ns fast; `clk_bf` 0.077 ns | `clk_core` 0.284, 0.127; `clk_bf` 0.062 ns |
+| clock slew at the memory clock pins, slow | 0.19 ns | 0.064 ns in the partition and at the top (flat skew check) | 0.063 ns in the partition, 0.064 ns at the top (flat skew check) | 0.094 ns (partition, flow's timer) | |
+| partition utilization (routed floorplan check) | 56%; 56 to 59% for release 2.2, strip 53 to 59% | 58.9% (strip 57.2%) | 55.4% (strip 55.7%), listed miss | 56.7% (strip 55.5%) | 53.3% (strip 55.1%) |
+| channels between partitions | at most 40 um | 20.16 um | 20.16 um | 20.16 um | 20.16 um |
+| outline, 1.6:1, within the locked die_area bound | 6,765,129 um2 | 3193.92 x 1995.84 um, 1.60029, 6,374,553 um2 (goal: below 6,568,389) | 3241.92 x 2026.08 um, 1.60009, 6,568,389 um2 | same | 3289.92 x 2056.32 um, 1.59991, 6,765,128 um2 |
+| static IR drop | 3% per rail: 2% partition, 1% top | VDD 0.071% + 0.048%, VSS 0.067% + 0.051% | VDD 0.056% + 0.062%, VSS 0.052% + 0.055% | VDD 0.067% + 0.058%, VSS 0.071% + 0.060% | VDD 0.062% + 0.070%, VSS 0.060% + 0.060% |
+| reserved Metal5 tracks, padding | none used, every listed cell padded | pass at both levels (1,188 tracks, all four copies on the top's) | pass at both levels (1,206 tracks, all four copies on the top's) | pass at both levels (1,206 tracks) | pass (1,224 tracks) |
+| clock nets above the leaf level on Metal4 and Metal5 only | none below Metal4 | 0 wire pieces below Metal4 at both levels | 0 wire pieces below Metal4 at both levels | 0 | 0 |
+| global route overflow | none; for releases 2.1 and 2.2 no worse than 3 tracks | partition 2 tracks, top 0 (0 router violations) | partition 2 tracks, top 0 (0 router violations) | partition 3 tracks, top 0 | partition 3, top 0 |
+| antenna rules, diodes counted only on a gate's own net | no marker | 0 markers in the top's merged GDS | 0 markers in the top's merged GDS | 0 markers in the top's merged GDS | 0 markers |
+| TopMetal2 spacing (TM2.bR) | 5 um | no line over 5 um wide (2 of 2 checks) | no line over 5 um wide (2 of 2 checks) | no line over 5 um wide | same |
+| hand-off views against the layout | | abstract, trial integration on all 1,188 reserved tracks, Liberty within 18.7 ps of flat timing | abstract, trial integration on all 1,206 reserved tracks, Liberty within 9.4 ps of flat timing | 1,206 tracks, Liberty within 7.3 ps of flat timing | 1,224 tracks, within 10.3 ps |
+| partition cells | about 17,000 (estimate) | 26,280 at synthesis (the same netlist as release 2.1), 31,878 routed, 463,383 um2 | 26,280 at synthesis, 31,683 routed, 460,010 um2 | 26,280, 31,460, 470,699 um2 | 26,280, 31,660 |
+| top cells | about 14,000 (estimate) | 23,332 at synthesis (the same netlist), 29,635 routed, 512,252 um2 | 23,332 at synthesis, 28,777 routed, 506,858 um2 | 23,332, 28,431, 505,064 um2 | 23,332, 28,806 |
+| wire length | | partition 2.062 m, top 1.966 m | partition 2.113 m, top 1.960 m | 2.114 m, 1.955 m | 2.121 m, 1.964 m |
 
 The IR drop figures are static, with ideal supplies on each level's own supply
 pins (TopMetal1 straps of the partition, TopMetal2 straps of the top), so the
@@ -92,14 +107,23 @@ Closed:
   table, integration notes and release notes (doc/).
 - Full RTL of both levels at full size, all 18 SRAMs behind wrappers, two MAC
   lanes (runs/02-mac-lanes.rst gives why). RTL freeze at `1861a41`; releases
-  2.0 and 2.1 change no RTL.
+  2.0, 2.1 and 2.2 change no RTL.
 - Bit-accurate reference model with its numeric sweep, and the self-checking
   testbench, locked as released: ten runs, all passing on the RTL; coverage
   and mutants above the bars at both levels, every survivor analysed
   (doc/verification.rst).
-- Flow from RTL to GDS at both levels for all three designs, with the
+- Flow from RTL to GDS at both levels for all four designs, with the
   manufacturability rules, scan swap and stitch, both clock trees, clock pins
   placed for Metal4 access, routing, fill and merged GDS.
+- Release 2.2's area recovery: release 2.1's flat setup traced term by
+  term to the library revision that sign-off reads (run 36, runs/18), the
+  outline taken again from release 2.1's routed cell areas (floorplan note,
+  Area recovery), the placed floorplan ceiling derived from measured growth,
+  candidate A judged at global route in three attempts (run 37), and the
+  sign-off of both levels with the die-area and power goals (run 41). The
+  die is 3.0% smaller, the partition routes at 58.9% and the strip at
+  57.2%, the block draws 110.5 mW, and the partition keeps +0.322 ns of
+  setup on the kit's Liberty.
 - Release 2.1's power recovery: release 2.0's power by group and by unit
   (run 31, runs/16), the partition's tree planned and its leaf buffer chosen
   by power within both clock slew bounds from four candidates, the top's
@@ -110,52 +134,80 @@ Closed:
 - Release 2.0's outline from run 18's routed cell areas (floorplan note,
   Derivative outline; runs/11), and its floorplan from three attempts at the
   cause the congestion map showed (runs/12 to runs/14).
-- Sign-off of run 33 (release 2.1), runs 26 and 28 (release 2.0) and run 18
+- Sign-off of run 41 (release 2.2), run 33 (release 2.1), runs 26 and 28 (release 2.0) and run 18
   (release 1.1) at both levels, and the project's own checks: routed rules at
   both levels (reserved tracks, padding, no clock wire below Metal4), flat
   timing, flat skew with the memory clock slew, routed floorplan, TopMetal2
   spacing, four-state simulation, scan shift simulation and the stricter
   antenna check.
 - Hand-off views (`make handoff`) and their checks (`make check-handoff`) for
-  release 2.1 (run 33, `runs/handoff_manifest_lowpower.txt`), release 2.0
+  release 2.2 (run 41, `runs/handoff_manifest_compact.txt`), release 2.1
+  (run 33, `runs/handoff_manifest_lowpower.txt`), release 2.0
   (run 28, `runs/handoff_manifest_diecost.txt`) and release 1.1 (run 18,
   `runs/handoff_manifest.txt`).
-- Releases 2.0 and 1.1 rebuilt by name with their GDS checksums after every
-  flow change (runs 23, 27, 29 and 34).
+- Releases 2.1, 2.0 and 1.1 rebuilt by name with their GDS checksums after
+  every flow change (runs 23, 27, 29, 34 and 40).
 
-Open (the first three with their figures in `signoff/pending`):
+Open (the first four with their figures in `signoff/pending`):
 
+- Release 2.1's partition setup on the kit's Liberty is +0.172 ns at slow,
+  alone and flat, and +0.173 ns in sign-off given that Liberty (run 36),
+  under release 2.1's +0.2 ns target. Sign-off reads an earlier revision of
+  the cell library unless its configuration names the kit's, and release
+  2.1's own sign-off read +0.351 ns with it. Release 2.2 names the kit's
+  Liberty at the slow and fast corners.
 - Release 2.1's partition routes at 55.4% against the specification's 56%,
-  which its routed floorplan check holds, so that check fails in `make
+  which its routed floorplan check holds, so that check fails in its `make
   signoff` as a listed miss. The tree chosen by power takes 5,260 um2 of
-  buffers against release 2.0's 15,484 um2; only cells without function
-  could fill the gap, and the outline is release 2.0's.
+  buffers against release 2.0's 15,484 um2; release 2.2's smaller outline
+  takes the partition to 58.9%.
 - Global route overflow against the adjusted capacity in the partition,
   each edge one track over with real tracks free, where the router stops; 0
-  at the top: 2 tracks in release 2.1, on neighbouring edges in the
-  estimator east of the second MAC lane; 3 in release 2.0 in the same area
-  (runs 26 and 28, runs/15); 3 in release 1.1 in the MAC lanes and beside
-  the history writer (runs/09). Trials of run 19 on release 1.1 and further
-  floorplan trials on release 2.0 ended at 0 to 35 tracks, and none was kept.
+  at the top: 2 tracks in release 2.2, one on the history writer at the west
+  edge and one in the estimator; 2 tracks in release 2.1, on neighbouring
+  edges in the estimator east of the second MAC lane; 3 in release 2.0 in
+  the same area (runs 26 and 28, runs/15); 3 in release 1.1 in the MAC lanes
+  and beside the history writer (runs/09). Trials of run 19 on release 1.1
+  and further floorplan trials on release 2.0 ended at 0 to 35 tracks, and
+  none was kept.
 - Cell counts well above the plan's estimates, within the ceilings.
 - Not in `signoff/pending`, since no target names it: no constraint mode covers
   a scan capture cycle, and no capture pattern has been simulated.
-- Written down as weaknesses: release 2.1's register clock slew is 97.8 ps
-  at the typical corner against release 2.0's 60.4 ps, within the sign-off's
-  150 ps, since its leaves are `buf_2`; its top keeps +0.049 ns of hold at the
-  fast corner into FFT buffer 0 (release 2.0: +0.076 ns); its flat setup is
-  +0.172 ns at a MAC lane register inside each partition copy, where the
-  partition alone reads +0.400 ns on the same endpoint, a difference not
-  traced to its cause (release 2.0's flat setup: +0.293 ns). Release 2.0's
+- Written down as weaknesses: release 2.2's top keeps +0.119 ns of setup at
+  slow in the FFT butterfly (release 2.1's sign-off: +0.484 ns on the
+  earlier library) and +0.052 ns of hold at fast into FFT buffer 0; its
+  partition keeps +0.037 ns of hold at fast into history memory 0 (release
+  2.1: +0.066 ns) and its routed utilization of 58.9% lies 0.1 points under
+  the routed ceiling; its partition's IR drop rose from 0.056% to 0.071% of
+  VDD with the sparser Metal5 straps (2% allowed). On the kit's typical
+  Liberty, not the one sign-off reads there, release 2.1 draws 112.0 mW
+  (run 36) and release 2.2 111.8 mW (runs/18). Release 2.1's register clock
+  slew is 97.8 ps at the typical corner against release 2.0's 60.4 ps,
+  within the sign-off's 150 ps, since its leaves are `buf_2`. Release 2.0's
   partition inputs keep +0.075 ns of setup and its tree draws 8.7 mW, which
   release 2.1 recovers.
 
 ## Releases
 
-Release 2.1 is commit `282dd6a`, the default from the commit after its run.
-The commits after it change the default, records, documents and report
-scripts only; this README's figures come from run 33 (release 2.1, run 35
-the same), runs 26 and 28 (release 2.0) and run 18 (release 1.1).
+Release 2.2 is commit `6a5f8a3`, the default from the commit after its run.
+The commits after it change the default, records and documents only; this
+README's figures come from run 41 (release 2.2), runs 33 and 36 (release
+2.1), runs 26 and 28 (release 2.0) and run 18 (release 1.1).
+`make signoff VARIANT=compact SIGNOFF_FLAGS=--record RUN=41` from a clean
+clone of it (run 41) rebuilt both levels from the RTL and gave:
+
+- SIGNOFF PASS for `gate_partition-compact` (29 checks, its outline's
+  die-area goal of 1,319,650 um2 included) and for `doppler_gapfill-compact`
+  (30 checks), the goals check with the block's die area of 6,374,553 um2
+  against less than 6,568,389 and its power of 110.51 mW against at most
+  112 mW included.
+- The project's checks: 12 of 12 passed.
+- The hand-off views and their checks: 3 of 3 (abstract with the 1,188
+  reserved tracks, trial integration, Liberty within 18.7 ps of flat
+  timing). Its hand-off manifest is `runs/handoff_manifest_compact.txt`.
+
+Release 2.1 is commit `282dd6a`, the default from the commit after its run
+until release 2.2 passed. Its figures come from run 33 (run 35 the same).
 `make signoff VARIANT=lowpower SIGNOFF_FLAGS=--record RUN=33` from a clean
 clone of it (run 33) rebuilt both levels from the RTL and gave:
 
@@ -228,17 +280,21 @@ and coverage checks on both levels, the partition flow through placement, the
 equivalence check of the placed partition netlist against the RTL, the early
 sign-off of both levels, the placed-design check, and the stricter antenna
 check failing its bad input, and closes with a line `N passed, M failed`.
-It works on the default design, release 2.1. `.ci/run` installs what it needs
+It works on the default design, release 2.2. `.ci/run` installs what it needs
 and calls it.
 
-Every target builds the default design, release 2.1, in `build/lowpower/`;
-with `VARIANT=diecost` it builds release 2.0 in `build/diecost/`, with
+Every target builds the default design, release 2.2, in `build/compact/`;
+with `VARIANT=lowpower` it builds release 2.1 in `build/lowpower/`, with
+`VARIANT=diecost` release 2.0 in `build/diecost/`, with
 `VARIANT=release-1.1` release 1.1 in `build/`. `make signoff` rebuilds both
 levels to GDS, runs the sign-off command on each (named
-`gate_partition-lowpower` and `doppler_gapfill-lowpower` for release 2.1,
-`-diecost` for release 2.0), then the project's own checks, the hand-off
-views and their checks. Release 2.1's routed floorplan check fails on its
-listed utilization miss, so its `make signoff` ends with that failure.
+`gate_partition-compact` and `doppler_gapfill-compact` for release 2.2,
+`-lowpower` for release 2.1, `-diecost` for release 2.0), then the project's
+own checks, the hand-off views and their checks. Release 2.1's routed
+floorplan check fails on its listed utilization miss, so its `make signoff`
+ends with that failure. `make trace-setup` reads the worst setup path into
+one partition register (`TRACE_ENDPOINT`) on the partition alone and flat,
+with both clock networks expanded, from the sign-off runs' parasitics.
 Other targets: `make synth-partition`, `place-partition`, `gds-partition`,
 `views-partition`, `synth-top`, `place-top`, `gds-top`, `checks`, `clean`.
 `make check-handoff` judges the hand-off views in the build folder's
