@@ -1,4 +1,4 @@
-Release 2.2: area recovery on a smaller die (runs 36 to 40)
+Release 2.2: area recovery on a smaller die (runs 36 to 42)
 ============================================================
 
 Release 2.2 (``VARIANT=compact``) is release 2.1's RTL, tree plan, input
@@ -366,6 +366,26 @@ clone of ``6a5f8a3``. The partition's GDS is run 38's and 39's byte for byte
   111.83 mW with the partitions at that figure, against release 2.1's
   21.957 and 112.03 mW read the same way (run 36); release 2.2 is under its
   112 mW goal on either library.
+
+Run 42: a plain ``make signoff`` of the default design
+------------------------------------------------------
+
+From a clean checkout of ``e7cbca2``, where release 2.2 is the default: the
+same GDS as run 41 (``4bf0b310``, ``232c2904``), SIGNOFF PASS for
+``gate_partition-compact`` (30 checks) and ``doppler_gapfill-compact`` (31
+checks), the record check against run 41's figures included, the
+project's checks 12 of 12 (0 antenna markers again) and the hand-off checks
+3 of 3, in 70 minutes.
+
+Routed layouts of run 41: the partition and the top
+(``runs/compact_partition_route.png``, ``runs/compact_top_route.png``), and
+the clock nets above the leaf level by layer at each level
+(``runs/compact_partition_clock.png``, ``runs/compact_top_clock.png``).
+
+.. image:: compact_partition_route.png
+.. image:: compact_top_route.png
+.. image:: compact_partition_clock.png
+.. image:: compact_top_clock.png
 
 Release 2.1 against release 2.2
 -------------------------------

@@ -456,6 +456,18 @@ means the stage was not reached.
      - 0
      - block 110.511 mW (goal 112); die 6,374,553 um2; partition 58.9%,
        strip 57.2%
+   * - 42
+     - both levels of release 2.2, the default, ``e7cbca2``, clean clone,
+       plain ``make signoff``
+     - GDS equal to run 41's; SIGNOFF PASS at both levels (30 and 31 checks,
+       record against run 41 included); project checks 12 of 12;
+       hand-off checks 3 of 3
+     - as run 41
+     - 0
+     - as run 41
+     - as run 41
+     - 0
+     - as run 41
 
 Records
 -------

@@ -206,6 +206,12 @@ clone of it (run 41) rebuilt both levels from the RTL and gave:
   reserved tracks, trial integration, Liberty within 18.7 ps of flat
   timing). Its hand-off manifest is `runs/handoff_manifest_compact.txt`.
 
+A plain `make signoff` from a clean checkout of `e7cbca2`, where release 2.2
+is the default (run 42), rebuilt both GDS files byte for byte and gave
+SIGNOFF PASS with 30 and 31 checks (record against run 41's figures
+included), the project's checks 12 of 12 and the hand-off checks 3 of 3,
+in 70 minutes.
+
 Release 2.1 is commit `282dd6a`, the default from the commit after its run
 until release 2.2 passed. Its figures come from run 33 (run 35 the same).
 `make signoff VARIANT=lowpower SIGNOFF_FLAGS=--record RUN=33` from a clean
