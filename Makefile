@@ -88,8 +88,8 @@ PIN_REGISTERS      := PIN_REGISTERS=1
 LEAF_BUFFER        := -sink_clustering_buffer sg13g2_buf_2
 TOP_LEAF_BUFFER    := -sink_clustering_buffer sg13g2_buf_4
 RESET_SHARE        := 4.0
-else ifeq ($(VARIANT),compact)
-BUILD              := build/compact
+else ifneq ($(filter compact wallblank,$(VARIANT)),)
+BUILD              := build/$(VARIANT)
 PARTITION_OUTLINE  := PARTITION_WIDTH=1586.88 PARTITION_HEIGHT=831.60
 TOP_OUTLINE        := TOP_WIDTH=3193.92 TOP_HEIGHT=1995.84
 MACRO_ARRANGEMENT  := MACRO_ARRANGEMENT=columns
@@ -112,7 +112,17 @@ endif
 # derivative's runs and record rows carry its name.
 SIGNOFF_VARS := -D build=$(BUILD) $(if $(filter diecost,$(VARIANT)),-D suffix=-diecost) \
                 $(if $(filter lowpower,$(VARIANT)),-D suffix=-lowpower -D release=-2.1) \
-                $(if $(filter compact,$(VARIANT)),-D suffix=-compact -D release=-2.2)
+                $(if $(filter compact,$(VARIANT)),-D suffix=-compact -D release=-2.2) \
+                $(if $(filter wallblank,$(VARIANT)),-D suffix=-wallblank)
+# Release 2.3 signs off release 2.2's partition as it is, and at the top the
+# ECO's database with the patched RTL.
+ifeq ($(VARIANT),wallblank)
+signoff_vars_gate_partition  := $(SIGNOFF_VARS) -D release=-2.2
+signoff_vars_doppler_gapfill := $(SIGNOFF_VARS) -D release=-2.3 -D top=eco -D design=designs/doppler_gapfill.release-2.3.json
+else
+signoff_vars_gate_partition  := $(SIGNOFF_VARS)
+signoff_vars_doppler_gapfill := $(SIGNOFF_VARS)
+endif
 OPENROAD ?= openroad
 
 # KIT
@@ -417,14 +427,14 @@ check_verdict = case "$$(tail -n 1 $(1))" in "SIGNOFF PARTIAL "*|"SIGNOFF OPEN "
 
 early-partition: $(P)/place.odb
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/gate_partition.toml $(SIGNOFF_VARS) --early $(P)/place.def --out $(BUILD)/signoff/gate_partition.early \
+	signoff run signoff/gate_partition.toml $(signoff_vars_gate_partition) --early $(P)/place.def --out $(BUILD)/signoff/gate_partition.early \
 	  -j $(THREADS) > $(BUILD)/signoff/gate_partition.early.log 2>&1 || true
 	@grep -E '^(FAIL|ERROR|SIGNOFF) ' $(BUILD)/signoff/gate_partition.early.log || true
 	@$(call check_verdict,$(BUILD)/signoff/gate_partition.early.log)
 
 early-top: $(T)/synth.v $(P)/views/gate_partition.lef
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/doppler_gapfill.toml $(SIGNOFF_VARS) --early $(T)/synth.v --out $(BUILD)/signoff/doppler_gapfill.early \
+	signoff run signoff/doppler_gapfill.toml $(signoff_vars_doppler_gapfill) --early $(T)/synth.v --out $(BUILD)/signoff/doppler_gapfill.early \
 	  -j $(THREADS) > $(BUILD)/signoff/doppler_gapfill.early.log 2>&1 || true
 	@grep -E '^(FAIL|ERROR|SIGNOFF) ' $(BUILD)/signoff/doppler_gapfill.early.log || true
 	@$(call check_verdict,$(BUILD)/signoff/doppler_gapfill.early.log)
@@ -463,7 +473,7 @@ bench:
 	for name in doppler_gapfill gate_partition; do \
 	  out=$(BUILD)/signoff/$$name.bench; \
 	  echo "signoff run signoff/$$name.toml --only lock,design,bench,mutants,coverage --out $$out"; \
-	  signoff run signoff/$$name.toml $(SIGNOFF_VARS) --only lock,design,bench,mutants,coverage --out $$out -j $(THREADS) > $$out.log 2>&1 || true; \
+	  signoff run signoff/$$name.toml $(signoff_vars_$$name) --only lock,design,bench,mutants,coverage --out $$out -j $(THREADS) > $$out.log 2>&1 || true; \
 	  grep -E '^(FAIL|ERROR) |^        (fail|error) ' $$out.log || true; \
 	  tail -n 1 $$out.log; \
 	  ( $(call check_verdict,$$out.log) ) || failed=1; \
@@ -508,7 +518,7 @@ signoff: gds-partition views-partition gds-top
 	@mkdir -p $(BUILD)/signoff
 	@failed=0; \
 	for name in gate_partition doppler_gapfill; do \
-	  signoff run signoff/$$name.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name -j $(THREADS) > $(BUILD)/signoff/$$name.log 2>&1 \
+	  signoff run signoff/$$name.toml $(signoff_vars_$$name) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name -j $(THREADS) > $(BUILD)/signoff/$$name.log 2>&1 \
 	    || failed=1; \
 	  grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) ' $(BUILD)/signoff/$$name.log || failed=1; \
 	done; \
@@ -525,3 +535,4 @@ include flow/top/stages.mk
 include scripts/checks.mk
 include flow/handoff/handoff.mk
 include scripts/handoff_checks.mk
+include flow/eco/eco.mk

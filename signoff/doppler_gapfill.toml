@@ -1,6 +1,6 @@
 include = ["signoff/doppler_gapfill.limits.toml", "signoff/doppler_gapfill.release$release.toml"]
 name = "doppler_gapfill$suffix"
-design = "design.json"
+design = "$design"
 
 # The whole die with four partitions inside: every tool gets three times its
 # usual time.
@@ -13,16 +13,22 @@ patience = 3
 # 1.1 and 2.0 share the default file, release 2.1 adds its power goal there
 # (-D build=build/lowpower -D suffix=-lowpower -D release=-2.1), and release
 # 2.2 its corners and its die-area and power goals (-D build=build/compact
-# -D suffix=-compact -D release=-2.2).
+# -D suffix=-compact -D release=-2.2). Release 2.3 is an ECO on release 2.2's
+# routed top: its files lie in $build/eco, its RTL and bench are the patched
+# copy's, and its own file adds the frozen table (-D build=build/wallblank
+# -D suffix=-wallblank -D release=-2.3 -D top=eco
+# -D design=designs/doppler_gapfill.release-2.3.json).
 [vars]
 build = "build"
 suffix = ""
 release = ""
+top = "doppler_gapfill"
+design = "design.json"
 
 [files]
-synth = "$build/doppler_gapfill/synth.v"
-def = "$build/doppler_gapfill/final.def"
-gds = "$build/doppler_gapfill/final.gds"
+synth = "$build/$top/synth.v"
+def = "$build/$top/final.def"
+gds = "$build/$top/final.gds"
 
 # The flow's DEF uses the kit's via rules, which the stock platform LEF lacks.
 [platform]
