@@ -125,6 +125,22 @@ signoff_vars_doppler_gapfill := $(SIGNOFF_VARS)
 endif
 OPENROAD ?= openroad
 
+# Release 2.3's top is the ECO's database (flow/eco/eco.mk), which the
+# project's checks and the hand-off read in place of the routed top.
+ECO := $(BUILD)/eco
+ifeq ($(VARIANT),wallblank)
+ECO_STAGE        := eco
+HANDOFF_TOP      := $(ECO)
+RULES_DB_TOP     := $(ECO)/final.odb
+RULES_PADDED_TOP := $(ECO)/final/padded_cells.txt
+TM2_LAYOUT       := $(ECO)/final.gds
+ANTENNA_GDS      := $(ECO)/final.gds
+SCAN_NETLIST_TOP := $(ECO)/final.v
+SCAN_CHAINS_TOP  := $(ECO)/place/scan_chains.txt
+XPROP_RTL         = $(sort $(wildcard $(ECO)/src/rtl/*.sv))
+ECO_SOURCE       := eco-source
+endif
+
 # KIT
 PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -339,7 +355,7 @@ TOP_SETTINGS := $(TOP_OUTLINE) MACRO_HALO=20 PLACE_DENSITY=0.62 \
 top_env = DESIGN=doppler_gapfill SDC=$(TOP_SDC) MACRO_LEFS="$(TOP_LEFS)" $(TOP_SETTINGS) \
           LIB_FILES="$(call libs_slow,$(TOP_MACROS)) $(P)/views/gate_partition_slow.lib"
 
-synth-top: $(T)/synth.v
+synth-top: $(T)/synth.v $(if $(ECO_SOURCE),$(ECO)/synth.v)
 place-top: $(T)/place.odb
 
 $(T)/synth.hash: FORCE $(RTL) $(TOP_SDC) tools/synth.tcl tools/flow.mk
@@ -432,9 +448,11 @@ early-partition: $(P)/place.odb
 	@grep -E '^(FAIL|ERROR|SIGNOFF) ' $(BUILD)/signoff/gate_partition.early.log || true
 	@$(call check_verdict,$(BUILD)/signoff/gate_partition.early.log)
 
-early-top: $(T)/synth.v $(P)/views/gate_partition.lef
+EARLY_TOP_NETLIST := $(if $(ECO_SOURCE),$(ECO)/synth.v,$(T)/synth.v)
+
+early-top: $(EARLY_TOP_NETLIST) $(P)/views/gate_partition.lef
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/doppler_gapfill.toml $(signoff_vars_doppler_gapfill) --early $(T)/synth.v --out $(BUILD)/signoff/doppler_gapfill.early \
+	signoff run signoff/doppler_gapfill.toml $(signoff_vars_doppler_gapfill) --early $(EARLY_TOP_NETLIST) --out $(BUILD)/signoff/doppler_gapfill.early \
 	  -j $(THREADS) > $(BUILD)/signoff/doppler_gapfill.early.log 2>&1 || true
 	@grep -E '^(FAIL|ERROR|SIGNOFF) ' $(BUILD)/signoff/doppler_gapfill.early.log || true
 	@$(call check_verdict,$(BUILD)/signoff/doppler_gapfill.early.log)
@@ -455,10 +473,12 @@ check-floorplan-top: $(T)/place.odb
 VERILATOR ?= verilator
 MODEL     := $(BUILD)/model
 
-model-test:
+MODEL_TB   := $(if $(ECO_SOURCE),$(ECO)/src/tb,tb)
+
+model-test: $(ECO_SOURCE)
 	@mkdir -p $(MODEL)
 	$(VERILATOR) --binary -j 4 -Wno-WIDTH --top-module model_tb -Mdir $(MODEL) \
-	  tb/gapfill_model_pkg.sv tb/model_tb.sv > $(MODEL)/build.log 2>&1 || { tail -20 $(MODEL)/build.log; exit 1; }
+	  $(MODEL_TB)/gapfill_model_pkg.sv $(MODEL_TB)/model_tb.sv > $(MODEL)/build.log 2>&1 || { tail -20 $(MODEL)/build.log; exit 1; }
 	$(MODEL)/Vmodel_tb +verilator+quiet > $(MODEL)/run.log 2>&1 || { tail -20 $(MODEL)/run.log; exit 1; }
 	@awk '!/^- /{last = $$0} END {print last}' $(MODEL)/run.log > $(MODEL)/result.txt
 	@cat $(MODEL)/result.txt
@@ -467,7 +487,7 @@ model-test:
 # BENCH
 # The testbench, its mutants and its coverage at both levels. Every run goes
 # ahead, and any verdict but partial or open fails the target.
-bench:
+bench: $(ECO_SOURCE)
 	@mkdir -p $(BUILD)/signoff
 	@failed=0; \
 	for name in doppler_gapfill gate_partition; do \
@@ -514,7 +534,7 @@ ci:
 # Every step runs even when one fails. SIGNOFF_FLAGS=--record writes the
 # runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: gds-partition views-partition gds-top
+signoff: gds-partition views-partition gds-top $(ECO_STAGE)
 	@mkdir -p $(BUILD)/signoff
 	@failed=0; \
 	for name in gate_partition doppler_gapfill; do \
@@ -525,6 +545,28 @@ signoff: gds-partition views-partition gds-top
 	$(MAKE) --no-print-directory checks || failed=1; \
 	$(MAKE) --no-print-directory handoff check-handoff || failed=1; \
 	test $$failed -eq 0
+
+# KIT LIBERTY TIMING
+# Releases 1.1 and 2.0 were signed off on sign-off's own copy of the cell
+# library (revision 0.1.3). This times a release once more at slow and fast on
+# the kit's Liberty, timing only (-D release=-kitlib). The runs take a build
+# folder of links to the release's databases, so that the top reads this
+# partition run and the release's own runs stay as they are.
+KITLIB := build/$(VARIANT)-kitlib
+
+.PHONY: timing-kitlib
+timing-kitlib: gds-partition views-partition gds-top
+	@mkdir -p $(KITLIB)/signoff
+	ln -sfn ../$(patsubst build/%,%,$(P)) $(KITLIB)/gate_partition
+	ln -sfn ../$(patsubst build/%,%,$(T)) $(KITLIB)/doppler_gapfill
+	@failed=0; \
+	for name in gate_partition doppler_gapfill; do \
+	  signoff run signoff/$$name.toml -D build=$(KITLIB) -D suffix=-$(VARIANT)-kitlib -D release=-kitlib --only timing \
+	    --out $(KITLIB)/signoff/$$name -j $(THREADS) > $(KITLIB)/signoff/$$name.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL|ERROR) ' $(KITLIB)/signoff/$$name.log; tail -n 1 $(KITLIB)/signoff/$$name.log; \
+	  ( $(call check_verdict,$(KITLIB)/signoff/$$name.log) ) || failed=1; \
+	done; \
+	exit $$failed
 
 clean:
 	rm -rf $(P) $(T) $(U) $(MODEL) $(BUILD)/signoff $(BUILD)/ci $(BUILD)/checks $(BUILD)/handoff $(BUILD)/handoff_work

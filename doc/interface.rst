@@ -188,9 +188,26 @@ Writes to addresses not listed are ignored.
      - 32
      - most predictions per gate and gap; values above 32 act as 32, and 0
        turns refilling off
+   * - 0x03
+     - ``WALL_BINS``
+     - 3:0
+     - 0
+     - from release 2.3: N, the bins next to DC that are sent as 0; bin k of
+       every gate is blanked when min(k, 64 - k) < N
 
-``CONTROL`` and ``LOG_OFFSET`` are sampled when a line starts and hold for the
-whole line. ``FILL_LIMIT`` is sampled when a gap start is decoded.
+``CONTROL``, ``LOG_OFFSET`` and ``WALL_BINS`` are sampled when a line starts
+and hold for the whole line, so a write during a line takes effect at the next
+line start, and a write between a pending line start and its start takes
+effect at that start. ``FILL_LIMIT`` is sampled when a gap start is decoded.
+Bits of a packet's value above a register's width are ignored.
+
+``WALL_BINS`` hides the clutter that the wall filter leaves next to DC. With
+N = 0 nothing is blanked and the output is that of release 2.2 bit for bit.
+N = 1 blanks k = 0, N = 2 blanks k = 0, 1 and 63, and N = 15 blanks 29 bins
+(k = 0 to 14 and 50 to 63). A blanked bin is sent as 0 whatever
+``LOG_OFFSET`` holds, the value that a zero power gives. Blanking changes no
+cycle count, ``m_axis_tlast`` or back-pressure. In releases 2.2 and earlier a
+write to 0x03 is ignored.
 
 Output stream
 -------------

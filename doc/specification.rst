@@ -204,6 +204,13 @@ below the leading one (``(p >> (m-10)) & 1023`` for m >= 10, and
 ``(p << (10-m)) & 1023`` below that). The value is ``1024 m + frac`` (at most
 50,175), and the bin sent is ``max(value - LOG_OFFSET, 0)``.
 
+From release 2.3 the stage counts the bins of each gate (k = 0 to 63, in the
+order of the output stream) and blanks bin k when min(k, 64 - k) < N, with N
+the line's ``WALL_BINS``. A blanked bin is taken as p = 0, so it is sent as 0.
+The flag is computed as the bin enters the stage and rides its pipeline to
+the register that marks a zero power (architecture plan, Functional ECO after
+release 2.2), so the stage keeps its latency.
+
 Burg estimator
 --------------
 

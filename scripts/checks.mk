@@ -152,10 +152,12 @@ SIM_MODELS = $(CELLS)/verilog/sg13g2_stdcell.v $(CELLS)/verilog/sg13g2_udp.v \
              $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
              $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
+XPROP_RTL ?= $(RTL)
+
 check-xprop:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
-	$(XPROP_SIM) $(SIM_MODELS) $(RTL) tb/xprop_tb.sv > $(CHECKS_DIR)/xprop.log 2>&1 || status=1; \
+	$(XPROP_SIM) $(SIM_MODELS) $(XPROP_RTL) tb/xprop_tb.sv > $(CHECKS_DIR)/xprop.log 2>&1 || status=1; \
 	$(call show_check,$(CHECKS_DIR)/xprop.log); \
 	exit $$status
 

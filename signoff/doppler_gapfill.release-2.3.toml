@@ -22,14 +22,15 @@ sdc = ["constraints/doppler_gapfill.func.sdc"]
 name = "shift"
 sdc = ["constraints/doppler_gapfill.shift.sdc"]
 
-# The ECO starts from release 2.2's routed top, rebuilt in the same folder.
-# Only the cells that it adds, the gate that it sweeps and the fill cells
-# that make room for the new cells may differ.
+# The ECO starts from release 2.2's routed top, rebuilt in the same folder
+# (its DEF, since sign-off's reader does not take the router's database).
+# Only the new registers and leaf buffers join the clock tree, and one gate
+# is removed.
 [frozen]
-start = "$build/doppler_gapfill/final.odb"
+start = "$build/doppler_gapfill/final.def"
 keep = ["ports", "pins", "outline", "placement", "clock_tree"]
-except = ["eco*", "clkbuf_leaf_eco*", "u_config_decoder/control_wall_bins*", "u_config_decoder/wall_bins*", "u_log_power/bin*", "u_log_power/blank_q*", "FILLER_*"]
-reason = "the ECO's copied cones (eco*), its two leaf clock buffers and sixteen new registers; fill cells taken out where the new cells are placed and put back in the gaps left"
+except = ["_38247_", "clkbuf_leaf_eco*", "u_config_decoder/control_wall_bins*", "u_config_decoder/wall_bins*", "u_log_power/bin*", "u_log_power/blank_q*"]
+reason = "_38247_ fed only the released input of u_log_power/nonzero_q, which the copied cone now drives, and was swept; the sixteen new registers of WALL_BINS, its line-start copy, the bin count and the blank flag are new clock sinks on two new leaf buffers, since every released leaf drives eight"
 
 # Release 2.3's targets (architecture plan, Functional ECO after release 2.2)
 [[goal]]

@@ -3,7 +3,6 @@
 # RTL, the model and the bench are patches in eco/, applied here to a copy of
 # rtl/ and tb/ in $(ECO)/src, which the patched synthesis, the ECO stage and
 # release 2.3's sign-off read.
-ECO         := $(BUILD)/eco
 ECO_SRC     := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL      = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
@@ -74,14 +73,22 @@ $(ECO)/patch.odb: $(ECO)/patch.hash
 
 # Routing of the changed nets only, with every other net held as it was
 # (flow/eco/route_changed.tcl), and the final database read from its DEF.
-$(ECO)/route.def: $(ECO)/patch.odb flow/eco/route_changed.tcl flow/common/rules.tcl flow/common/clock_nets.tcl $(NET_LAYERS)
+$(ECO)/route.hash: FORCE $(ECO)/patch.odb flow/eco/route_changed.tcl flow/common/rules.tcl flow/common/clock_nets.tcl \
+                    $(NET_LAYERS) $(ECO_ROUTE_HOOK)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_BACK) TOP_THREADS=$(TOP_THREADS)
+
+$(ECO)/route.def: $(ECO)/route.hash
 	@mkdir -p $(ECO)/route
 	$(eco_env) LIB_FILES="$(call libs_slow,$(TOP_MACROS)) $(word 1,$(TOP_VIEWS))" IN_DEF=$(ECO)/patch.def \
 	CHANGED_NETS=$(ECO)/changed_nets.txt OUT_DEF=$@ REPORTS=$(ECO)/route ECO_ROUTE_HOOK="$(ECO_ROUTE_HOOK)" \
 	$(PNR) flow/eco/route_changed.tcl > $(ECO)/route/log.txt 2>&1 || { tail -20 $(ECO)/route/log.txt; exit 1; }
 	@grep -E '^(changed|held|router|wiring|antenna|spliced) ' $(ECO)/route/log.txt
 
-$(ECO)/final.odb: $(ECO)/route.def flow/eco/finish.tcl flow/eco/report.tcl
+$(ECO)/final.hash: FORCE $(ECO)/route.def flow/eco/finish.tcl flow/eco/report.tcl flow/common/rules.tcl \
+                    flow/common/stage_report.tcl flow/top/clock.tcl flow/top/figures.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_BACK) TOP_THREADS=$(TOP_THREADS)
+
+$(ECO)/final.odb: $(ECO)/final.hash
 	@mkdir -p $(ECO)/final
 	$(eco_env) IN_DEF=$(ECO)/route.def ARRIVAL_BEFORE=$(ECO)/patch/arrival_before.txt OUT_DB=$@ OUT_DEF=$(ECO)/final.def \
 	OUT_NETLIST=$(ECO)/final.v OUT_SDC=$(ECO)/final.sdc REPORTS=$(ECO)/final \
@@ -101,4 +108,12 @@ $(ECO)/final.gds: $(ECO)/final.odb $(P)/final.gds flow/common/stream.py
 	@tail -n 3 $(ECO)/final/stream.log
 
 .PHONY: eco
-eco: $(ECO)/final.gds $(ECO)/place/scan_chains.txt
+eco: $(ECO)/final.gds $(ECO)/place/scan_chains.txt $(ECO)/eco.png
+
+# Picture of the top with the ECO's cells in red and the nets that it routed
+# in orange.
+$(ECO)/eco.png: $(ECO)/final.odb flow/eco/picture.py
+	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_LEF) $(TOP_LEFS)" IN_DEF=$(ECO)/final.def CELLS=$(ECO)/patch/cells_added.txt \
+	CHANGED_NETS=$(ECO)/changed_nets.txt OUT_IMAGE=$@ $(PYTHON_LAYOUT) flow/eco/picture.py > $(ECO)/final/eco_picture.log 2>&1 \
+	  || { cat $(ECO)/final/eco_picture.log; exit 1; }
+	@cat $(ECO)/final/eco_picture.log

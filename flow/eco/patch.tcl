@@ -742,6 +742,14 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 
+# Buffers of the repair take the ECO's prefix, apart from the released ones.
+foreach inst $new_cells {
+  set name [$inst getName]
+  if {![string match eco* $name] && ![string match clkbuf_leaf_eco* $name] && [$inst findITerm CLK] eq "NULL"} {
+    $inst rename eco_$name
+  }
+}
+
 # The repaired cells are placed again on clean sites, in the same order.
 set occupied $occupied_base
 foreach inst $new_cells {

@@ -4,6 +4,7 @@
 .PHONY: handoff
 
 HANDOFF         := $(BUILD)/handoff
+HANDOFF_TOP     ?= $(T)
 HANDOFF_WORK    := $(BUILD)/handoff_work
 HANDOFF_THREADS := 3
 RUN             ?= unrecorded
@@ -34,7 +35,7 @@ HANDOFF_VIEWS   := $(HANDOFF)/doppler_gapfill.lef $(HANDOFF_LIBS) $(HANDOFF)/dop
                    $(HANDOFF)/doppler_gapfill.v $(HANDOFF)/doppler_gapfill_phys.v $(HANDOFF_SPEF) $(HANDOFF_SDC) \
                    $(HANDOFF)/scan_chains.txt $(PARTITION_VIEWS) $(RULE_FILES)
 
-handoff: gds-partition views-partition gds-top
+handoff: gds-partition views-partition gds-top $(ECO_STAGE)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory $(HANDOFF)/MANIFEST.txt; \
 	echo "handoff views made in $$(($$(date +%s) - start)) s"
@@ -43,11 +44,11 @@ handoff: gds-partition views-partition gds-top
 # The router's abstract gives the signal pins with their antenna figures. The
 # supply pins and obstructions are then drawn from the merged GDS, which holds
 # the partitions and memories too.
-$(HANDOFF)/doppler_gapfill.lef: $(T)/final.odb $(T)/final.gds flow/handoff/abstract.tcl flow/handoff/abstract.py
+$(HANDOFF)/doppler_gapfill.lef: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.gds flow/handoff/abstract.tcl flow/handoff/abstract.py
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	IN_DB=$(T)/final.odb OUT_LEF=$(HANDOFF_WORK)/router_abstract.lef \
+	IN_DB=$(HANDOFF_TOP)/final.odb OUT_LEF=$(HANDOFF_WORK)/router_abstract.lef \
 	$(PNR) flow/handoff/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
-	$(PYTHON_LAYOUT) flow/handoff/abstract.py --raw-lef $(HANDOFF_WORK)/router_abstract.lef --gds $(T)/final.gds \
+	$(PYTHON_LAYOUT) flow/handoff/abstract.py --raw-lef $(HANDOFF_WORK)/router_abstract.lef --gds $(HANDOFF_TOP)/final.gds \
 	  --tech-lef $(TECH_LEF) --map $(KIT_MAP) --reserved-phase $(RESERVED_PHASE) --reserved-period $(RESERVED_PERIOD) \
 	  --west '$(WEST_PORTS)' --east '$(EAST_PORTS)' --output $@ >> $(HANDOFF_WORK)/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
@@ -63,10 +64,10 @@ $(HANDOFF)/doppler_gapfill.lef: $(T)/final.odb $(T)/final.gds flow/handoff/abstr
 corner_typ := typ_1p20V_25C
 
 define corner_parasitics
-$(HANDOFF)/doppler_gapfill_$(1).spef: $(T)/final.def $(T)/final.gds $(SIGNOFF_TOP)/parasitics/$(corner_$(1)).spef \
+$(HANDOFF)/doppler_gapfill_$(1).spef: $(HANDOFF_TOP)/final.def $(HANDOFF_TOP)/final.gds $(SIGNOFF_TOP)/parasitics/$(corner_$(1)).spef \
     flow/handoff/same_layout.py
 	@mkdir -p $$(@D)
-	python3 flow/handoff/same_layout.py $(SIGNOFF_TOP)/report.json $(T)/final.def $(T)/final.gds
+	python3 flow/handoff/same_layout.py $(SIGNOFF_TOP)/report.json $(HANDOFF_TOP)/final.def $(HANDOFF_TOP)/final.gds
 	cp $(SIGNOFF_TOP)/parasitics/$(corner_$(1)).spef $$@
 endef
 $(foreach corner,$(CORNERS),$(eval $(call corner_parasitics,$(corner))))
@@ -80,10 +81,10 @@ $(HANDOFF_WORK)/sdc/%: constraints/%
 	grep -v '^ *set_driving_cell' $< > $@
 
 define timing_view
-$(call handoff_lib,$(1),$(2)): $(T)/final.odb $(HANDOFF)/doppler_gapfill_$(2).spef $(P)/views/gate_partition.lef \
+$(call handoff_lib,$(1),$(2)): $(HANDOFF_TOP)/final.odb $(HANDOFF)/doppler_gapfill_$(2).spef $(P)/views/gate_partition.lef \
     $(HANDOFF_WORK)/sdc/doppler_gapfill.$(1).sdc $(HANDOFF_WORK)/sdc/doppler_gapfill.sdc \
     flow/handoff/timing.tcl flow/common/open.tcl flow/common/tree_constraints.tcl
-	DESIGN=doppler_gapfill IN_DB=$(T)/final.odb THREADS=$(HANDOFF_THREADS) RC_SCRIPT=$(RC_SCRIPT) \
+	DESIGN=doppler_gapfill IN_DB=$(HANDOFF_TOP)/final.odb THREADS=$(HANDOFF_THREADS) RC_SCRIPT=$(RC_SCRIPT) \
 	LIB_FILES="$$(call libs_$(2),$(TOP_MACROS)) $(P)/views/gate_partition_$(2).lib" \
 	SDC=$(HANDOFF_WORK)/sdc/doppler_gapfill.$(1).sdc IN_SPEF=$(HANDOFF)/doppler_gapfill_$(2).spef \
 	LIBRARY=$$(basename $$(@F)) OUT_LIB=$$@ \
@@ -95,10 +96,10 @@ $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_view,$(
 # CONSTRAINTS
 # The mode's SDC read on the routed top with its tree, over both corners as in
 # the flow, and written out with every list and reference resolved.
-$(HANDOFF)/doppler_gapfill_%.sdc: $(T)/final.odb $(HANDOFF_WORK)/sdc/doppler_gapfill.%.sdc \
+$(HANDOFF)/doppler_gapfill_%.sdc: $(HANDOFF_TOP)/final.odb $(HANDOFF_WORK)/sdc/doppler_gapfill.%.sdc \
     $(HANDOFF_WORK)/sdc/doppler_gapfill.sdc flow/handoff/constraints.tcl flow/common/open_corners.tcl
 	@mkdir -p $(@D)
-	DESIGN=doppler_gapfill IN_DB=$(T)/final.odb THREADS=$(HANDOFF_THREADS) LIB_FILES= \
+	DESIGN=doppler_gapfill IN_DB=$(HANDOFF_TOP)/final.odb THREADS=$(HANDOFF_THREADS) LIB_FILES= \
 	SLOW_LIB_FILES="$(call libs_slow,$(TOP_MACROS)) $(P)/views/gate_partition_slow.lib" \
 	FAST_LIB_FILES="$(call libs_fast,$(TOP_MACROS)) $(P)/views/gate_partition_fast.lib" \
 	SDC=$(HANDOFF_WORK)/sdc/doppler_gapfill.$*.sdc MODE=$* OUT_SDC=$@ \
@@ -106,9 +107,9 @@ $(HANDOFF)/doppler_gapfill_%.sdc: $(T)/final.odb $(HANDOFF_WORK)/sdc/doppler_gap
 	  || { tail -20 $(HANDOFF_WORK)/constraints_$*.log; exit 1; }
 
 # NETLISTS
-$(HANDOFF)/doppler_gapfill.v: $(T)/final.odb flow/handoff/netlist.tcl
+$(HANDOFF)/doppler_gapfill.v: $(HANDOFF_TOP)/final.odb flow/handoff/netlist.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	IN_DB=$(T)/final.odb OUT_NETLIST=$@ OUT_PHYSICAL=$(HANDOFF)/doppler_gapfill_phys.v \
+	IN_DB=$(HANDOFF_TOP)/final.odb OUT_NETLIST=$@ OUT_PHYSICAL=$(HANDOFF)/doppler_gapfill_phys.v \
 	OUT_CELLS=$(HANDOFF_WORK)/physical_doppler_gapfill.txt \
 	$(PNR) flow/handoff/netlist.tcl > $(HANDOFF_WORK)/netlist_top.log 2>&1 || { tail -20 $(HANDOFF_WORK)/netlist_top.log; exit 1; }
 
@@ -125,10 +126,10 @@ $(HANDOFF)/partition/gate_partition_phys.v: $(HANDOFF)/partition/gate_partition.
 # GDS
 # The flow's merged GDS, once every placed master is found drawn in it and
 # all 18 memories are there.
-$(HANDOFF)/doppler_gapfill.gds: $(T)/final.gds $(T)/final.def $(P)/final.def flow/handoff/gds.py
+$(HANDOFF)/doppler_gapfill.gds: $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/final.def $(P)/final.def flow/handoff/gds.py
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	$(PYTHON_LAYOUT) flow/handoff/gds.py --gds $(T)/final.gds --design doppler_gapfill \
-	  --def $(T)/final.def --def $(P)/final.def --memories 18 --kit-gds $(CELLS)/gds/sg13g2_stdcell.gds \
+	$(PYTHON_LAYOUT) flow/handoff/gds.py --gds $(HANDOFF_TOP)/final.gds --design doppler_gapfill \
+	  --def $(HANDOFF_TOP)/final.def --def $(P)/final.def --memories 18 --kit-gds $(CELLS)/gds/sg13g2_stdcell.gds \
 	  $(foreach macro,$(PART_MACROS) $(TOP_MACROS),--kit-gds $(SRAM)/gds/$(macro).gds) \
 	  > $(HANDOFF_WORK)/gds.log 2>&1 || { tail -20 $(HANDOFF_WORK)/gds.log; exit 1; }
 	@grep -E '^(PASS|FAIL|note)' $(HANDOFF_WORK)/gds.log
@@ -144,8 +145,8 @@ $(HANDOFF)/partition/scan_chains.txt: $(P)/final.odb flow/handoff/scan_chains.tc
 	$(PNR) flow/handoff/scan_chains.tcl > $(HANDOFF_WORK)/chains_partition.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/chains_partition.log; exit 1; }
 
-$(HANDOFF)/scan_chains.txt: $(T)/final.odb $(HANDOFF)/partition/scan_chains.txt flow/handoff/scan_chains.tcl
-	IN_DB=$(T)/final.odb SHIFT_CLOCK="$(SHIFT_CLOCK)" INNER_CHAINS=$(HANDOFF_WORK)/chains_gate_partition.tcl \
+$(HANDOFF)/scan_chains.txt: $(HANDOFF_TOP)/final.odb $(HANDOFF)/partition/scan_chains.txt flow/handoff/scan_chains.tcl
+	IN_DB=$(HANDOFF_TOP)/final.odb SHIFT_CLOCK="$(SHIFT_CLOCK)" INNER_CHAINS=$(HANDOFF_WORK)/chains_gate_partition.tcl \
 	OUT_ORDER=$(HANDOFF_WORK)/chains_doppler_gapfill.tcl OUT_CHAINS=$@ \
 	$(PNR) flow/handoff/scan_chains.tcl > $(HANDOFF_WORK)/chains_top.log 2>&1 || { tail -20 $(HANDOFF_WORK)/chains_top.log; exit 1; }
 	@tail -n 1 $(HANDOFF_WORK)/chains_top.log
@@ -179,9 +180,9 @@ $(HANDOFF)/rules/reserved_grid.tcl $(HANDOFF)/rules/README.rst: $(HANDOFF)/rules
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/rules/padded_cells.txt: $(T)/final.odb
+$(HANDOFF)/rules/padded_cells.txt: $(HANDOFF_TOP)/final.odb
 	@mkdir -p $(@D)
-	cp $(T)/final/padded_cells.txt $@
+	cp $(HANDOFF_TOP)/final/padded_cells.txt $@
 
 # MANIFEST
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) flow/handoff/manifest.py flow/handoff/notes.txt FORCE
@@ -216,13 +217,13 @@ scanner_grid   = TECH_LEF=$(TECH_LEF) BLOCK_LEF=$(HANDOFF)/doppler_gapfill.lef B
 handoff-test: $(HANDOFF)/doppler_gapfill.lef $(HANDOFF)/partition/scan_chains.txt
 	@mkdir -p $(HANDOFF_TEST)
 	@passed=0; failed=0; \
-	$(PYTHON_LAYOUT) $(CASES)/metal5_on_track.py $(T)/final.gds $(HANDOFF_TEST)/metal5_on_track.gds; \
+	$(PYTHON_LAYOUT) $(CASES)/metal5_on_track.py $(HANDOFF_TOP)/final.gds $(HANDOFF_TEST)/metal5_on_track.gds; \
 	$(call expect_failure,metal5_on_track,of a reserved track,$(call abstract_check,$(HANDOFF_WORK)/router_abstract.lef,$(HANDOFF_TEST)/metal5_on_track.gds)) \
 	sed -f $(CASES)/pin_off_edge.sed $(HANDOFF_WORK)/router_abstract.lef > $(HANDOFF_TEST)/pin_off_edge.lef; \
-	$(call expect_failure,pin_off_edge,is not on the west edge,$(call abstract_check,$(HANDOFF_TEST)/pin_off_edge.lef,$(T)/final.gds)) \
-	$(PYTHON_LAYOUT) $(CASES)/empty_cell.py $(T)/final.gds $(HANDOFF_TEST)/empty_cell.gds; \
+	$(call expect_failure,pin_off_edge,is not on the west edge,$(call abstract_check,$(HANDOFF_TEST)/pin_off_edge.lef,$(HANDOFF_TOP)/final.gds)) \
+	$(PYTHON_LAYOUT) $(CASES)/empty_cell.py $(HANDOFF_TOP)/final.gds $(HANDOFF_TEST)/empty_cell.gds; \
 	$(call expect_failure,empty_cell,sg13g2_inv_1 is placed but has an empty cell,$(PYTHON_LAYOUT) flow/handoff/gds.py \
-	  --gds $(HANDOFF_TEST)/empty_cell.gds --design doppler_gapfill --def $(T)/final.def --def $(P)/final.def --memories 18 \
+	  --gds $(HANDOFF_TEST)/empty_cell.gds --design doppler_gapfill --def $(HANDOFF_TOP)/final.def --def $(P)/final.def --memories 18 \
 	  --kit-gds $(CELLS)/gds/sg13g2_stdcell.gds $(foreach macro,$(PART_MACROS) $(TOP_MACROS),--kit-gds $(SRAM)/gds/$(macro).gds)) \
 	IN_DB=$(P)/final.odb CHAINS=$(HANDOFF)/partition/scan_chains.txt OUT_DB=$(HANDOFF_TEST)/broken_chain.odb \
 	  $(PNR) $(CASES)/broken_chain.tcl > $(HANDOFF_TEST)/broken_chain_db.log 2>&1; \
