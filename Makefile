@@ -17,10 +17,11 @@ STAMP    := flow/common/stamp
 
 # DESIGN VARIANTS
 # Three outlines of the same RTL and, on the second and third, two clock and
-# port plans, each built in a folder of its own and picked by name. Release
-# 2.2 is the default (VARIANT=compact); release 2.1 is built with make
-# signoff VARIANT=lowpower, release 2.0 with VARIANT=diecost, release 1.1
-# with VARIANT=release-1.1.
+# port plans, each built in a folder of its own and picked by name, and one
+# functional ECO. Release 2.3 is the default (VARIANT=wallblank); release 2.2
+# is built with make signoff VARIANT=compact, release 2.1 with
+# VARIANT=lowpower, release 2.0 with VARIANT=diecost, release 1.1 with
+# VARIANT=release-1.1.
 #   release-1.1  the outline frozen for release 1.1: partition 1634.88 x
 #                861.84 um, memories split (the estimator's west, the history
 #                memories east), die 3289.92 x 2056.32 um
@@ -49,6 +50,11 @@ STAMP    := flow/common/stamp
 #                and the top repairs hold with 0.15 ns in hand
 #                (TOP_HOLD_MARGIN, 0.1 in the others): with 0.1 an FFT
 #                buffer's data input ended 25 ps short at fast in sign-off
+#   wallblank    release 2.3, release 2.2 rebuilt with the same settings in
+#                build/wallblank and the wall-filter blanking added to its
+#                routed top by an ECO (flow/eco/eco.mk; architecture plan,
+#                Functional ECO after release 2.2); the partition is release
+#                2.2's
 # The channel stays 20.16 um and the strip 332.64 um in all. ROUTED_UTILIZATION
 # is the least that the routed floorplan check accepts in the partition.
 # PLACED_UTILIZATION, where given, is the most that the placed floorplan check
@@ -59,7 +65,7 @@ STAMP    := flow/common/stamp
 # derivative's error memory address ended 8 ps short in flat timing at the
 # fast corner (runs/15). RESERVED_TRACKS is the die height over the 1.68 um
 # period of reserved Metal5 tracks, for the hand-off's trial integration.
-VARIANT ?= compact
+VARIANT ?= wallblank
 ifeq ($(VARIANT),release-1.1)
 BUILD              := build
 PARTITION_OUTLINE  := PARTITION_WIDTH=1634.88 PARTITION_HEIGHT=861.84
@@ -106,7 +112,7 @@ LEAF_BUFFER        := -sink_clustering_buffer sg13g2_buf_2
 TOP_LEAF_BUFFER    := -sink_clustering_buffer sg13g2_buf_4
 RESET_SHARE        := 4.0
 else
-$(error unknown VARIANT $(VARIANT): release-1.1, diecost, lowpower or compact)
+$(error unknown VARIANT $(VARIANT): release-1.1, diecost, lowpower, compact or wallblank)
 endif
 # The sign-off configurations take their files from $build, and the
 # derivative's runs and record rows carry its name.

@@ -316,3 +316,53 @@ ran no flow. Its three findings, each with the run that covers it:
      - the term-by-term trace on run 33's databases (run 36, runs/18), and
        release 2.2's setup at the partition and flat on the same endpoint,
        +0.321 ns in both, +0.322 ns in sign-off (run 41)
+
+Review of the functional ECO
+----------------------------
+
+After release 2.2 the plan gained a functional change made as an ECO on the
+routed top, built as release 2.3 (architecture plan, Functional ECO after
+release 2.2). One review pass read the requirements, the plan, the released
+RTL of the configuration decoder, log-power stage, FFT and output, the
+interface note, the top's constraints and sign-off configurations, the
+README's results and the sign-off command's notes on the frozen check,
+equivalence and ECOs, and ran no flow. Its two findings, each with the run
+that covers it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 28 24
+
+   * - finding
+     - failing case
+     - fix
+     - covered by
+   * - The cell cap fails if the blank masks the output register
+     - A mask on ``u_log_power/out_value[15:0]`` gives that register a new
+       next state, so its whole cone is copied: the normalizing shift and
+       the offset subtraction with its floor. With the register's own logic
+       that is 370 to 480 cells against the cap of 300.
+     - The flag clears ``nonzero_q``, which gives the same output bits and
+       copies only its OR. The cells are counted by a trial cone extraction
+       before anything is placed.
+     - the trial extraction (run 44): 138 gates and 16 registers, where the
+       output register's whole cone alone is 260 gates; the frozen check of
+       release 2.3, 218 cells added with repair and clock cells and 1 removed
+       (run 45)
+   * - The ECO's routing can move the clock trunk under a 10 ps hold window
+     - The new nets cross the strip where the ``clk_core`` tree runs and the
+       top's worst hold lies (+0.052 ns at fast into FFT buffer 0). The router
+       moves neighbouring wires on an ECO, and the frozen clock tree category
+       judges cells, places and sinks, not wires.
+     - Every unchanged net is held while the changed nets are routed, and the
+       ECO stage reports the clock arrival at every register and macro clock
+       pin and the worst paths before and after. Holding alone was not
+       enough: new wires beside the tree's weak buffers west of the strip
+       centre still loaded them by their coupling and moved FFT buffer 0's
+       clock by 53 ps, which took the flow's hold there from +0.077 to
+       +0.066 ns. The wires of every clock net above the leaves are now kept
+       a track away from the changed nets.
+     - the ECO stage's arrival report (run 44: FFT buffer 0 +53.5 ps without
+       the keep-out, +2.2 ps with it; the largest shift +22 ps, at the
+       log-power registers under the leaf parent that drives one of the new
+       leaf buffers), and the top's and flat hold of release 2.3 (run 45)

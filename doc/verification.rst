@@ -841,6 +841,60 @@ at slow (earliest clock-to-output of ``m_axis_tdata[12]``) and -3.7 ps at
 fast. On the same views ``make check-handoff-cases`` passed 6 of 6 cases and
 ``make handoff-test`` 6 of 6.
 
+Release 2.3: wall-filter blanking
+---------------------------------
+
+Release 2.3 changes the RTL by an ECO, so the model and the testbench change
+by patches too (``eco/model.patch`` and ``eco/bench.patch``), applied with the
+RTL's patch to a copy in ``build/wallblank/eco/src``. The locked ``tb/`` stays
+as released. The model gets ``wall_blanked(k, wall_bins)`` and a last, optional
+argument of ``spectrum()``, and its own test a blanking check for N = 0 to 15,
+the values 0xFFF2 and 0x10, LOG_OFFSET 0 and 20000 and the edge bins of N = 1,
+2 and 15 (23 passed, 0 failed; with a wrong rule in the model it fails). With
+``R14_WRAP`` the patched model's test gives 22 passed, 1 failed.
+
+The testbench keeps ``WALL_BINS`` with each line's other registers, and on
+every line with N > 0 it also checks each gate without the model's rule: the
+blanked bins must be 0 and the others must equal the value of release 2.2.
+The ten runs above give their release 2.2 cycle counts exactly. The new run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 13 13
+
+   * - run
+     - checks
+     - cycles
+     - seconds
+   * - ``+test=wall_bins``
+     - a full line at the reset value with no write; a write of 1 during that
+       line, which only the next line may use; full lines at N = 1, 2 and 15;
+       a line start kept pending while a line runs, then 0xFFF2 written (N =
+       2), which the pending line must use; 0x5A5F (N = 15), then writes to
+       other addresses and of other packet types at address 3, which must not
+       change it; random ready and 150-cycle stalls inside the blanked bins at
+       both ends of a gate; core resets in mid-gate, after which nothing is
+       blanked, and a line at N = 9 after one
+     - 125,381
+     - 2.2
+
+Sign-off draws 30 mutants from the whole top. In its default draw one falls in
+the new logic (the WALL_BINS address decode stuck at 0) and is killed by
+``wall_bins``; two further draws put the bin counter's enable and the blank
+flag's last stage in it, killed by ``wall_bins`` and ``workload``. Since a draw
+reaches the new logic so seldom, 78 mutants of all its lines (the register,
+its decode and data bits, the line-start copy, the counter's reset, enable and
+bits, the comparisons and constants, the flag's pipeline and where it is
+applied) were run on a scratch copy: ``wall_bins`` kills 77. The survivor is
+the line-start copy without its reset, which no output can show, since the
+copy is loaded at every line start before a bin is sent. These RTL variants
+each made ``wall_bins`` fail: an off-by-one in the low or the high side of the
+rule, no line-start sampling, a pending line taking the value of its start
+packet's time, the address decoded on two bits, the flag one stage early, a
+counter that counts every cycle and one that the core reset does not clear.
+Line coverage stays at 97.72% and branch coverage at 94.85%, with nothing in
+``log_power`` or ``config_decoder`` left uncovered.
+
 RTL freeze
 ----------
 

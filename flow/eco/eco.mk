@@ -58,12 +58,14 @@ ECO_SIBLINGS := u_config_decoder/control_wall_bins* u_config_decoder/control_log
 
 ECO_SETUP_MARGIN := 0.4
 ECO_MAX_SLEW     := 0.3
+ECO_PROTECT      := PROTECT_SLACK=0.35 PROTECT_HOLD=0.15 PROTECT_TRACKS=4
 ECO_ROUTE_HOOK := $(wildcard tools/held_route.tcl)
 
-eco_env = $(top_back_env) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_SLEW=$(ECO_MAX_SLEW) PATCH=$(ECO)/cones.tcl SIBLINGS="$(ECO_SIBLINGS)"
+eco_env = $(top_back_env) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_SLEW=$(ECO_MAX_SLEW) $(ECO_PROTECT) \
+          PROTECTED_NETS=$(ECO)/protected_nets.txt PATCH=$(ECO)/cones.tcl SIBLINGS="$(ECO_SIBLINGS)"
 
 $(ECO)/patch.hash: FORCE $(ECO)/cones.tcl $(T)/final.odb flow/eco/patch.tcl flow/eco/report.tcl $(TOP_SDC) $(COMMON) $(TOP_BACK_COMMON)
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_VIEWS) $(TOP_SETTINGS) $(TOP_BACK) TOP_THREADS=$(TOP_THREADS) SIBLINGS="$(ECO_SIBLINGS)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_SLEW=$(ECO_MAX_SLEW)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_VIEWS) $(TOP_SETTINGS) $(TOP_BACK) TOP_THREADS=$(TOP_THREADS) SIBLINGS="$(ECO_SIBLINGS)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_SLEW=$(ECO_MAX_SLEW) $(ECO_PROTECT)
 
 $(ECO)/patch.odb: $(ECO)/patch.hash
 	@mkdir -p $(ECO)/patch
@@ -75,7 +77,7 @@ $(ECO)/patch.odb: $(ECO)/patch.hash
 # (flow/eco/route_changed.tcl), and the final database read from its DEF.
 $(ECO)/route.hash: FORCE $(ECO)/patch.odb flow/eco/route_changed.tcl flow/common/rules.tcl flow/common/clock_nets.tcl \
                     $(NET_LAYERS) $(ECO_ROUTE_HOOK)
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_BACK) TOP_THREADS=$(TOP_THREADS)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(ECO)/protected_nets.txt $(TOP_BACK) TOP_THREADS=$(TOP_THREADS) $(ECO_PROTECT)
 
 $(ECO)/route.def: $(ECO)/route.hash
 	@mkdir -p $(ECO)/route

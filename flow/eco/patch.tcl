@@ -66,6 +66,36 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 set before_sinks [clock_sinks]
 write_arrivals $before_sinks [file join $::env(REPORTS) arrival_before.txt]
 report_worst [file join $::env(REPORTS) paths_before.txt]
+# Nets whose driver has less setup slack at slow than PROTECT_SLACK, or less
+# hold slack at fast than PROTECT_HOLD, are kept a track away from the
+# changed nets when they are routed: release 2.3's first routing loaded the
+# FFT butterfly's nets by coupling and took the top's setup from +0.119 to
+# +0.067 ns in sign-off.
+set protected [open $::env(PROTECTED_NETS) w]
+set protected_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {($setup ne "" && $setup < $::env(PROTECT_SLACK)) || ($hold ne "" && $hold < $::env(PROTECT_HOLD))} {
+      puts $protected [$net getName]
+      incr protected_count
+    }
+  }
+}
+close $protected
+puts "protected nets: $protected_count"
+
 set unchanged_cells [$block getInsts]
 set connections_before [dict create]
 foreach net [$block getNets] {

@@ -79,6 +79,48 @@ puts "changed nets [dict size $changed], $upper_changed of them upper clock nets
 set held {}
 set unrouted {}
 set keepouts 0
+set protected_set [dict create]
+
+# Pins of the changed nets, in 10 um buckets, which no protecting copy on
+# Metal2 may come near.
+set pin_buckets [dict create]
+dict for {name net} $changed {
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    for {set bx [expr {([$box xMin] - 2000) / 10000}]} {$bx <= ([$box xMax] + 2000) / 10000} {incr bx} {
+      for {set by [expr {([$box yMin] - 2000) / 10000}]} {$by <= ([$box yMax] + 2000) / 10000} {incr by} {
+        dict lappend pin_buckets $bx,$by [list [expr {[$box xMin] - 2000}] [expr {[$box yMin] - 2000}] [expr {[$box xMax] + 2000}] [expr {[$box yMax] + 2000}]]
+      }
+    }
+  }
+}
+
+proc near_changed_pin {x0 y0 x1 y1} {
+  global pin_buckets
+  for {set bx [expr {$x0 / 10000}]} {$bx <= $x1 / 10000} {incr bx} {
+    for {set by [expr {$y0 / 10000}]} {$by <= $y1 / 10000} {incr by} {
+      if {![dict exists $pin_buckets $bx,$by]} {
+        continue
+      }
+      foreach box [dict get $pin_buckets $bx,$by] {
+        lassign $box px0 py0 px1 py1
+        if {$x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+if {[info exists ::env(PROTECTED_NETS)] && $::env(PROTECTED_NETS) ne ""} {
+  set list [open $::env(PROTECTED_NETS)]
+  foreach line [split [read $list] \n] {
+    if {[string trim $line] ne ""} {
+      dict set protected_set [string trim $line] 1
+    }
+  }
+  close $list
+}
 set upper_set [dict create]
 foreach name $upper_nets {
   dict set upper_set $name 1
@@ -149,18 +191,23 @@ foreach net [$block getNets] {
   # release 2.3 new wires beside the tree's weak buffers west of the strip
   # centre moved FFT buffer 0's clock by 53 ps. The wires of the nets above
   # the leaves therefore get a copy wider by one track on each side, which
-  # keeps changed nets a track away.
-  if {[dict exists $upper_set [$net getName]]} {
+  # keeps changed nets a track away. Nets of timing paths with little slack
+  # (PROTECTED_NETS, from the patch session) get the same from Metal2 up,
+  # except within 2 um of a changed net's cell, where the copy would shut in
+  # its pins. Upper clock nets start at Metal3.
+  if {[dict exists $upper_set [$net getName]] || [dict exists $protected_set [$net getName]]} {
     $shapes begin $wire
     while {[$shapes next $shape]} {
       if {[$shape isVia]} {
         continue
       }
       set layer [$shape getTechLayer]
-      if {[$layer getRoutingLevel] < 3} {
+      set level [$layer getRoutingLevel]
+      if {$level < 2 || ($level == 2 && ([dict exists $upper_set [$net getName]] ||
+                                          [near_changed_pin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]))} {
         continue
       }
-      set margin [$layer getPitch]
+      set margin [expr {[dict exists $upper_set [$net getName]] ? [$layer getPitch] : $::env(PROTECT_TRACKS) * [$layer getPitch]}]
       odb::dbSBox_create $special $layer [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
         [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}] NONE
       incr keepouts
