@@ -67,7 +67,7 @@ set before_sinks [clock_sinks]
 write_arrivals $before_sinks [file join $::env(REPORTS) arrival_before.txt]
 report_worst [file join $::env(REPORTS) paths_before.txt]
 # Nets whose driver has less setup slack at slow than PROTECT_SLACK, or less
-# hold slack at fast than PROTECT_HOLD, are kept a track away from the
+# hold slack at fast than PROTECT_HOLD, are kept PROTECT_TRACKS tracks from the
 # changed nets when they are routed: release 2.3's first routing loaded the
 # FFT butterfly's nets by coupling and took the top's setup from +0.119 to
 # +0.067 ns in sign-off.

@@ -192,9 +192,10 @@ foreach net [$block getNets] {
   # centre moved FFT buffer 0's clock by 53 ps. The wires of the nets above
   # the leaves therefore get a copy wider by one track on each side, which
   # keeps changed nets a track away. Nets of timing paths with little slack
-  # (PROTECTED_NETS, from the patch session) get the same from Metal2 up,
-  # except within 2 um of a changed net's cell, where the copy would shut in
-  # its pins. Upper clock nets start at Metal3.
+  # (PROTECTED_NETS, from the patch session) get a copy wider by
+  # PROTECT_TRACKS tracks from Metal2 up, except within 2 um of a changed
+  # net's cell, where the copy would shut in its pins: with one track the FFT
+  # butterfly's worst path still lost 15 ps in sign-off, with four 7 ps.
   if {[dict exists $upper_set [$net getName]] || [dict exists $protected_set [$net getName]]} {
     $shapes begin $wire
     while {[$shapes next $shape]} {
