@@ -499,7 +499,11 @@ bench: $(ECO_SOURCE)
 	for name in doppler_gapfill gate_partition; do \
 	  out=$(BUILD)/signoff/$$name.bench; \
 	  echo "signoff run signoff/$$name.toml --only lock,design,bench,mutants,coverage --out $$out"; \
-	  signoff run signoff/$$name.toml $(signoff_vars_$$name) --only lock,design,bench,mutants,coverage --out $$out -j $(THREADS) > $$out.log 2>&1 || true; \
+	  case $$name in \
+	    gate_partition) vars="$(signoff_vars_gate_partition)" ;; \
+	    doppler_gapfill) vars="$(signoff_vars_doppler_gapfill)" ;; \
+	  esac; \
+	  signoff run signoff/$$name.toml $$vars --only lock,design,bench,mutants,coverage --out $$out -j $(THREADS) > $$out.log 2>&1 || true; \
 	  grep -E '^(FAIL|ERROR) |^        (fail|error) ' $$out.log || true; \
 	  tail -n 1 $$out.log; \
 	  ( $(call check_verdict,$$out.log) ) || failed=1; \
@@ -544,7 +548,11 @@ signoff: gds-partition views-partition gds-top $(ECO_STAGE)
 	@mkdir -p $(BUILD)/signoff
 	@failed=0; \
 	for name in gate_partition doppler_gapfill; do \
-	  signoff run signoff/$$name.toml $(signoff_vars_$$name) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name -j $(THREADS) > $(BUILD)/signoff/$$name.log 2>&1 \
+	  case $$name in \
+	    gate_partition) vars="$(signoff_vars_gate_partition)" ;; \
+	    doppler_gapfill) vars="$(signoff_vars_doppler_gapfill)" ;; \
+	  esac; \
+	  signoff run signoff/$$name.toml $$vars $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name -j $(THREADS) > $(BUILD)/signoff/$$name.log 2>&1 \
 	    || failed=1; \
 	  grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) ' $(BUILD)/signoff/$$name.log || failed=1; \
 	done; \

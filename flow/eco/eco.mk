@@ -43,6 +43,9 @@ $(ECO)/synth.v: $(ECO)/synth.hash
 # offset subtraction).
 ECO_CHANGED := u_log_power/nonzero_q
 
+$(T)/final.v: $(T)/final.odb
+	@test -f $@
+
 $(ECO)/cones.tcl: $(ECO)/synth.v $(T)/final.v flow/eco/cones.py
 	python3 flow/eco/cones.py --old $(T)/final.v --new $(ECO)/synth.v \
 	  --liberty $(call libs_slow,$(TOP_MACROS)) --changed $(ECO_CHANGED) \
