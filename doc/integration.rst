@@ -40,6 +40,16 @@ figures come from run 39, ``make signoff VARIANT=compact
 SIGNOFF_FLAGS=--record`` in a clean clone, and are given below beside
 release 2.1's where they differ.
 
+Release 2.3 is release 2.2's block with one new register, ``WALL_BINS`` at
+address 0x03, which blanks the spectrum's bins next to DC (interface note,
+Registers). It was added by an ECO on release 2.2's routed top (architecture
+plan, Functional ECO after release 2.2), so its outline, ports, pins,
+partitions, grid, reserved tracks, abstract and rules are release 2.2's, and
+the partition is release 2.2's GDS byte for byte. What the scanner sees
+change is the register, one top chain 16 flops longer (Scan), and the
+block's timing views. With ``WALL_BINS`` at its reset value of 0 the block's
+output is release 2.2's bit for bit.
+
 Placement inside the block
 --------------------------
 
@@ -325,15 +335,19 @@ chain holds one clock domain.
    * - top, 8 chains
      - ``scan_in[11:4]``, ``scan_out[11:4]``
      - ``clk_core``
-     - 2,917
-     - 365
+     - 2,917 (2,933 from release 2.3)
+     - 365 (381 in chain 10 from release 2.3)
    * - partition n, 8 chains each
      - ``scan_in[8n+19:8n+12]``, ``scan_out[8n+19:8n+12]``
      - ``clk_core``
      - 3,193 each
      - 400
 
-That is 44 chains and 17,115 flops (run 18). In shift mode ``scan_en`` and
+That is 44 chains and 17,115 flops (run 18), 17,131 from release 2.3. Its 16
+new flops (``WALL_BINS``, its line-start copy, the log-power stage's bin count
+and blank flag) sit in chain 10, 8 ahead of
+``u_config_decoder/control_log_offset[0]`` and 8 ahead of
+``u_log_power/valid[0]``, so a full load still takes 400 shifts. In shift mode ``scan_en`` and
 ``test_mode`` are both 1 and the tester drives 25 MHz on both clock ports, so
 a full load takes 400 shifts (16 us). ``test_mode`` bypasses the reset
 synchronizers and has no other use. The partition's ``test_mode`` pin is not

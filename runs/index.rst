@@ -468,6 +468,43 @@ means the stage was not reached.
      - as run 41
      - 0
      - as run 41
+   * - 43
+     - releases 2.2 (``37dab1e``), 2.1, 2.0 and 1.1 (``aa55fd9``) by name
+       from empty folders; releases 2.0 and 1.1 timed on the kit's Liberty
+       (``-D release=-kitlib``, timing only)
+     - GDS; SIGNOFF PARTIAL, timing 8 of 8 at both levels of 2.0 and 1.1
+     - 2.0 partition +0.025, top +0.651; 1.1 partition +0.310, top +0.561
+       (kit's Liberty)
+     - 0
+     - 2.0 +0.067 and +0.067; 1.1 +0.037 and +0.030 (fast)
+     - 
+     - 
+     - GDS equal to runs 41, 33, 26 and 18 (MD5)
+   * - 44
+     - release 2.3's ECO stage on release 2.2's routed top, trials
+     - ECO routed and final; trial cone extraction 138 gates and 16
+       registers (the output register's cone: 260 gates)
+     - flow: -0.179 (sizes of synthesis), then +0.179 (+0.181 before)
+     - 0
+     - flow: +0.066, then +0.080 at fast (+0.077 before); FFT buffer 0's
+       clock +53.5 ps, then +2.2 ps with the clock keep-out
+     - 0 router violations on the changed nets
+     - 0
+     - 218 cells added, 1 removed
+   * - 45
+     - release 2.3's top sign-off on run 44's databases, then timing only
+       per routing try
+     - frozen could not read the router's database; top setup +0.0667
+       (release 2.2: +0.1187); partition run still going for power, IR,
+       decks and levels
+     - +0.0667, then +0.1036, +0.1048, +0.1072, +0.1103 and +0.1115 with
+       the protected nets one to four tracks away
+     - 0
+     - +0.0541 to +0.0529 (fast)
+     - 
+     - 
+     - frozen from release 2.2's DEF: 218 added, 1 removed, 0 moved, 308
+       nets rerouted
 
 Records
 -------
@@ -492,3 +529,4 @@ Records
    16-power-breakdown-2.0
    17-power-recovery
    18-area-recovery
+   19-wall-blank-eco

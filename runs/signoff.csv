@@ -67,6 +67,23 @@ doppler_gapfill-lowpower,setup_slack_ns,0.48385
 doppler_gapfill-lowpower,synth_cells,23326
 doppler_gapfill-lowpower,timed_endpoints,18844
 doppler_gapfill-lowpower,wire_length_um,1.95997e+06
+doppler_gapfill-wallblank,bench_refill_cycles,778
+doppler_gapfill-wallblank,bench_spectrum_cycles,211
+doppler_gapfill-wallblank,bench_workload_end_ns,547955
+doppler_gapfill-wallblank,bench_workload_start_ns,107971
+doppler_gapfill-wallblank,cell_area_um2,515190
+doppler_gapfill-wallblank,core_area_um2,1.03828e+06
+doppler_gapfill-wallblank,die_area_um2,6.37455e+06
+doppler_gapfill-wallblank,excepted_endpoints,1206
+doppler_gapfill-wallblank,exceptions,14
+doppler_gapfill-wallblank,hold_slack_ns,0.052865
+doppler_gapfill-wallblank,max_delays_ns,8
+doppler_gapfill-wallblank,period_ns,8.51
+doppler_gapfill-wallblank,power_mw,110.66
+doppler_gapfill-wallblank,setup_slack_ns,0.111481
+doppler_gapfill-wallblank,synth_cells,23408
+doppler_gapfill-wallblank,timed_endpoints,18936
+doppler_gapfill-wallblank,wire_length_um,2.00259e+06
 gate_partition,bench_refill_cycles,779
 gate_partition,bench_spectrum_cycles,211
 gate_partition,bench_workload_end_ns,547955
@@ -131,3 +148,19 @@ gate_partition-lowpower,setup_slack_ns,0.351481
 gate_partition-lowpower,synth_cells,26276
 gate_partition-lowpower,timed_endpoints,14770
 gate_partition-lowpower,wire_length_um,2.11306e+06
+gate_partition-wallblank,bench_refill_cycles,778
+gate_partition-wallblank,bench_spectrum_cycles,211
+gate_partition-wallblank,bench_workload_end_ns,547955
+gate_partition-wallblank,bench_workload_start_ns,107971
+gate_partition-wallblank,cell_area_um2,463383
+gate_partition-wallblank,core_area_um2,1.30132e+06
+gate_partition-wallblank,die_area_um2,1.31965e+06
+gate_partition-wallblank,excepted_endpoints,0
+gate_partition-wallblank,exceptions,4
+gate_partition-wallblank,hold_slack_ns,0.036931
+gate_partition-wallblank,period_ns,8.51
+gate_partition-wallblank,power_mw,21.6586
+gate_partition-wallblank,setup_slack_ns,0.321841
+gate_partition-wallblank,synth_cells,26276
+gate_partition-wallblank,timed_endpoints,14770
+gate_partition-wallblank,wire_length_um,2.06202e+06
