@@ -364,7 +364,7 @@ Requests that meet
    * - requests
      - outcome
    * - sample write and any other access to the same history memory in one
-     cycle
+       cycle
      - the sample write is served at once; it never waits. Fixed priority on
        each history memory: sample write, then window read, then commit write,
        then estimator read. A request that loses waits for the next cycle.

@@ -9,11 +9,98 @@ display line sends the log power of a windowed 64-point FFT of every gate.
 The block is built on IHP SG13G2 at 117.5 MHz as one top level with four
 copies of the hardened partition ``gate_partition`` and 18 SRAMs.
 
+Release 2.3
+-----------
+
+Release 2.3 is commit ``67691db``, built by name with ``VARIANT=wallblank``,
+the default. Its ``make signoff SIGNOFF_FLAGS=--record RUN=46`` from a
+clean clone is run 46 of the run table, and the figures below come from
+that run. It is release 2.2 with one new register, ``WALL_BINS`` at address
+0x03, which blanks every bin k with min(k, 64 - k) below its value, sampled
+at each line start like ``CONTROL`` and ``LOG_OFFSET`` (interface note,
+Registers). With the register at its reset value of 0 the output is release
+2.2's bit for bit, and no cycle count changes. It was made as a late change to
+the closed block (architecture plan, Functional ECO after release 2.2; runs
+44 to 46):
+
+* The RTL (frozen at ``1861a41``), the model and the testbench keep their
+  released files. Their changes are patches in ``eco/``, applied to a copy,
+  and the locked testbench passes the lock check. The new ``wall_bins`` test
+  covers the reset value, N = 1, 2 and 15, a write during a line, a write
+  between a pending line start and its start, ignored bits and addresses,
+  back-pressure in blanked bins and core resets in mid-gate.
+* The blank clears the register that marks a zero power, so the ECO copies
+  138 gates and 16 registers, counted by a trial cone extraction before
+  anything was placed; a mask on the output register would have copied its
+  260-gate cone.
+* The ECO stage works on release 2.2's routed top, rebuilt by make with
+  release 2.2's settings: the copied cones with the registers' names, the
+  swept gate, the new flops stitched into chain 10 and clocked by two new
+  leaf buffers, placement on free sites with every released cell locked,
+  repair of the new cells alone, and routing of the changed nets with every
+  other net held and the clock nets and near-critical nets kept a few tracks
+  away. The partition is release 2.2's GDS (``4bf0b310``).
+* Its own sign-off file keeps release 2.2's corners and modes and adds the
+  frozen table (ports, pins, outline, placement and clock tree of release
+  2.2's routed top) and the ECO's goals: at most 300 cells added, none moved,
+  the top's setup and hold within 10 ps of release 2.2's, power at most
+  112 mW and the die below 6,568,389 um2.
+
+The block draws 110.7 mW on the workload at the typical corner (release
+2.2: 110.5 mW) on release 2.2's die. Both levels have SIGNOFF PASS (29 and 31
+checks), the project's checks pass 12 of 12 and the hand-off checks 3 of 3
+(run 46). Releases 2.2, 2.1, 2.0 and 1.1 keep their GDS byte for byte (run
+43), and releases 2.0 and 1.1, timed again on the kit's Liberty, pass every
+timing check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 26 26
+
+   * - target
+     - limit
+     - release 2.3 (run 46)
+     - release 2.2 (run 41)
+   * - ECO cells added, cells moved
+     - at most 300, 0
+     - 218 (138 copied gates, 16 registers, 4 clock and fanout buffers, 60
+       repair buffers), 0 moved, 1 removed
+     - 
+   * - top setup, slow; hold, fast (sign-off)
+     - within 10 ps of release 2.2's: +0.109, +0.042 ns
+     - +0.1115 ns, +0.0529 ns
+     - +0.1187 ns, +0.0517 ns
+   * - flat setup, hold
+     - 0
+     - +0.111 ns, +0.037 ns
+     - +0.118 ns, +0.037 ns
+   * - power on the workload, typical corner
+     - 112 mW
+     - 110.66 mW
+     - 110.51 mW
+   * - die area
+     - below 6,568,389 um2
+     - 6,374,553 um2, release 2.2's outline
+     - 6,374,553 um2
+   * - skew, memory clock slew, IR drop
+     - 0.6 ns, 0.19 ns, 2% + 1%
+     - 0.193 ns, 0.064 ns, VDD 0.071% + 0.049%
+     - 0.193 ns, 0.064 ns, VDD 0.071% + 0.048%
+   * - strip utilization, top scan chains on ``clk_core``
+     - 53 to 59%
+     - 57.6%, chain 10 381 flops
+     - 57.2%, longest 365
+
+A plain ``make signoff`` from a clean checkout of ``23ed088``, where release 2.3
+is the default (run 47), was started after run 46: its partition gave SIGNOFF
+PASS with 30 checks, the record check against run 46's figures included, and
+its top had not ended when this was written.
+
 Release 2.2
 -----------
 
-Release 2.2 is commit ``6a5f8a3``, built by name with ``VARIANT=compact``
-and the default once run 41 had passed. The commits after it change the
+Release 2.2 is commit ``6a5f8a3``, built by name with ``VARIANT=compact``,
+the default once run 41 had passed and until release 2.3 passed. The commits after it change the
 default, records and documents only. Its ``make signoff VARIANT=compact
 SIGNOFF_FLAGS=--record`` from a clean clone of ``6a5f8a3`` is run 41 of the
 run table, and the figures below come from that run. It is release 2.1's RTL

@@ -131,7 +131,7 @@ Because both operands of all three sums are rounded the same way,
   ``kc = trunc0(-(c14 * R) / 2^13)``, limited to -8191 .. 8191.
 
 Every rounding in K goes toward a smaller magnitude, so ``kI^2 + kQ^2 <= 2^26``
-(|k| <= 1) and each part is below 1. The product ``c14 * R`` is a 14 x 16
+(``|k| <= 1``) and each part is below 1. The product ``c14 * R`` is a 14 x 16
 product and runs on the MAC lanes.
 
 Step-up to direct form
@@ -149,7 +149,7 @@ per gate; a[i] stands for ``a[i] * 2^(e-13)``.
   ``a'[m] = (k[m] + 2^(e-1)) >>> e`` (k[m] itself when e = 0).
 
 After normalizing, every part is at most 8192 in magnitude, so a sum stays
-below 19,777 and fits 16 bits. e ends between 0 and 8 for any |k| <= 1 (at
+below 19,777 and fits 16 bits. e ends between 0 and 8 for any ``|k| <= 1`` (at
 most 5 was seen in simulation), and the RTL holds it below 11 so that the
 extrapolation shift sh stays positive.
 
@@ -824,7 +824,7 @@ operands.
 
 * A windowed sample lies in -65,536 to 65,534, so each part of a first-stage sum
   y stays within 2^18.
-* A twiddle has |Wr| + |Wi| of at most 23,170, so a first-stage output has
+* A twiddle has ``|Wr| + |Wi|`` of at most 23,170, so a first-stage output has
   parts of at most 370,720. Each part of a second-stage y is then at most
   1,482,880 (below 2^21), and yI + yQ at most 2,965,760 (below 2^22).
 * Every twiddle that is multiplied has parts of at most 16,305 (below 2^14).

@@ -505,6 +505,18 @@ means the stage was not reached.
      - 
      - frozen from release 2.2's DEF: 218 added, 1 removed, 0 moved, 308
        nets rerouted
+   * - 46
+     - both levels of release 2.3, the default, clean clone of ``4a7370c``
+       pulled to ``67691db``, ``--record``
+     - GDS (release 2.2's ``4bf0b310`` and ``232c2904``, release 2.3's top
+       ``baf25214``); SIGNOFF PASS at both levels (29 and 31 checks, frozen
+       and goals included); project checks 12 of 12; hand-off checks 3 of 3
+     - partition +0.322, top +0.1115 (sign-off, kit's Liberty); flat +0.111
+     - 0
+     - partition +0.037, top +0.0529 (sign-off, fast); flat +0.037
+     - partition 2 tracks; ECO route 0
+     - 0
+     - block 110.66 mW (goal 112); 218 cells added, 0 moved; strip 57.6%
 
 Records
 -------

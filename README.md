@@ -12,20 +12,35 @@ The block has two levels: the top `doppler_gapfill` (input FIFO, decoder,
 history arbiter, FFT with two 64x64 buffers, log power, output) and four
 copies of the hardened partition `gate_partition` (history writer, Burg
 estimator on two complex 16x14 MAC lanes, forward extrapolator, sequencer,
-four memories each), 18 SRAMs in all.
+four memories each), 18 SRAMs in all. From release 2.3 a register,
+`WALL_BINS`, blanks the bins next to DC that the wall filter leaves cluttered.
 
-![routed top of release 2.2, run 41 of runs/index.rst](runs/compact_top_route.png)
+![routed top of release 2.3 with the ECO's cells, run 46 of runs/index.rst](runs/wallblank_top_eco.png)
 
-The routed top of release 2.2 (run 41): the four partitions 2x2, the strip of
-top logic between the rows, the stream in on the west edge and the spectrum
-out on the east edge.
+The routed top of release 2.3 (run 46): the four partitions 2x2 (blue),
+the strip of top logic between the rows, the stream in on the west edge and
+the spectrum out on the east edge. Release 2.3 is release 2.2's routed top
+with the wall-filter blanking added by an ECO: its 218 new cells are marked
+red and the 307 nets that it routed orange.
 
 ## Targets and results
 
-Four designs build from the same RTL, frozen at `1861a41`, each by name
-(`VARIANT` in the Makefile):
+Four designs build from the same RTL, frozen at `1861a41`, and a fifth from
+that RTL with a patch, each by name (`VARIANT` in the Makefile):
 
-- **Release 2.2**, the default (`VARIANT=compact`, built in
+- **Release 2.3**, the default (`VARIANT=wallblank`, built in
+  `build/wallblank/`): release 2.2 rebuilt with its own settings, and the
+  register `WALL_BINS` with its bin blanking added to its routed top by an
+  ECO (architecture plan, Functional ECO after release 2.2). The RTL, model
+  and testbench changes are patches in `eco/`, applied to a copy; the ECO
+  stage (`flow/eco/`) copies the changed registers' fan-in cones from the
+  patched netlist into the routed database, places them on free sites with
+  every released cell locked, stitches and clocks the new flops, and routes
+  only the changed nets with every other net held. The partition is release
+  2.2's byte for byte. Its figures come from run 46 of `runs/index.rst`,
+  `make signoff SIGNOFF_FLAGS=--record RUN=46` in a clean clone
+  (runs/19-wall-blank-eco.rst).
+- **Release 2.2**, `make signoff VARIANT=compact` (built in
   `build/compact/`): release 2.1's RTL, clock tree plan, input registers and
   reset budget on a smaller outline taken again from release 2.1's routed
   cell areas: partition 1586.88 x 831.60 um, die 3193.92 x 1995.84 um
@@ -49,6 +64,17 @@ Four designs build from the same RTL, frozen at `1861a41`, each by name
 - **Release 1.1**, `make signoff VARIANT=release-1.1`: partition 1634.88 x
   861.84 um, die 3289.92 x 2056.32 um (6.765 mm2), commit `f1c2035`, run 18.
 
+In run 46 both levels of release 2.3 have SIGNOFF PASS from the sign-off
+command: `gate_partition-wallblank` with 29 checks (the partition is release
+2.2's, GDS `4bf0b310`) and `doppler_gapfill-wallblank` with 31, lock, levels,
+equivalence of the ECO's netlist with the patched RTL's netlist, the frozen table and
+the goals included (218 cells added, 0 moved, the top's setup +0.1115 ns and
+hold +0.0529 ns against at least +0.109 and +0.042, 110.66 mW against at
+most 112, the die below release 2.1's). The project's checks passed 12 of 12,
+and the hand-off checks 3 of 3 (abstract with the 1,188 reserved tracks,
+trial integration, Liberty within 18.6 ps of flat timing). Release 2.3's top
+GDS is `baf25214`; the ECO stage gave the same file in two clones.
+
 In run 41 both levels of release 2.2 have SIGNOFF PASS from the sign-off
 command, 29 and 30 checks, lock, levels and goals included (the block's die
 area below release 2.1's and its 112 mW power goal among them; the record
@@ -62,35 +88,46 @@ change), with their checksums: `c0d69f54` and `2855f200` (2.1, run 33),
 `5d034bac` and `32cbc413` (2.0, run 26), `985490c1` and `2f780f1e` (1.1,
 run 18).
 
-Release 2.1's setup figures below are sign-off's, which read the cells with
-an earlier revision of the kit's Liberty; on the kit's own Liberty its
-partition reads +0.172 ns at slow (run 36), under its +0.2 ns target, a
-listed miss. Release 2.2's are on the kit's Liberty at slow and fast.
+Sign-off reads the cells from the flow platform's copy of the kit's Liberty
+(revision 0.1.3) unless its configuration names another, while the flow, the
+timing views and the flat checks read the kit's own (0.1.4). Releases 2.3
+and 2.2 are signed off on the kit's Liberty at slow and fast and on
+sign-off's own at the typical corner, where power is read. The figures of
+releases 2.1, 2.0 and 1.1 below are on revision 0.1.3. On the kit's Liberty
+release 2.1's partition reads +0.172 ns of setup at slow (run 36), under its
++0.2 ns target, a listed miss. Releases 2.0 and 1.1 were timed again on the
+kit's Liberty at slow and fast (run 43, `make timing-kitlib`, timing only),
+and every timing check passes: release 2.0 reads +0.025 ns of setup in the
+partition (at an input, inside its port budget) and +0.651 ns at the top,
++0.067 ns of hold at both, release 1.1 +0.310 and +0.561 ns of setup, +0.037
+and +0.030 ns of hold.
 
-| target | limit | release 2.2 (run 41) | release 2.1 (run 33) | release 2.0 (run 26) | release 1.1 (run 18) |
-|---|---|---|---|---|---|
-| refill of one gate (partition) | 900 cycles | 778 (bench `workload`) | 778 (bench `workload`) | 778 | 778 |
-| all 128 gates refilled | 29,375 cycles (0.25 ms) | 24,674 (bench `workload`) | 24,674 (bench `workload`) | 24,674 | 24,674 |
-| spectrum of one gate (top) | 256 cycles | 211 (bench `workload`) | 211 (bench `workload`) | 211 | 211 |
-| power on the workload, typical corner | 118 mW for release 2.1, 112 mW for release 2.2 (goals) | 110.5 mW: 21.7 mW a partition (clock 3.8), top's own 23.9 (goal 112 mW) | 110.7 mW: 21.7 mW a partition (clock 3.8), top's own 23.9 | 131.5 mW: 26.9 a partition (clock 8.7), top's own 24.1 | 119.7 mW: 23.9 a partition (clock 5.8) |
-| setup at 8.51 ns, slow corner, 5% OCV, 0.26 ns uncertainty | 0; partition +0.2 ns for releases 2.1 and 2.2 | partition +0.322 ns, top +0.119 ns (sign-off, kit's Liberty); flat +0.118 ns; partition alone and flat +0.321 ns at `g_lane[1].u_lane/y_reg[31]` | partition +0.351 ns, top +0.484 ns (sign-off); flat +0.172 ns | partition +0.075, top +0.957; flat +0.293 ns | partition +0.410, top +0.819; flat +0.310 ns |
-| partition reset recovery, slow | +0.2 ns for releases 2.1 and 2.2 | +0.772 ns (sign-off) | +0.639 ns (sign-off) | +0.280 ns | |
-| hold, slow and fast corners, 0.05 ns uncertainty | 0 | partition +0.037 ns, top +0.052 ns (sign-off); flat +0.037 ns at fast | partition +0.066 ns, top +0.049 ns (sign-off); flat +0.038 ns at fast | partition +0.090, top +0.076; flat +0.033 ns | partition +0.059, top +0.041; flat +0.028 ns |
-| skew within a domain, all sinks flat | 0.6 ns | `clk_core` 0.193 ns slow, 0.096 ns fast; `clk_bf` 0.073 ns | `clk_core` 0.231 ns slow, 0.111 ns fast; `clk_bf` 0.071 ns | `clk_core` 0.190 ns slow, 0.141 ns fast; `clk_bf` 0.077 ns | `clk_core` 0.284, 0.127; `clk_bf` 0.062 ns |
-| clock slew at the memory clock pins, slow | 0.19 ns | 0.064 ns in the partition and at the top (flat skew check) | 0.063 ns in the partition, 0.064 ns at the top (flat skew check) | 0.094 ns (partition, flow's timer) | |
-| partition utilization (routed floorplan check) | 56%; 56 to 59% for release 2.2, strip 53 to 59% | 58.9% (strip 57.2%) | 55.4% (strip 55.7%), listed miss | 56.7% (strip 55.5%) | 53.3% (strip 55.1%) |
-| channels between partitions | at most 40 um | 20.16 um | 20.16 um | 20.16 um | 20.16 um |
-| outline, 1.6:1, within the locked die_area bound | 6,765,129 um2 | 3193.92 x 1995.84 um, 1.60029, 6,374,553 um2 (goal: below 6,568,389) | 3241.92 x 2026.08 um, 1.60009, 6,568,389 um2 | same | 3289.92 x 2056.32 um, 1.59991, 6,765,128 um2 |
-| static IR drop | 3% per rail: 2% partition, 1% top | VDD 0.071% + 0.048%, VSS 0.067% + 0.051% | VDD 0.056% + 0.062%, VSS 0.052% + 0.055% | VDD 0.067% + 0.058%, VSS 0.071% + 0.060% | VDD 0.062% + 0.070%, VSS 0.060% + 0.060% |
-| reserved Metal5 tracks, padding | none used, every listed cell padded | pass at both levels (1,188 tracks, all four copies on the top's) | pass at both levels (1,206 tracks, all four copies on the top's) | pass at both levels (1,206 tracks) | pass (1,224 tracks) |
-| clock nets above the leaf level on Metal4 and Metal5 only | none below Metal4 | 0 wire pieces below Metal4 at both levels | 0 wire pieces below Metal4 at both levels | 0 | 0 |
-| global route overflow | none; for releases 2.1 and 2.2 no worse than 3 tracks | partition 2 tracks, top 0 (0 router violations) | partition 2 tracks, top 0 (0 router violations) | partition 3 tracks, top 0 | partition 3, top 0 |
-| antenna rules, diodes counted only on a gate's own net | no marker | 0 markers in the top's merged GDS | 0 markers in the top's merged GDS | 0 markers in the top's merged GDS | 0 markers |
-| TopMetal2 spacing (TM2.bR) | 5 um | no line over 5 um wide (2 of 2 checks) | no line over 5 um wide (2 of 2 checks) | no line over 5 um wide | same |
-| hand-off views against the layout | | abstract, trial integration on all 1,188 reserved tracks, Liberty within 18.7 ps of flat timing | abstract, trial integration on all 1,206 reserved tracks, Liberty within 9.4 ps of flat timing | 1,206 tracks, Liberty within 7.3 ps of flat timing | 1,224 tracks, within 10.3 ps |
-| partition cells | about 17,000 (estimate) | 26,280 at synthesis (the same netlist as release 2.1), 31,878 routed, 463,383 um2 | 26,280 at synthesis, 31,683 routed, 460,010 um2 | 26,280, 31,460, 470,699 um2 | 26,280, 31,660 |
-| top cells | about 14,000 (estimate) | 23,332 at synthesis (the same netlist), 29,635 routed, 512,252 um2 | 23,332 at synthesis, 28,777 routed, 506,858 um2 | 23,332, 28,431, 505,064 um2 | 23,332, 28,806 |
-| wire length | | partition 2.062 m, top 1.966 m | partition 2.113 m, top 1.960 m | 2.114 m, 1.955 m | 2.121 m, 1.964 m |
+| target | limit | release 2.3 (run 46) | release 2.2 (run 41) | release 2.1 (run 33) | release 2.0 (run 26) | release 1.1 (run 18) |
+|---|---|---|---|---|---|---|
+| refill of one gate (partition) | 900 cycles | 778 (bench `workload`) | 778 (bench `workload`) | 778 (bench `workload`) | 778 | 778 |
+| all 128 gates refilled | 29,375 cycles (0.25 ms) | 24,674 (bench `workload`) | 24,674 (bench `workload`) | 24,674 (bench `workload`) | 24,674 | 24,674 |
+| spectrum of one gate (top) | 256 cycles | 211 (bench `workload`) | 211 (bench `workload`) | 211 (bench `workload`) | 211 | 211 |
+| power on the workload, typical corner | 118 mW for release 2.1, 112 mW for releases 2.2 and 2.3 (goals) | 110.7 mW: 21.7 mW a partition (clock 3.8), top's own 24.0 (goal 112 mW) | 110.5 mW: 21.7 mW a partition (clock 3.8), top's own 23.9 (goal 112 mW) | 110.7 mW: 21.7 mW a partition (clock 3.8), top's own 23.9 | 131.5 mW: 26.9 a partition (clock 8.7), top's own 24.1 | 119.7 mW: 23.9 a partition (clock 5.8) |
+| setup at 8.51 ns, slow corner, 5% OCV, 0.26 ns uncertainty | 0; partition +0.2 ns for releases 2.1 to 2.3; top +0.109 ns for release 2.3 | partition +0.322 ns, top +0.1115 ns (sign-off, kit's Liberty; goal +0.109); flat +0.111 ns | partition +0.322 ns, top +0.119 ns (sign-off, kit's Liberty); flat +0.118 ns; partition alone and flat +0.321 ns at `g_lane[1].u_lane/y_reg[31]` | partition +0.351 ns, top +0.484 ns (sign-off); flat +0.172 ns | partition +0.075, top +0.957; flat +0.293 ns | partition +0.410, top +0.819; flat +0.310 ns |
+| partition reset recovery, slow | +0.2 ns for releases 2.1 and 2.2 | +0.772 ns (release 2.2's partition) | +0.772 ns (sign-off) | +0.639 ns (sign-off) | +0.280 ns | |
+| hold, slow and fast corners, 0.05 ns uncertainty | 0; top +0.042 ns for release 2.3 | partition +0.037 ns, top +0.0529 ns (sign-off; goal +0.042); flat +0.037 ns at fast | partition +0.037 ns, top +0.052 ns (sign-off); flat +0.037 ns at fast | partition +0.066 ns, top +0.049 ns (sign-off); flat +0.038 ns at fast | partition +0.090, top +0.076; flat +0.033 ns | partition +0.059, top +0.041; flat +0.028 ns |
+| skew within a domain, all sinks flat | 0.6 ns | `clk_core` 0.193 ns slow, 0.096 ns fast; `clk_bf` 0.073 ns | `clk_core` 0.193 ns slow, 0.096 ns fast; `clk_bf` 0.073 ns | `clk_core` 0.231 ns slow, 0.111 ns fast; `clk_bf` 0.071 ns | `clk_core` 0.190 ns slow, 0.141 ns fast; `clk_bf` 0.077 ns | `clk_core` 0.284, 0.127; `clk_bf` 0.062 ns |
+| clock slew at the memory clock pins, slow | 0.19 ns | 0.064 ns in the partition and at the top (flat skew check) | 0.064 ns in the partition and at the top (flat skew check) | 0.063 ns in the partition, 0.064 ns at the top (flat skew check) | 0.094 ns (partition, flow's timer) | |
+| partition utilization (routed floorplan check) | 56%; 56 to 59% for release 2.2, strip 53 to 59% | 58.9% (strip 57.6%) | 58.9% (strip 57.2%) | 55.4% (strip 55.7%), listed miss | 56.7% (strip 55.5%) | 53.3% (strip 55.1%) |
+| channels between partitions | at most 40 um | 20.16 um | 20.16 um | 20.16 um | 20.16 um | 20.16 um |
+| outline, 1.6:1, within the locked die_area bound | 6,765,129 um2 | release 2.2's: 3193.92 x 1995.84 um, 6,374,553 um2 | 3193.92 x 1995.84 um, 1.60029, 6,374,553 um2 (goal: below 6,568,389) | 3241.92 x 2026.08 um, 1.60009, 6,568,389 um2 | same | 3289.92 x 2056.32 um, 1.59991, 6,765,128 um2 |
+| static IR drop | 3% per rail: 2% partition, 1% top | VDD 0.071% + 0.049%, VSS 0.067% + 0.051% | VDD 0.071% + 0.048%, VSS 0.067% + 0.051% | VDD 0.056% + 0.062%, VSS 0.052% + 0.055% | VDD 0.067% + 0.058%, VSS 0.071% + 0.060% | VDD 0.062% + 0.070%, VSS 0.060% + 0.060% |
+| reserved Metal5 tracks, padding | none used, every listed cell padded | pass at both levels (1,188 tracks, all four copies on the top's) | pass at both levels (1,188 tracks, all four copies on the top's) | pass at both levels (1,206 tracks, all four copies on the top's) | pass at both levels (1,206 tracks) | pass (1,224 tracks) |
+| clock nets above the leaf level on Metal4 and Metal5 only | none below Metal4 | 0 wire pieces below Metal4 at both levels | 0 wire pieces below Metal4 at both levels | 0 wire pieces below Metal4 at both levels | 0 | 0 |
+| global route overflow | none; for releases 2.1 and 2.2 no worse than 3 tracks | partition 2 tracks (release 2.2's); top 0 in release 2.2's route and 0 in the ECO's route of its 307 changed nets (0 router violations) | partition 2 tracks, top 0 (0 router violations) | partition 2 tracks, top 0 (0 router violations) | partition 3 tracks, top 0 | partition 3, top 0 |
+| antenna rules, diodes counted only on a gate's own net | no marker | 0 markers in the top's merged GDS | 0 markers in the top's merged GDS | 0 markers in the top's merged GDS | 0 markers in the top's merged GDS | 0 markers |
+| TopMetal2 spacing (TM2.bR) | 5 um | no line over 5 um wide (2 of 2 checks) | no line over 5 um wide (2 of 2 checks) | no line over 5 um wide (2 of 2 checks) | no line over 5 um wide | same |
+| hand-off views against the layout | | abstract, trial integration on all 1,188 reserved tracks, Liberty within 18.6 ps of flat timing | abstract, trial integration on all 1,188 reserved tracks, Liberty within 18.7 ps of flat timing | abstract, trial integration on all 1,206 reserved tracks, Liberty within 9.4 ps of flat timing | 1,206 tracks, Liberty within 7.3 ps of flat timing | 1,224 tracks, within 10.3 ps |
+| partition cells | about 17,000 (estimate) | release 2.2's: 26,280 at synthesis, 31,878 routed, 463,383 um2 | 26,280 at synthesis (the same netlist as release 2.1), 31,878 routed, 463,383 um2 | 26,280 at synthesis, 31,683 routed, 460,010 um2 | 26,280, 31,460, 470,699 um2 | 26,280, 31,660 |
+| top cells | about 14,000 (estimate) | 23,414 at synthesis of the patched RTL, 29,852 routed (218 added by the ECO, 1 removed), 515,190 um2 | 23,332 at synthesis (the same netlist), 29,635 routed, 512,252 um2 | 23,332 at synthesis, 28,777 routed, 506,858 um2 | 23,332, 28,431, 505,064 um2 | 23,332, 28,806 |
+| wire length | | partition 2.062 m, top 2.003 m | partition 2.062 m, top 1.966 m | partition 2.113 m, top 1.960 m | 2.114 m, 1.955 m | 2.121 m, 1.964 m |
+| ECO cells added, cells moved (frozen check) | at most 300, 0 (release 2.3) | 218 added (138 copied gates, 16 registers, 2 leaf buffers, 2 fanout buffers, 60 repair buffers), 1 removed, 0 resized, 0 moved, 308 nets routed again | | | | |
+| top setup and hold against release 2.2 | within 10 ps (release 2.3) | setup 7.2 ps under release 2.2's (+0.1115 against +0.1187 ns), hold 1.2 ps over (+0.0529 against +0.0517 ns) | | | | |
 
 The IR drop figures are static, with ideal supplies on each level's own supply
 pins (TopMetal1 straps of the partition, TopMetal2 straps of the top), so the
@@ -103,16 +140,29 @@ release; runs/16 and runs/17 break it down by group and by unit.
 
 Closed:
 
+- Release 2.3's functional ECO: `WALL_BINS` and the bin blanking as patches
+  of the RTL, model and testbench in `eco/` (the new `wall_bins` test; every
+  mutant that sign-off drew in the new logic killed, and 77 of 78 made for
+  it, the survivor a reset that no output can show; coverage at 97.7% of
+  lines); the trial cone extraction before placement (138 gates and
+  16 registers, where a mask on the output register would copy 260 gates);
+  the ECO stage on release 2.2's routed top with every released cell locked
+  and every released net held (218 cells added, 1 removed, 0 moved, 308 nets
+  routed again), the clock arrival and worst paths before and after, and
+  the clock nets and near-critical nets kept away from the new wires after
+  they were seen to move FFT buffer 0's clock by 53 ps and the top's setup
+  by 52 ps (runs 44 and 45); sign-off of both levels with the frozen table
+  and the goals (run 46).
 - Specification, interface note, floorplan note, verification note, review
   table, integration notes and release notes (doc/).
 - Full RTL of both levels at full size, all 18 SRAMs behind wrappers, two MAC
   lanes (runs/02-mac-lanes.rst gives why). RTL freeze at `1861a41`; releases
-  2.0, 2.1 and 2.2 change no RTL.
+  2.0, 2.1 and 2.2 change no RTL, and release 2.3 changes it by an ECO patch.
 - Bit-accurate reference model with its numeric sweep, and the self-checking
   testbench, locked as released: ten runs, all passing on the RTL; coverage
   and mutants above the bars at both levels, every survivor analysed
   (doc/verification.rst).
-- Flow from RTL to GDS at both levels for all four designs, with the
+- Flow from RTL to GDS at both levels for all five designs, with the
   manufacturability rules, scan swap and stitch, both clock trees, clock pins
   placed for Metal4 access, routing, fill and merged GDS.
 - Release 2.2's area recovery: release 2.1's flat setup traced term by
@@ -134,19 +184,20 @@ Closed:
 - Release 2.0's outline from run 18's routed cell areas (floorplan note,
   Derivative outline; runs/11), and its floorplan from three attempts at the
   cause the congestion map showed (runs/12 to runs/14).
-- Sign-off of run 41 (release 2.2), run 33 (release 2.1), runs 26 and 28 (release 2.0) and run 18
+- Sign-off of run 46 (release 2.3), run 41 (release 2.2), run 33 (release 2.1), runs 26 and 28 (release 2.0) and run 18
   (release 1.1) at both levels, and the project's own checks: routed rules at
   both levels (reserved tracks, padding, no clock wire below Metal4), flat
   timing, flat skew with the memory clock slew, routed floorplan, TopMetal2
   spacing, four-state simulation, scan shift simulation and the stricter
   antenna check.
 - Hand-off views (`make handoff`) and their checks (`make check-handoff`) for
-  release 2.2 (run 41, `runs/handoff_manifest_compact.txt`), release 2.1
+  release 2.3 (run 46, `runs/handoff_manifest_wallblank.txt`), release 2.2 (run 41, `runs/handoff_manifest_compact.txt`), release 2.1
   (run 33, `runs/handoff_manifest_lowpower.txt`), release 2.0
   (run 28, `runs/handoff_manifest_diecost.txt`) and release 1.1 (run 18,
   `runs/handoff_manifest.txt`).
 - Releases 2.1, 2.0 and 1.1 rebuilt by name with their GDS checksums after
-  every flow change (runs 23, 27, 29, 34 and 40).
+  every flow change (runs 23, 27, 29, 34, 40 and 43), and releases 2.0 and
+  1.1 timed again on the kit's Liberty (run 43).
 
 Open (the first four with their figures in `signoff/pending`):
 
@@ -173,7 +224,15 @@ Open (the first four with their figures in `signoff/pending`):
 - Cell counts well above the plan's estimates, within the ceilings.
 - Not in `signoff/pending`, since no target names it: no constraint mode covers
   a scan capture cycle, and no capture pattern has been simulated.
-- Written down as weaknesses: release 2.2's top keeps +0.119 ns of setup at
+- Written down as weaknesses: release 2.3's top keeps +0.1115 ns of
+  setup at slow on the FFT butterfly path, 7.2 ps under release
+  2.2's, from a launch clock 5.8 ps later and wires of the ECO near its gates,
+  within the 10 ps window by 2.5 ps; the ECO's new leaf buffers
+  hang on two nets above the leaves that are routed again, which moved the
+  log-power registers under one of them by up to 22.6 ps; the trial cone
+  extraction copies synthesis's gates, which had to be sized again for the
+  routed wires; the ECO stage's own timing does not see the coupling that
+  sign-off reads, so it is judged by sign-off's timing. Release 2.2's top keeps +0.119 ns of setup at
   slow in the FFT butterfly (release 2.1's sign-off: +0.484 ns on the
   earlier library) and +0.052 ns of hold at fast into FFT buffer 0; its
   partition keeps +0.037 ns of hold at fast into history memory 0 (release
@@ -189,10 +248,42 @@ Open (the first four with their figures in `signoff/pending`):
 
 ## Releases
 
-Release 2.2 is commit `6a5f8a3`, the default from the commit after its run.
-The commits after it change the default, records and documents only; this
-README's figures come from run 41 (release 2.2), runs 33 and 36 (release
-2.1), runs 26 and 28 (release 2.0) and run 18 (release 1.1).
+Release 2.3 is commit `67691db`, the default. Its figures come from run 46:
+`make signoff SIGNOFF_FLAGS=--record RUN=46` in a clean clone of `4a7370c`,
+pulled to `67691db` after the clone's first sign-off had run without the
+levels' variables (runs/19-wall-blank-eco.rst); every flow and ECO stage was
+found up to date. It rebuilt release 2.2's databases in `build/wallblank/`
+byte for byte (`4bf0b310`, `232c2904`), ran the ECO (top GDS `baf25214`) and
+gave:
+
+- SIGNOFF PASS for `gate_partition-wallblank` (29 checks) and for
+  `doppler_gapfill-wallblank` (31 checks), frozen (218 cells added, 1
+  removed, 0 resized, 0 moved, 308 nets routed again) and goals (8 of 8)
+  included.
+- The project's checks: 12 of 12.
+- The hand-off views and their checks: 3 of 3 (abstract with the 1,188
+  reserved tracks, trial integration, Liberty within 18.6 ps of flat
+  timing). Its hand-off manifest is `runs/handoff_manifest_wallblank.txt`.
+
+A plain `make signoff` from a clean checkout of `23ed088`, where release 2.3
+is the default (run 47), was started after run 46: its partition gave SIGNOFF
+PASS with 30 checks, the record check against run 46's figures included, and
+its top had not ended when this was written.
+
+Releases 2.2, 2.1, 2.0 and 1.1 were rebuilt to GDS by name in the same
+session (run 43) with their checksums: `4bf0b310` and `232c2904` (2.2),
+`c0d69f54` and `2855f200` (2.1), `5d034bac` and `32cbc413` (2.0), `985490c1`
+and `2f780f1e` (1.1); run 46 rebuilt release 2.2's again inside release 2.3's
+build, and `make timing-kitlib` found releases 2.0 and 1.1 up to date at
+`4a7370c`.
+
+This README's figures come from run 46 (release 2.3), run 41 (release 2.2),
+runs 33 and 36 (release 2.1), runs 26 and 28 (release 2.0), run 18 (release
+1.1) and run 43 (releases 2.0 and 1.1 on the kit's Liberty).
+
+Release 2.2 is commit `6a5f8a3`, the default from the commit after its run
+until release 2.3 passed. The commits after it up to release 2.3's change the
+default, records and documents only.
 `make signoff VARIANT=compact SIGNOFF_FLAGS=--record RUN=41` from a clean
 clone of it (run 41) rebuilt both levels from the RTL and gave:
 
@@ -286,14 +377,21 @@ and coverage checks on both levels, the partition flow through placement, the
 equivalence check of the placed partition netlist against the RTL, the early
 sign-off of both levels, the placed-design check, and the stricter antenna
 check failing its bad input, and closes with a line `N passed, M failed`.
-It works on the default design, release 2.2. `.ci/run` installs what it needs
-and calls it.
+It works on the default design, release 2.3, whose bench, mutants and coverage
+run on the patched copy of the RTL and testbench. `.ci/run` installs what it
+needs and calls it.
 
-Every target builds the default design, release 2.2, in `build/compact/`;
-with `VARIANT=lowpower` it builds release 2.1 in `build/lowpower/`, with
-`VARIANT=diecost` release 2.0 in `build/diecost/`, with
+Every target builds the default design, release 2.3, in `build/wallblank/`:
+release 2.2's databases with its settings, then `make eco` (the patched copy
+in `build/wallblank/eco/src`, its synthesis, the trial cone extraction, the
+ECO stage and its GDS in `build/wallblank/eco/`). With `VARIANT=compact` it
+builds release 2.2 in `build/compact/`, with `VARIANT=lowpower` release 2.1
+in `build/lowpower/`, with `VARIANT=diecost` release 2.0 in `build/diecost/`,
+with
 `VARIANT=release-1.1` release 1.1 in `build/`. `make signoff` rebuilds both
-levels to GDS, runs the sign-off command on each (named
+levels to GDS (and for release 2.3 runs the ECO), runs the sign-off command
+on each (named
+`gate_partition-wallblank` and `doppler_gapfill-wallblank` for release 2.3,
 `gate_partition-compact` and `doppler_gapfill-compact` for release 2.2,
 `-lowpower` for release 2.1, `-diecost` for release 2.0), then the project's
 own checks, the hand-off views and their checks. Release 2.1's routed
@@ -301,6 +399,8 @@ floorplan check fails on its listed utilization miss, so its `make signoff`
 ends with that failure. `make trace-setup` reads the worst setup path into
 one partition register (`TRACE_ENDPOINT`) on the partition alone and flat,
 with both clock networks expanded, from the sign-off runs' parasitics.
+`make timing-kitlib VARIANT=diecost` (or `release-1.1`) times a release's
+rebuilt databases at slow and fast on the kit's Liberty, timing only.
 Other targets: `make synth-partition`, `place-partition`, `gds-partition`,
 `views-partition`, `synth-top`, `place-top`, `gds-top`, `checks`, `clean`.
 `make check-handoff` judges the hand-off views in the build folder's
@@ -329,13 +429,14 @@ layout pictures; KLayout with its Python module; Verilator; and the machine's
 
 | folder | content |
 |---|---|
-| rtl/ | SystemVerilog RTL, one module per file |
+| rtl/ | SystemVerilog RTL, one module per file, as frozen |
+| eco/ | release 2.3's patches of the RTL, model and testbench |
 | tb/ | reference model, model sweep, top-level testbench, four-state bench |
 | constraints/ | SDC by level and mode |
-| flow/ | layout scripts by stage (common, partition, top) |
+| flow/ | layout scripts by stage (common, partition, top, eco) |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configurations, locked limits, open items |
 | doc/ | specification, interface, floorplan, verification, review, integration, release |
-| runs/ | run table, records, layout pictures, the hand-off manifest |
+| runs/ | run table, records, layout pictures, the hand-off manifests |
 | tests/cases/ | bad inputs that the project's checks must fail on |
 | tools/ | everything that names a particular tool |
