@@ -92,9 +92,10 @@ timing check.
      - 57.2%, longest 365
 
 A plain ``make signoff`` from a clean checkout of ``23ed088``, where release 2.3
-is the default (run 47), was started after run 46: its partition gave SIGNOFF
-PASS with 30 checks, the record check against run 46's figures included, and
-its top had not ended when this was written.
+is the default (run 47, 79 minutes), rebuilt all three GDS files byte for
+byte (``4bf0b310``, ``232c2904``, ``baf25214``) and gave SIGNOFF PASS with 30 and 32
+checks (the record check against run 46's figures included), the project's
+checks 12 of 12 and the hand-off checks 3 of 3.
 
 Release 2.2
 -----------

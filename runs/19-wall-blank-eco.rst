@@ -1,4 +1,4 @@
-Release 2.3: wall-filter blanking by an ECO (runs 43 to 46)
+Release 2.3: wall-filter blanking by an ECO (runs 43 to 47)
 ===========================================================
 
 Release 2.3 (``VARIANT=wallblank``) adds the register ``WALL_BINS`` and the
@@ -46,6 +46,10 @@ GDS came out byte for byte (MD5):
      - ``2f780f1e``
      - 197 s
      - run 18
+
+At ``f875d44``, whose build files are release 2.3's, every stage of
+releases 2.2, 2.1, 2.0 and 1.1 was found up to date in those clones, since no
+input of theirs changed in content, and the GDS files above stood.
 
 Releases 2.0 and 1.1 had been timed only on the earlier revision of the cell
 library that sign-off reads unless told otherwise (0.1.3, against the kit's
@@ -399,9 +403,10 @@ A plain ``make signoff`` from a clean checkout
 ----------------------------------------------
 
 A plain ``make signoff`` from a clean checkout of ``23ed088``, where release 2.3
-is the default (run 47), was started after run 46: its partition gave SIGNOFF
-PASS with 30 checks, the record check against run 46's figures included, and
-its top had not ended when this was written.
+is the default (run 47, 79 minutes), rebuilt all three GDS files byte for
+byte (``4bf0b310``, ``232c2904``, ``baf25214``) and gave SIGNOFF PASS with 30 and 32
+checks (the record check against run 46's figures included), the project's
+checks 12 of 12 and the hand-off checks 3 of 3.
 
 Not run or not judged
 ---------------------

@@ -518,6 +518,19 @@ means the stage was not reached.
      - 0
      - block 110.66 mW (goal 112); 218 cells added, 0 moved; strip 57.6%
 
+   * - 47
+     - both levels of release 2.3, the default, ``23ed088``, clean clone,
+       plain ``make signoff``
+     - GDS equal to run 46's; SIGNOFF PASS at both levels (30 and 32 checks,
+       record against run 46 included); project checks 12 of 12; hand-off
+       checks 3 of 3
+     - as run 46
+     - 0
+     - as run 46
+     - as run 46
+     - 0
+     - as run 46
+
 Records
 -------
 

@@ -73,7 +73,8 @@ hold +0.0529 ns against at least +0.109 and +0.042, 110.66 mW against at
 most 112, the die below release 2.1's). The project's checks passed 12 of 12,
 and the hand-off checks 3 of 3 (abstract with the 1,188 reserved tracks,
 trial integration, Liberty within 18.6 ps of flat timing). Release 2.3's top
-GDS is `baf25214`; the ECO stage gave the same file in two clones.
+GDS is `baf25214`; a plain `make signoff` from a clean checkout (run 47)
+gave the same three GDS files and passed the same again.
 
 In run 41 both levels of release 2.2 have SIGNOFF PASS from the sign-off
 command, 29 and 30 checks, lock, levels and goals included (the block's die
@@ -152,7 +153,8 @@ Closed:
   the clock nets and near-critical nets kept away from the new wires after
   they were seen to move FFT buffer 0's clock by 53 ps and the top's setup
   by 52 ps (runs 44 and 45); sign-off of both levels with the frozen table
-  and the goals (run 46).
+  and the goals (run 46), repeated by a plain `make signoff` from a clean
+  checkout (run 47).
 - Specification, interface note, floorplan note, verification note, review
   table, integration notes and release notes (doc/).
 - Full RTL of both levels at full size, all 18 SRAMs behind wrappers, two MAC
@@ -224,15 +226,17 @@ Open (the first four with their figures in `signoff/pending`):
 - Cell counts well above the plan's estimates, within the ceilings.
 - Not in `signoff/pending`, since no target names it: no constraint mode covers
   a scan capture cycle, and no capture pattern has been simulated.
-- Written down as weaknesses: release 2.3's top keeps +0.1115 ns of
-  setup at slow on the FFT butterfly path, 7.2 ps under release
-  2.2's, from a launch clock 5.8 ps later and wires of the ECO near its gates,
-  within the 10 ps window by 2.5 ps; the ECO's new leaf buffers
-  hang on two nets above the leaves that are routed again, which moved the
-  log-power registers under one of them by up to 22.6 ps; the trial cone
-  extraction copies synthesis's gates, which had to be sized again for the
-  routed wires; the ECO stage's own timing does not see the coupling that
-  sign-off reads, so it is judged by sign-off's timing. Release 2.2's top keeps +0.119 ns of setup at
+- Written down as weaknesses of release 2.3: its top keeps +0.1115 ns of
+  setup at slow on the FFT butterfly path, 7.2 ps under release 2.2's and
+  2.5 ps inside the 10 ps window, from a launch clock 5.8 ps later and wires
+  of the ECO near the path's gates. The ECO's two new leaf buffers hang on
+  nets above the leaves that are routed again, which moved the log-power
+  registers under one of them by up to 22.6 ps. The copied gates come with
+  synthesis's sizes and are sized again for their routed wires. The ECO
+  stage's own timing does not see the coupling that sign-off reads, so the
+  ECO is judged by sign-off's timing. Release 2.0's partition reads +0.025
+  ns of setup on the kit's Liberty, at an input inside its port budget.
+- Written down as weaknesses of release 2.2: its top keeps +0.119 ns of setup at
   slow in the FFT butterfly (release 2.1's sign-off: +0.484 ns on the
   earlier library) and +0.052 ns of hold at fast into FFT buffer 0; its
   partition keeps +0.037 ns of hold at fast into history memory 0 (release
@@ -266,16 +270,18 @@ gave:
   timing). Its hand-off manifest is `runs/handoff_manifest_wallblank.txt`.
 
 A plain `make signoff` from a clean checkout of `23ed088`, where release 2.3
-is the default (run 47), was started after run 46: its partition gave SIGNOFF
-PASS with 30 checks, the record check against run 46's figures included, and
-its top had not ended when this was written.
+is the default (run 47, 79 minutes), rebuilt all three GDS files byte for
+byte (`4bf0b310`, `232c2904`, `baf25214`) and gave SIGNOFF PASS with 30 and 32
+checks (the record check against run 46's figures included), the project's
+checks 12 of 12 and the hand-off checks 3 of 3.
 
 Releases 2.2, 2.1, 2.0 and 1.1 were rebuilt to GDS by name in the same
 session (run 43) with their checksums: `4bf0b310` and `232c2904` (2.2),
 `c0d69f54` and `2855f200` (2.1), `5d034bac` and `32cbc413` (2.0), `985490c1`
 and `2f780f1e` (1.1); run 46 rebuilt release 2.2's again inside release 2.3's
 build, and `make timing-kitlib` found releases 2.0 and 1.1 up to date at
-`4a7370c`.
+`4a7370c`. At `f875d44` every stage of the four was found up to date with
+the same files.
 
 This README's figures come from run 46 (release 2.3), run 41 (release 2.2),
 runs 33 and 36 (release 2.1), runs 26 and 28 (release 2.0), run 18 (release
