@@ -8,14 +8,8 @@ module doppler_gapfill_tb;
   localparam int CORE_RESET_CYCLES = 3;          // clk_core cycles
   localparam int BF_RESET_CYCLES = 2;            // clk_bf cycles
 
-  // s_axis_tready may stay high for this many clk_bf edges into a core reset, and the beats it
-  // takes then are lost with the FIFO.
-  localparam int READY_DROP_EDGES = 4;
-
-  // With the input idle and the FIFO empty, a core reset alone reaches s_axis_tready through the
-  // two-stage synchronizer of the write side, so the ready register still takes 1 at the first
-  // and second clk_bf edges after rst_core_n falls.
-  localparam int READY_HOLD_EDGES = 2;
+  // No port accepts a transfer while the logic behind it is in reset: s_axis_tready is low at
+  // every clk_bf edge while either reset is low, and every beat taken after a reset is kept.
   localparam int ZERO_FILL_CYCLES = 512;
   localparam int OPEN_LIMIT_CYCLES = 540;        // power-up release to s_axis_tready, 524 measured
   localparam int REFILL_LIMIT_CYCLES = 29375;
@@ -630,12 +624,9 @@ module doppler_gapfill_tb;
   record_t recent[$];
   real accept_ns_log[$];
   bit core_in_reset = 0;
-  int core_drop_edges = 0;
+  real core_fall_ns = -1.0e12;
   real core_release_ns = -1.0e12;
   bit first_accept_checked = 1;
-  int core_reset_bf_edges = 0;
-  int edges_since_core_fall = 100;
-  bit ready_hold_expected = 0;
   int lost_in_core_reset = 0;
 
   function automatic packet_t make_packet(int kind, int field, logic [31:0] data);
@@ -674,7 +665,7 @@ module doppler_gapfill_tb;
     recent.push_back(record);
     if (recent.size() > 96) void'(recent.pop_front());
 
-    if (core_in_reset || core_drop_edges > 0) begin
+    if (core_in_reset) begin
       lost_in_core_reset++;
       return;
     end
@@ -713,20 +704,12 @@ module doppler_gapfill_tb;
   always @(posedge clk_bf) begin
     if (started) begin
       if (!rst_bf_n && s_axis_tready) fail("s_axis_tready high while rst_bf_n is asserted");
-      if (!rst_core_n) core_reset_bf_edges++;
-      else core_reset_bf_edges = 0;
-      if (core_reset_bf_edges > READY_DROP_EDGES && s_axis_tready)
-        fail($sformatf("s_axis_tready high %0d clk_bf edges into a core reset", core_reset_bf_edges));
-      if (edges_since_core_fall < 100) edges_since_core_fall++;
-      if (ready_hold_expected && edges_since_core_fall >= 2 && edges_since_core_fall <= READY_HOLD_EDGES + 1 && s_axis_tready !== 1'b1)
-        fail($sformatf("s_axis_tready fell at clk_bf edge %0d after a core reset alone, with the input idle and the FIFO empty; rule: Specification, Resets (the write side blocks through its synchronizer)",
-                       edges_since_core_fall - 1));
+      if (!rst_core_n && now_ns() > core_fall_ns && s_axis_tready) fail("s_axis_tready high while rst_core_n is asserted");
     end
     if (beat_presented && s_axis_tready && started) begin
       accept_packet(presented);
       beat_presented = 0;
     end
-    if (core_drop_edges > 0) core_drop_edges--;
     if (!beat_presented && send_queue.size() > 0 && random_below(100) >= idle_percent) begin
       presented = send_queue.pop_front();
       beat_presented = 1;
@@ -840,8 +823,8 @@ module doppler_gapfill_tb;
 
   task automatic core_reset(real length_ns);
     rst_core_n = 1'b0;
+    core_fall_ns = now_ns();
     core_in_reset = 1;
-    core_drop_edges = READY_DROP_EDGES;
     abort_lines();
     beat_count = 0;
     reset_model();
@@ -855,8 +838,8 @@ module doppler_gapfill_tb;
   task automatic both_resets(real length_ns);
     rst_bf_n = 1'b0;
     rst_core_n = 1'b0;
+    core_fall_ns = now_ns();
     core_in_reset = 1;
-    core_drop_edges = READY_DROP_EDGES;
     abort_lines();
     beat_count = 0;
     reset_model();
@@ -1005,8 +988,7 @@ module doppler_gapfill_tb;
     endcase
   endtask
 
-  // A core reset alone with the input idle and the FIFO empty, so the write side must keep
-  // s_axis_tready high until the synchronized reset reaches it.
+  // A core reset alone with the input idle and the FIFO empty, at a given phase of clk_bf.
   task automatic idle_core_reset(real offset_ns);
     wait_sent();
     #(SETTLE_NS * 1ns);
@@ -1016,11 +998,8 @@ module doppler_gapfill_tb;
       fail("testbench set-up: s_axis_tready low before an idle core reset");
       return;
     end
-    edges_since_core_fall = 0;
-    ready_hold_expected = 1;
     core_reset(core_reset_ns());
-    repeat (READY_HOLD_EDGES + 2) @(posedge clk_bf);
-    ready_hold_expected = 0;
+    repeat (4) @(posedge clk_bf);
   endtask
 
   // A core reset that falls during the release of a beamformer reset must start a new flush, which
