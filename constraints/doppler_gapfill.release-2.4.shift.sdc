@@ -1,0 +1,2 @@
+set sdc_mode shift
+source [file join [file dirname [info script]] doppler_gapfill.release-2.4.sdc]
