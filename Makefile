@@ -17,9 +17,10 @@ STAMP    := flow/common/stamp
 
 # DESIGN VARIANTS
 # Three outlines of the same RTL and, on the second and third, two clock and
-# port plans, each built in a folder of its own and picked by name, and one
-# functional ECO. Release 2.3 is the default (VARIANT=wallblank); release 2.2
-# is built with make signoff VARIANT=compact, release 2.1 with
+# port plans, each built in a folder of its own and picked by name, and two
+# functional ECOs. Release 2.4 is the default (VARIANT=readyclear);
+# release 2.3 is built with make signoff VARIANT=wallblank, release 2.2 with
+# VARIANT=compact, release 2.1 with
 # VARIANT=lowpower, release 2.0 with VARIANT=diecost, release 1.1 with
 # VARIANT=release-1.1.
 #   release-1.1  the outline frozen for release 1.1: partition 1634.88 x
@@ -55,6 +56,10 @@ STAMP    := flow/common/stamp
 #                routed top by an ECO (flow/eco/eco.mk; architecture plan,
 #                Functional ECO after release 2.2); the partition is release
 #                2.2's
+#   readyclear   release 2.4, release 2.3 rebuilt in build/readyclear and the
+#                ready register of s_axis cleared by either reset, added to
+#                release 2.3's routed top by a second ECO (flow/eco/eco2.mk;
+#                specification, Resets); the partition is release 2.2's
 # The channel stays 20.16 um and the strip 332.64 um in all. ROUTED_UTILIZATION
 # is the least that the routed floorplan check accepts in the partition.
 # PLACED_UTILIZATION, where given, is the most that the placed floorplan check
@@ -65,7 +70,7 @@ STAMP    := flow/common/stamp
 # derivative's error memory address ended 8 ps short in flat timing at the
 # fast corner (runs/15). RESERVED_TRACKS is the die height over the 1.68 um
 # period of reserved Metal5 tracks, for the hand-off's trial integration.
-VARIANT ?= wallblank
+VARIANT ?= readyclear
 ifeq ($(VARIANT),release-1.1)
 BUILD              := build
 PARTITION_OUTLINE  := PARTITION_WIDTH=1634.88 PARTITION_HEIGHT=861.84
@@ -94,7 +99,7 @@ PIN_REGISTERS      := PIN_REGISTERS=1
 LEAF_BUFFER        := -sink_clustering_buffer sg13g2_buf_2
 TOP_LEAF_BUFFER    := -sink_clustering_buffer sg13g2_buf_4
 RESET_SHARE        := 4.0
-else ifneq ($(filter compact wallblank,$(VARIANT)),)
+else ifneq ($(filter compact wallblank readyclear,$(VARIANT)),)
 BUILD              := build/$(VARIANT)
 PARTITION_OUTLINE  := PARTITION_WIDTH=1586.88 PARTITION_HEIGHT=831.60
 TOP_OUTLINE        := TOP_WIDTH=3193.92 TOP_HEIGHT=1995.84
@@ -112,39 +117,56 @@ LEAF_BUFFER        := -sink_clustering_buffer sg13g2_buf_2
 TOP_LEAF_BUFFER    := -sink_clustering_buffer sg13g2_buf_4
 RESET_SHARE        := 4.0
 else
-$(error unknown VARIANT $(VARIANT): release-1.1, diecost, lowpower, compact or wallblank)
+$(error unknown VARIANT $(VARIANT): release-1.1, diecost, lowpower, compact, wallblank or readyclear)
 endif
 # The sign-off configurations take their files from $build, and the
 # derivative's runs and record rows carry its name.
 SIGNOFF_VARS := -D build=$(BUILD) $(if $(filter diecost,$(VARIANT)),-D suffix=-diecost) \
                 $(if $(filter lowpower,$(VARIANT)),-D suffix=-lowpower -D release=-2.1) \
                 $(if $(filter compact,$(VARIANT)),-D suffix=-compact -D release=-2.2) \
-                $(if $(filter wallblank,$(VARIANT)),-D suffix=-wallblank)
-# Release 2.3 signs off release 2.2's partition as it is, and at the top the
-# ECO's database with the patched RTL.
+                $(if $(filter wallblank,$(VARIANT)),-D suffix=-wallblank) \
+                $(if $(filter readyclear,$(VARIANT)),-D suffix=-readyclear)
+# Releases 2.3 and 2.4 sign off release 2.2's partition as it is, and at the
+# top their ECO's database with their patched RTL.
 ifeq ($(VARIANT),wallblank)
 signoff_vars_gate_partition  := $(SIGNOFF_VARS) -D release=-2.2
 signoff_vars_doppler_gapfill := $(SIGNOFF_VARS) -D release=-2.3 -D top=eco -D design=designs/doppler_gapfill.release-2.3.json
+else ifeq ($(VARIANT),readyclear)
+signoff_vars_gate_partition  := $(SIGNOFF_VARS) -D release=-2.2
+signoff_vars_doppler_gapfill := $(SIGNOFF_VARS) -D release=-2.4 -D top=eco2 -D design=designs/doppler_gapfill.release-2.4.json
 else
 signoff_vars_gate_partition  := $(SIGNOFF_VARS)
 signoff_vars_doppler_gapfill := $(SIGNOFF_VARS)
 endif
 OPENROAD ?= openroad
 
-# Release 2.3's top is the ECO's database (flow/eco/eco.mk), which the
-# project's checks and the hand-off read in place of the routed top.
-ECO := $(BUILD)/eco
+# Release 2.3's top is the ECO's database (flow/eco/eco.mk), and release
+# 2.4's the second ECO's on it (flow/eco/eco2.mk), which the project's checks
+# and the hand-off read in place of the routed top. Each reads its own patched
+# copy of the RTL and bench (ECO_DIR/src) and its own constraints of each mode
+# (TOP_MODE_SDC: constraints/NAME.func.sdc and NAME.shift.sdc).
+ECO  := $(BUILD)/eco
+ECO2 := $(BUILD)/eco2
+TOP_MODE_SDC := doppler_gapfill
 ifeq ($(VARIANT),wallblank)
-ECO_STAGE        := eco
-HANDOFF_TOP      := $(ECO)
-RULES_DB_TOP     := $(ECO)/final.odb
-RULES_PADDED_TOP := $(ECO)/final/padded_cells.txt
-TM2_LAYOUT       := $(ECO)/final.gds
-ANTENNA_GDS      := $(ECO)/final.gds
-SCAN_NETLIST_TOP := $(ECO)/final.v
-SCAN_CHAINS_TOP  := $(ECO)/place/scan_chains.txt
-XPROP_RTL         = $(sort $(wildcard $(ECO)/src/rtl/*.sv))
-ECO_SOURCE       := eco-source
+ECO_STAGE := eco
+ECO_DIR   := $(ECO)
+else ifeq ($(VARIANT),readyclear)
+ECO_STAGE    := eco2
+ECO_DIR      := $(ECO2)
+TOP_MODE_SDC := doppler_gapfill.release-2.4
+TOP_SDC_PARTS := doppler_gapfill.release-2.4.sdc doppler_gapfill.ready_clear.sdc
+endif
+ifneq ($(ECO_STAGE),)
+HANDOFF_TOP      := $(ECO_DIR)
+RULES_DB_TOP     := $(ECO_DIR)/final.odb
+RULES_PADDED_TOP := $(ECO_DIR)/final/padded_cells.txt
+TM2_LAYOUT       := $(ECO_DIR)/final.gds
+ANTENNA_GDS      := $(ECO_DIR)/final.gds
+SCAN_NETLIST_TOP := $(ECO_DIR)/final.v
+SCAN_CHAINS_TOP  := $(ECO_DIR)/place/scan_chains.txt
+XPROP_RTL         = $(sort $(wildcard $(ECO_DIR)/src/rtl/*.sv))
+ECO_SOURCE       := $(ECO_STAGE)-source
 endif
 
 # KIT
@@ -361,7 +383,7 @@ TOP_SETTINGS := $(TOP_OUTLINE) MACRO_HALO=20 PLACE_DENSITY=0.62 \
 top_env = DESIGN=doppler_gapfill SDC=$(TOP_SDC) MACRO_LEFS="$(TOP_LEFS)" $(TOP_SETTINGS) \
           LIB_FILES="$(call libs_slow,$(TOP_MACROS)) $(P)/views/gate_partition_slow.lib"
 
-synth-top: $(T)/synth.v $(if $(ECO_SOURCE),$(ECO)/synth.v)
+synth-top: $(T)/synth.v $(if $(ECO_SOURCE),$(ECO_DIR)/synth.v)
 place-top: $(T)/place.odb
 
 $(T)/synth.hash: FORCE $(RTL) $(TOP_SDC) tools/synth.tcl tools/flow.mk
@@ -454,7 +476,7 @@ early-partition: $(P)/place.odb
 	@grep -E '^(FAIL|ERROR|SIGNOFF) ' $(BUILD)/signoff/gate_partition.early.log || true
 	@$(call check_verdict,$(BUILD)/signoff/gate_partition.early.log)
 
-EARLY_TOP_NETLIST := $(if $(ECO_SOURCE),$(ECO)/synth.v,$(T)/synth.v)
+EARLY_TOP_NETLIST := $(if $(ECO_SOURCE),$(ECO_DIR)/synth.v,$(T)/synth.v)
 
 early-top: $(EARLY_TOP_NETLIST) $(P)/views/gate_partition.lef
 	@mkdir -p $(BUILD)/signoff
@@ -479,7 +501,7 @@ check-floorplan-top: $(T)/place.odb
 VERILATOR ?= verilator
 MODEL     := $(BUILD)/model
 
-MODEL_TB   := $(if $(ECO_SOURCE),$(ECO)/src/tb,tb)
+MODEL_TB   := $(if $(ECO_SOURCE),$(ECO_DIR)/src/tb,tb)
 
 model-test: $(ECO_SOURCE)
 	@mkdir -p $(MODEL)
@@ -592,3 +614,4 @@ include scripts/checks.mk
 include flow/handoff/handoff.mk
 include scripts/handoff_checks.mk
 include flow/eco/eco.mk
+include flow/eco/eco2.mk

@@ -79,7 +79,7 @@ flat_top_macros    = $(PART_MACROS) $(TOP_MACROS)
 flat_top_netlists ?= $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_PARTITION)/layout/final.v
 flat_top_spef      = . $(SIGNOFF_TOP)/parasitics/$(1).spef \
                      $(foreach index,0 1 2 3,u_partition_$(index) $(SIGNOFF_PARTITION)/parasitics/$(1).spef)
-flat_top_modes    := func constraints/doppler_gapfill.func.sdc shift constraints/doppler_gapfill.shift.sdc
+flat_top_modes     = func constraints/$(TOP_MODE_SDC).func.sdc shift constraints/$(TOP_MODE_SDC).shift.sdc
 
 # $(1) level, $(2) corner: the settings of a flat session
 flat_env = THREADS=$(CHECK_THREADS) CORNER=$(2) LIB_FILES="$(call libs_$(2),$(flat_$(1)_macros))" \

@@ -126,7 +126,8 @@ def register_name(instance):
 
 
 # CONES
-def cones(new, old, liberty, targets, cut_at_loads):
+def cones(new, old, liberty, targets, cut_at_loads, changed_pins=None):
+    changed_pins = changed_pins or {}
     old_registers = {register_name(name): name for name, (cell, _) in old.cells.items() if liberty.is_register(cell)}
     new_registers = {register_name(name): name for name, (cell, _) in new.cells.items() if liberty.is_register(cell)}
     changed = set(targets)
@@ -150,7 +151,7 @@ def cones(new, old, liberty, targets, cut_at_loads):
         for pin, net in pins.items():
             if pin == "CLK" or liberty.is_output(cell, pin):
                 continue
-            if base in old_registers and pin != "D":
+            if base in old_registers and pin not in changed_pins.get(base, ("D",)):
                 continue
             queue.append(net)
     seen = set()
@@ -213,11 +214,19 @@ def main():
     parser.add_argument("--old", required=True, help="release 2.2's routed netlist")
     parser.add_argument("--new", required=True, help="the patched RTL's netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--changed", nargs="*", default=[], help="registers of both netlists whose next state changed")
+    parser.add_argument("--changed", nargs="*", default=[],
+                        help="registers of both netlists whose next state changed, as NAME (its D input) or NAME:PIN,PIN")
     parser.add_argument("--trial", nargs="*", default=[], help="registers whose whole cone is only counted")
     parser.add_argument("--no-anchors", action="store_true", help="copy cones back to registers only")
     parser.add_argument("--out", help="the patch, as JSON")
     args = parser.parse_args()
+
+    changed_pins = {}
+    for item in args.changed:
+        name, _, pins = item.partition(":")
+        if pins:
+            changed_pins[name] = tuple(pins.split(","))
+    args.changed = [item.partition(":")[0] for item in args.changed]
 
     liberty = Liberty(args.liberty)
     old = Netlist(args.old, liberty)
@@ -231,13 +240,13 @@ def main():
         raise SystemExit(f"error: registers removed {removed}, changed but not in both netlists {missing}")
     targets = added + sorted(args.changed)
 
-    copied, boundary, _, _ = cones(new, old, liberty, targets, not args.no_anchors)
+    copied, boundary, _, _ = cones(new, old, liberty, targets, not args.no_anchors, changed_pins)
     print(f"registers added: {len(added)}")
     for name in added:
         print(f"  {name}")
     print(f"registers changed: {len(args.changed)}")
     for name in args.changed:
-        print(f"  {name}")
+        print(f"  {name}" + (f" ({', '.join(changed_pins[name])})" if name in changed_pins else ""))
     print(f"cone cells: {len(copied)}")
     kinds = defaultdict(int)
     for entry in boundary.values():
@@ -262,6 +271,8 @@ def main():
             instance = [name for name in new.cells if register_name(name) == base and liberty.is_register(new.cells[name][0])][0]
             cell, pins = new.cells[instance]
             registers[base] = {"instance": instance, "cell": cell, "pins": dict(pins), "added": base in added}
+            if base in changed_pins:
+                registers[base]["pins_changed"] = list(changed_pins[base])
         patch = {"registers": registers, "cells": copied, "boundary": boundary}
         if args.out.endswith(".tcl"):
             open(args.out, "w").write(tcl(patch) + "\n")

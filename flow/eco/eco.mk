@@ -4,7 +4,7 @@
 # rtl/ and tb/ in $(ECO)/src, which the patched synthesis, the ECO stage and
 # release 2.3's sign-off read.
 ECO_SRC     := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/bench.patch eco/model.patch eco/rtl.patch
 ECO_RTL      = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 
 .PHONY: eco-source

@@ -238,7 +238,18 @@ set centre [list 0 0]
 foreach {name inst} $new_registers {
   set centre [list [expr {[lindex $centre 0] + [lindex [dict get $target $inst] 0]}] [expr {[lindex $centre 1] + [lindex [dict get $target $inst] 1]}]]
 }
-set centre [list [expr {[lindex $centre 0] / ([llength $new_registers] / 2)}] [expr {[lindex $centre 1] / ([llength $new_registers] / 2)}]]
+if {[llength $new_registers]} {
+  set centre [list [expr {[lindex $centre 0] / ([llength $new_registers] / 2)}] [expr {[lindex $centre 1] / ([llength $new_registers] / 2)}]]
+} else {
+  # Without new registers the cones gather at the changed registers.
+  set count 0
+  dict for {name register} [dict get $patch registers] {
+    set point [location [dict get $registers $name]]
+    set centre [list [expr {[lindex $centre 0] + [lindex $point 0]}] [expr {[lindex $centre 1] + [lindex $point 1]}]]
+    incr count
+  }
+  set centre [list [expr {[lindex $centre 0] / $count}] [expr {[lindex $centre 1] / $count}]]
+}
 
 dict for {name cell} [dict get $patch cells] {
   set inst [dict get $cone_inst $name]
@@ -254,7 +265,8 @@ dict for {name register} [dict get $patch registers] {
     if {![dict exists $register pins $pin]} {
       continue
     }
-    if {![dict get $register added] && $pin ne "D"} {
+    # A changed register gets its D input, or the inputs that the patch names.
+    if {![dict get $register added] && $pin ni [expr {[dict exists $register pins_changed] ? [dict get $register pins_changed] : {D}}]} {
       continue
     }
     set iterm [$inst findITerm $pin]
@@ -335,6 +347,7 @@ foreach {name inst} $new_registers {
 
 set leaf_index 0
 set leaf_buffers {}
+set chain_insert [dict create]
 dict for {unit names} $clusters {
   if {[llength $names] > 8} {
     error "$unit has [llength $names] new registers, more than one leaf buffer drives"
@@ -740,6 +753,8 @@ foreach inst $cone_cells {
 # The copied gates come with the sizes that synthesis gave them. They are
 # sized and buffered here for slew, fanout and setup, and the new paths get
 # their hold repair, while every released cell and net is kept as it is.
+set new_names [lmap inst $new_cells {$inst getName}]
+set cone_names [lmap inst $cone_cells {$inst getName}]
 foreach inst [$block getInsts] {
   if {![dict exists $new_cell_set $inst]} {
     $inst setDoNotTouch 1
@@ -759,6 +774,24 @@ repair_design
 set_opt_config -area_per_period 30
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# The repair may remove new cells (a pair of inverters that synthesis gave is a
+# buffer to it): the lists keep the cells that remain, in their order.
+set new_cells [lmap name $new_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set inst
+}]
+set cone_cells [lmap name $cone_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set inst
+}]
+set removed_by_repair [expr {[llength $new_names] - [llength $new_cells]}]
+puts "repair: $removed_by_repair new cells removed"
+set new_cell_set [dict create]
+foreach inst $new_cells {
+  dict set new_cell_set $inst 1
+}
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
   if {![dict exists $new_cell_set $inst] && [$inst getPlacementStatus] ne "NONE" && ![dict exists $statuses_known $inst]} {

@@ -75,18 +75,21 @@ $(foreach corner,$(CORNERS),$(eval $(call corner_parasitics,$(corner))))
 # TIMING VIEWS
 # One session per corner and mode, with only that corner's libraries, since
 # with several corners loaded the fast view takes slow delays. The SDC loses
-# its driving cells, which would be counted into every arc.
+# its driving cells, which would be counted into every arc. A release's mode
+# files (TOP_MODE_SDC) may read further files (TOP_SDC_PARTS), copied beside
+# them.
+HANDOFF_SDC_PARTS := $(addprefix $(HANDOFF_WORK)/sdc/,$(TOP_SDC_PARTS))
 $(HANDOFF_WORK)/sdc/%: constraints/%
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
 define timing_view
 $(call handoff_lib,$(1),$(2)): $(HANDOFF_TOP)/final.odb $(HANDOFF)/doppler_gapfill_$(2).spef $(P)/views/gate_partition.lef \
-    $(HANDOFF_WORK)/sdc/doppler_gapfill.$(1).sdc $(HANDOFF_WORK)/sdc/doppler_gapfill.sdc \
+    $(HANDOFF_WORK)/sdc/$(TOP_MODE_SDC).$(1).sdc $(HANDOFF_WORK)/sdc/doppler_gapfill.sdc $(HANDOFF_SDC_PARTS) \
     flow/handoff/timing.tcl flow/common/open.tcl flow/common/tree_constraints.tcl
 	DESIGN=doppler_gapfill IN_DB=$(HANDOFF_TOP)/final.odb THREADS=$(HANDOFF_THREADS) RC_SCRIPT=$(RC_SCRIPT) \
 	LIB_FILES="$$(call libs_$(2),$(TOP_MACROS)) $(P)/views/gate_partition_$(2).lib" \
-	SDC=$(HANDOFF_WORK)/sdc/doppler_gapfill.$(1).sdc IN_SPEF=$(HANDOFF)/doppler_gapfill_$(2).spef \
+	SDC=$(HANDOFF_WORK)/sdc/$(TOP_MODE_SDC).$(1).sdc IN_SPEF=$(HANDOFF)/doppler_gapfill_$(2).spef \
 	LIBRARY=$$(basename $$(@F)) OUT_LIB=$$@ \
 	$(PNR) flow/handoff/timing.tcl > $(HANDOFF_WORK)/timing_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/timing_$(1)_$(2).log; exit 1; }
@@ -96,13 +99,13 @@ $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_view,$(
 # CONSTRAINTS
 # The mode's SDC read on the routed top with its tree, over both corners as in
 # the flow, and written out with every list and reference resolved.
-$(HANDOFF)/doppler_gapfill_%.sdc: $(HANDOFF_TOP)/final.odb $(HANDOFF_WORK)/sdc/doppler_gapfill.%.sdc \
-    $(HANDOFF_WORK)/sdc/doppler_gapfill.sdc flow/handoff/constraints.tcl flow/common/open_corners.tcl
+$(HANDOFF)/doppler_gapfill_%.sdc: $(HANDOFF_TOP)/final.odb $(HANDOFF_WORK)/sdc/$(TOP_MODE_SDC).%.sdc \
+    $(HANDOFF_WORK)/sdc/doppler_gapfill.sdc $(HANDOFF_SDC_PARTS) flow/handoff/constraints.tcl flow/common/open_corners.tcl
 	@mkdir -p $(@D)
 	DESIGN=doppler_gapfill IN_DB=$(HANDOFF_TOP)/final.odb THREADS=$(HANDOFF_THREADS) LIB_FILES= \
 	SLOW_LIB_FILES="$(call libs_slow,$(TOP_MACROS)) $(P)/views/gate_partition_slow.lib" \
 	FAST_LIB_FILES="$(call libs_fast,$(TOP_MACROS)) $(P)/views/gate_partition_fast.lib" \
-	SDC=$(HANDOFF_WORK)/sdc/doppler_gapfill.$*.sdc MODE=$* OUT_SDC=$@ \
+	SDC=$(HANDOFF_WORK)/sdc/$(TOP_MODE_SDC).$*.sdc MODE=$* OUT_SDC=$@ \
 	$(PNR) flow/handoff/constraints.tcl > $(HANDOFF_WORK)/constraints_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/constraints_$*.log; exit 1; }
 
