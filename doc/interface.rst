@@ -136,7 +136,8 @@ predictions, and the remaining missing slots are simply not written: the next
 real sample follows the 32nd prediction.
 
 A line start makes the top compute the spectra of gates 0 to 127, in order,
-from each gate's 64 newest samples at the time its window is read.
+from each gate's 64 newest samples at the time its window is read, which
+include every sample decoded before the line start.
 
 Flow control inside the block
 -----------------------------
@@ -149,8 +150,8 @@ behind it, and the FIFO then fills and lowers ``s_axis_tready``.
   progress for g, that is until g's predictions and write pointer have been
   committed to the history memory. A real sample therefore always lands after
   the predictions of the gap that preceded it.
-* A gap start is held until every partition has finished the previous refill.
-  Gap starts never overlap, and none is dropped.
+* A gap start, also one with ``F = 0``, is held until every partition has
+  finished the previous refill. Gap starts never overlap, and none is dropped.
 * Configuration writes, line starts and unknown packets are never held.
 
 A line start that arrives while a line is being computed is kept pending (one
@@ -373,14 +374,15 @@ Requests that meet
        with all F predictions in place, never a mix. A commit of g waits while
        a window of g is open, and a window read of g that meets g's commit
        (even in the cycle the commit is decided) waits until the commit ends.
-   * - window read of gate g and a sample write to g
+   * - window read of gate g and a write to g of a sample decoded after the
+       line start
      - the sample lands at the latched P, the slot of the oldest sample, which
        the first request reads (the oldest word is read first). The window
        keeps the sample that was oldest when the window was opened if the
        write comes after the read of its word, and gets the new sample
-       otherwise. Both outcomes are allowed. A second sample for g cannot
-       arrive within one window read, since a display line reads each gate
-       once and samples of one gate come one pulse apart.
+       otherwise. Both outcomes are allowed. A further sample for g during the
+       same window read lands at the next slot in the same way, and the window
+       gets the old or the new content of each slot written.
    * - estimator reads of gate g and a sample write to g
      - cannot meet: samples for a pending gate are held in the FIFO
    * - commit of gate g and a sample write to gate h of the same memory
