@@ -541,7 +541,7 @@ tools:
 # CI
 # Every step runs, also after one has failed, with its output in build/ci.
 CI_STEPS := model-test bench place-partition equiv-partition early-partition check-floorplan-partition \
-            synth-top early-top check-antenna-strict-case
+            synth-top early-top check-antenna-strict-case check-reset-domains check-reset-domains-case
 
 ci:
 	@mkdir -p $(BUILD)/ci

@@ -1,7 +1,8 @@
 include tools/sim.mk
 
 .PHONY: checks check-rules-partition check-rules-top check-skew-partition check-skew-top check-flat-timing \
-        check-tm2-top check-xprop check-scan-partition check-scan-top check-floorplan-routed-partition \
+        check-tm2-top check-xprop check-reset-domains check-reset-domains-case check-scan-partition check-scan-top \
+        check-floorplan-routed-partition \
         check-floorplan-routed-top check-antenna-strict check-antenna-strict-case trace-setup
 
 # Each check reads what the flow and the sign-off runs have left in build/ and
@@ -161,6 +162,38 @@ check-xprop:
 	$(call show_check,$(CHECKS_DIR)/xprop.log); \
 	exit $$status
 
+# RESETS OF ONE DOMAIN
+# A four-state run of the top in which each reset falls alone, at random
+# lengths and phases. The FIFO's control registers on either side may be
+# cleared only while both reset pins are low (specification, Resets), which no
+# port of the bench shows. The case runs it on a copy of the RTL whose FIFO
+# reset ignores rst_bf_n, and must fail.
+RESET_RTL := $(if $(ECO_SOURCE),$(ECO_DIR)/src/rtl/*.sv,rtl/*.sv)
+RESET_CASE := $(CHECKS_DIR)/reset_case
+RESET_MUTANT := s/assign both_resets_n = rst_core_n | rst_bf_n;/assign both_resets_n = rst_core_n | 1'b0;/
+
+check-reset-domains: $(ECO_SOURCE)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	$(RESET_SIM) $(SIM_MODELS) $(RESET_RTL) tb/reset_domains_tb.sv > $(CHECKS_DIR)/reset_domains.log 2>&1 || status=1; \
+	$(call show_check,$(CHECKS_DIR)/reset_domains.log); \
+	exit $$status
+
+check-reset-domains-case: $(ECO_SOURCE)
+	@rm -rf $(RESET_CASE)
+	@mkdir -p $(RESET_CASE)/rtl
+	@cp $(RESET_RTL) $(RESET_CASE)/rtl/
+	@sed -i "$(RESET_MUTANT)" $(RESET_CASE)/rtl/doppler_gapfill.sv
+	@grep -q "both_resets_n = rst_core_n | 1'b0" $(RESET_CASE)/rtl/doppler_gapfill.sv \
+	  || { echo "FAIL reset_case: the bad input could not be made"; exit 1; }
+	@if $(RESET_SIM) $(SIM_MODELS) $(RESET_CASE)/rtl/*.sv tb/reset_domains_tb.sv > $(RESET_CASE)/log.txt 2>&1; then \
+	  echo "FAIL reset_case: a bad input passed"; exit 1; \
+	elif grep -q '^FAIL write side' $(RESET_CASE)/log.txt; then \
+	  echo "PASS reset_case: $$(grep -m1 '^FAIL write side' $(RESET_CASE)/log.txt)"; \
+	else \
+	  echo "FAIL reset_case: stopped without its message"; tail -n 5 $(RESET_CASE)/log.txt; exit 1; \
+	fi
+
 # The chains are those that the stitch wrote after placement. Later stages
 # add no scan flop and keep the order.
 SCAN_NETLIST_PARTITION ?= $(P)/final.v
@@ -231,7 +264,7 @@ check-antenna-strict-case:
 # ALL CHECKS
 # Every check runs, also after one has failed.
 CHECKS := check-rules-partition check-rules-top check-floorplan-routed-partition check-floorplan-routed-top \
-          check-skew-partition check-skew-top check-flat-timing check-tm2-top check-xprop check-scan-partition \
+          check-skew-partition check-skew-top check-flat-timing check-tm2-top check-xprop check-reset-domains check-scan-partition \
           check-scan-top check-antenna-strict
 
 checks:
