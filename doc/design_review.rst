@@ -24,9 +24,11 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - high
      - Each FIFO side is reset by both resets, blocked first and cleared only
        once both sides are blocked (specification, Resets).
-       ``s_axis_tready`` comes from a ``clk_bf`` register.
+       ``s_axis_tready`` comes from a ``clk_bf`` register that either
+       synchronized reset clears at once.
      - bench ``resets`` (each reset alone at its minimum length, stepped
-       through every cycle of a transfer, scoreboard on accepted and
+       through every cycle of a transfer, ``s_axis_tready`` low at every
+       ``clk_bf`` edge while either reset is low, scoreboard on accepted and
        delivered beats); ``crossings`` in sign-off
    * - Window read races the refill of the same gate
      - A line 1,000 cycles after the gap start loads gate 88 while its

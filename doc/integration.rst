@@ -222,9 +222,8 @@ lengths (specification, Resets, which also gives the outcome at the ports):
      - ports
    * - ``rst_core_n``
      - 3 ``clk_core`` cycles (25.5 ns)
-     - ``m_axis_tvalid`` low at once, ``s_axis_tready`` low from the third
-       ``clk_bf`` edge, high again about 524 ``clk_core`` cycles after the
-       release
+     - ``m_axis_tvalid`` and ``s_axis_tready`` low at once, ``s_axis_tready``
+       high again about 524 ``clk_core`` cycles after the release
    * - ``rst_bf_n``
      - 2 ``clk_bf`` cycles (25 ns)
      - ``s_axis_tready`` low at once, high again 17 ``clk_core`` cycles after
@@ -235,7 +234,9 @@ lengths (specification, Resets, which also gives the outcome at the ports):
 
 A core reset clears the whole core side, the FIFO and every gate's history. A
 beamformer reset clears the input registers and the FIFO, and packets still in
-the FIFO are lost. In ``test_mode`` the reset synchronizers are bypassed and
+the FIFO are lost. No beat is taken while either reset is low, or after its
+release until the FIFO has been flushed, so a beat that the block accepts is
+never lost to a reset that has ended. In ``test_mode`` the reset synchronizers are bypassed and
 the tester drives the resets directly, changing them only while both clocks
 are stopped.
 

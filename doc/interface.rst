@@ -232,11 +232,11 @@ reset alone are given in the specification, section Resets.
 
 * No port accepts a transfer while the logic behind it is in reset.
   ``m_axis_tvalid`` is low while the core is in reset. ``s_axis_tready`` is a
-  ``clk_bf`` register: it falls at once with ``rst_bf_n``, and from the third
-  ``clk_bf`` edge after ``rst_core_n`` falls (the fourth if a synchronizer
-  goes metastable). Beats taken before that edge are lost with the FIFO. It
-  stays low until both resets have ended and every partition's zero-fill is
-  done.
+  ``clk_bf`` register that falls at once with either reset and stays low until
+  both resets have ended and every partition's zero-fill is done.
+* A reset has ended when its pin is released. No beat is taken between that
+  release and the end of the flush that follows, so no beat accepted after a
+  reset has ended is ever flushed.
 * A core reset clears all core registers, the FIFO and every gate's history
   (zero-fill of both history memories of each partition, 512 cycles) and write
   pointer. Registers return to their reset values.

@@ -668,7 +668,8 @@ After a gap start with F > 0 the decoder counts every gate as pending for
    * - core reset, beamformer reset
      - both ways
      - the synchronized reset of one domain, through a two-stage synchronizer
-       in the other
+       in the other; the core's also clears the ready register of ``s_axis``
+       at once, and is released while that register's data input is held low
 
 Resets
 ~~~~~~
@@ -681,10 +682,11 @@ domain alone reaches the FIFO through a flush handshake instead, so the running
 domain never sees a FIFO signal change asynchronously to its clock. The core
 side leads the handshake.
 
-#. Block. The write side lowers ``s_axis_tready`` as soon as it sees either
-   reset through its synchronizers, and a beamformer reset clears the ready
-   register at once. The write side also raises ``flush_due``. The read side
-   stops loading packets as soon as it sees either reset or ``flush_due``.
+#. Block. Either synchronized reset clears the ready register at once, so
+   ``s_axis_tready`` falls as soon as either reset is asserted. Once the write
+   side sees the reset through its synchronizers, it holds the register's data
+   input low and raises ``flush_due``. The read side stops loading packets as
+   soon as it sees either reset or ``flush_due``.
 #. Flush. The read side raises ``flush_request``. The write side answers with
    ``flush_ack`` once ``s_axis_tready`` is low and its last beat is written. The
    read side then empties the FIFO by moving its read pointer onto the
@@ -701,8 +703,10 @@ The write pointer only ever counts up. The core therefore sees it change one
 bit at a time even across a beamformer reset, and only the read pointer jumps,
 while the write side is blocked. A reset that arrives during the release leaves
 ``flush_due`` high, so the write side lowers ``flush_ack`` without opening and
-the read side starts a new flush. No beat accepted after a reset has ended is
-ever flushed.
+the read side starts a new flush. A reset has ended when its pin is released.
+``s_axis_tready`` stays low from the reset's assertion until both synchronized
+resets are released and the flush is over, so no beat is taken in between, and
+no beat accepted after a reset has ended is ever flushed.
 
 Both clocks must run during and after a reset. The minimum lengths follow from
 the synchronizers.
@@ -719,7 +723,11 @@ the synchronizers.
      - The read side closes on the third ``clk_core`` edge after the reset
        falls (the fourth if its synchronizer goes metastable). The decoder
        leaves reset two edges after the release, which is then the fifth edge
-       or later.
+       or later. The ready register stays cleared until the same release, at
+       least 34 ns after the fall. The write side's synchronizer has seen the
+       reset by the third ``clk_bf`` edge after the fall, about 25 ns (the
+       first stage can only go metastable when the fall meets an edge), and
+       holds the register's data input low from then on.
    * - ``rst_bf_n``
      - 2 ``clk_bf`` cycles (25 ns, 3 ``clk_core`` cycles)
      - The write side blocks on the third or fourth ``clk_bf`` edge, and the
@@ -736,9 +744,8 @@ the synchronizers.
      - after it falls
      - after it rises (measured, ``clk_core`` cycles)
    * - ``rst_core_n``
-     - ``s_axis_tready`` low from the third ``clk_bf`` edge (fourth with a
-       metastable synchronizer). Beats accepted before that are in the FIFO and
-       are lost with it. ``m_axis_tvalid`` low at once.
+     - ``s_axis_tready`` and ``m_axis_tvalid`` low at once. Packets still in
+       the FIFO or its head registers are lost.
      - ``s_axis_tready`` high again about 10 cycles after the last partition
        shows ``init_done``, 524 cycles after the release in simulation (2 for
        the synchronizer and 512 for the zero-fill of the history memories).

@@ -130,9 +130,9 @@ Resets are applied at the minimum lengths of the specification, section
 Resets: 3 ``clk_core`` cycles for the core, 2 ``clk_bf`` cycles for the
 beamformer side, and the longer of the two together. The checks are:
 
-* ``s_axis_tready`` is low at every ``clk_bf`` edge while ``rst_bf_n`` is low,
-  and from the fifth edge of a core reset. Beats taken in the first four are
-  lost with the FIFO.
+* ``s_axis_tready`` is low at every ``clk_bf`` edge while either reset is low.
+  Every beat taken after a reset is applied to the model and must be kept, so
+  the first beat after the zero-fill must land.
 * ``m_axis_tvalid`` is low at every ``clk_core`` edge while ``rst_core_n`` is
   low.
 * The first beat after a core reset is taken no earlier than 512 cycles after
@@ -421,12 +421,14 @@ survivors that change a port, and took the same draws again:
      - 17 of 20 (85%)
      - 17 of 20 (85%)
 
-Three checks were added, each seen to fail on the mutant it answers:
+Three checks were added for survivors, the last two seen to fail on the mutants
+they answer:
 
 * A core reset alone, with the input idle and the FIFO empty, at four phases
-  of ``clk_bf``. ``s_axis_tready`` must stay high at the first two ``clk_bf``
-  edges, since the core reset reaches the write side only through its
-  synchronizer. It fails with ``rst_bf_n`` stuck at 0 in the FIFO's reset.
+  of ``clk_bf``. It was added for the mutant with ``rst_bf_n`` stuck at 0 in
+  the FIFO's reset. Since ``s_axis_tready`` falls at once with either reset,
+  that mutant changes no port value, and the reset runs print the same lines
+  with and without it. ``check-reset-domains`` (Project checks) fails on it.
 * A power-up reset in functional mode at the minimum overlap of both resets,
   after which ``s_axis_tready`` must open within 540 cycles (523 and 524 were
   measured). It fails with a reset synchronizer stage stuck at 1.
@@ -606,6 +608,10 @@ prints a PASS or FAIL line of its own and fails when an input is missing.
      - control outputs and partition controls after reset, in four-state
        simulation
      - never unknown
+   * - ``check-reset-domains``
+     - the clears of the FIFO's control registers on both sides, while each
+       reset falls alone 12 times at random lengths and phases
+     - only while both reset pins are low
    * - ``check-scan-partition``, ``check-scan-top``
      - a pattern flushed through every chain of the final netlist
      - every bit out after the chain's length
@@ -620,6 +626,13 @@ into a partition gate. ``check-antenna-strict`` takes that allowance out and
 takes about half an hour. ``make check-antenna-strict-case``, a CI step, runs
 it on a gate with 500 um of Metal1 and no diode, where it must fail with
 markers (7 in the first run).
+
+The FIFO's control registers are cleared only while both resets are low
+(specification, Resets), which no port shows: a clear that a reset of one
+domain alone reaches empties a FIFO that the flush would empty anyway.
+``check-reset-domains`` therefore watches the clear inside the block. ``make
+check-reset-domains-case``, a CI step, runs it on RTL whose FIFO reset ignores
+``rst_bf_n``, where it must fail.
 
 The SDC sets no slew limit on clock paths, so no clock-slew check of our own
 is needed. The sign-off command judges the kit's slew limits on every pin.
