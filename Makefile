@@ -132,7 +132,7 @@ ifeq ($(VARIANT),wallblank)
 signoff_vars_gate_partition  := $(SIGNOFF_VARS) -D release=-2.2
 signoff_vars_doppler_gapfill := $(SIGNOFF_VARS) -D release=-2.3 -D top=eco -D design=designs/doppler_gapfill.release-2.3.json
 else ifeq ($(VARIANT),readyclear)
-signoff_vars_gate_partition  := $(SIGNOFF_VARS) -D release=-2.2
+signoff_vars_gate_partition  := $(SIGNOFF_VARS) -D release=-2.2 -D design=designs/gate_partition.release-2.4.json
 signoff_vars_doppler_gapfill := $(SIGNOFF_VARS) -D release=-2.4 -D top=eco2 -D design=designs/doppler_gapfill.release-2.4.json
 else
 signoff_vars_gate_partition  := $(SIGNOFF_VARS)

@@ -2,16 +2,19 @@
 import argparse
 import os
 import re
+import shutil
 import sys
 
 # VIEWS OF THE HAND-OFF
-# The case folder takes a link to every view and an edited copy of one.
+# The case folder takes a link to every view and an edited copy of one. The
+# rules are a folder, whose case copy links every file that is not dropped.
 VIEWS = {
     "lef": "doppler_gapfill.lef",
     "gds": "doppler_gapfill.gds",
     "lib_slow": "doppler_gapfill_slow.lib",
     "lib_fast": "doppler_gapfill_fast.lib",
     "lib_typ": "doppler_gapfill_typ.lib",
+    "rules": "rules",
 }
 
 
@@ -162,6 +165,25 @@ def draw_on_track(source, target, track, length):
     layout.write(target)
 
 
+def link_rules(source, target, edits):
+    """A folder of links to the rule files, less the ones that the edits drop."""
+    if not os.path.isdir(source):
+        sys.exit(f"no rules folder {source}")
+    names = os.listdir(source)
+    dropped = set()
+    for action, *values in edits:
+        if action != "drop-file":
+            sys.exit(f"unknown edit {action} of the rules")
+        missing = [value for value in values if value not in names]
+        if missing:
+            sys.exit(f"no {', '.join(missing)} in {source}")
+        dropped.update(values)
+    os.makedirs(target)
+    for name in names:
+        if name not in dropped:
+            os.symlink(os.path.abspath(os.path.join(source, name)), os.path.join(target, name))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case")
@@ -181,13 +203,19 @@ def main():
     # LINKS
     for name in os.listdir(arguments.views):
         target = os.path.join(arguments.out, name)
-        if os.path.lexists(target):
+        if os.path.isdir(target) and not os.path.islink(target):
+            shutil.rmtree(target)
+        elif os.path.lexists(target):
             os.remove(target)
         if name != VIEWS[case["view"]]:
             os.symlink(os.path.abspath(os.path.join(arguments.views, name)), target)
 
     # EDITED VIEW
     source = os.path.join(arguments.views, VIEWS[case["view"]])
+    if case["view"] == "rules":
+        link_rules(source, os.path.join(arguments.out, VIEWS["rules"]), case["edit"])
+        print(f"{arguments.out}: {VIEWS['rules']} with {'; '.join(' '.join(edit) for edit in case['edit'])}")
+        return 0
     if case["view"] == "gds":
         for action, *values in case["edit"]:
             if action != "draw-on-track":

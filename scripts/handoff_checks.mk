@@ -19,20 +19,25 @@ check-abstract:
 	exit $$status
 
 # TRIAL INTEGRATION
-# A wrapper die around the abstract with a feed-through on every reserved
-# track and the block's supplies joined on TopMetal2. The wrapper is written
-# for release 1.1's 1,224 tracks; for another variant its feed-through buses
-# are cut to that variant's RESERVED_TRACKS.
+# A wrapper die around the block, read from its abstract and slow timing
+# view, with a feed-through on every reserved track and the block's supplies
+# joined on TopMetal2, routed under the hand-off's clock rule. The wrapper is
+# written for release 1.1's 1,224 tracks; for another variant its
+# feed-through buses are cut to that variant's RESERVED_TRACKS. The router's
+# per-net layer command is used when the hand-off holds it.
 TRIAL_WRAPPER_SOURCE := scripts/trial_wrapper.v
 TRIAL_WRAPPER ?= $(HANDOFF_LOGS)/trial/trial_wrapper.v
+TRIAL_RULES    = CLOCK_LAYERS=$(HANDOFF)/rules/clock_layers.tcl NET_LAYERS_HOOK=$(wildcard $(HANDOFF)/rules/net_layers.tcl) \
+                 UPPER_CLOCK_NETS=$(HANDOFF_LOGS)/trial/upper_clock_nets.txt TOP_ROUTING_LAYER=TopMetal1
 
 check-trial-integration:
 	@mkdir -p $(HANDOFF_LOGS)/trial
 	@grep -q '\[1223:0\] feed_west' $(TRIAL_WRAPPER_SOURCE) || { echo "FAIL inputs  $(TRIAL_WRAPPER_SOURCE) has no [1223:0] feed-through bus"; exit 1; }
 	@sed 's/\[1223:0\] feed_/[$(shell echo $$(($(RESERVED_TRACKS) - 1))):0] feed_/' $(TRIAL_WRAPPER_SOURCE) > $(TRIAL_WRAPPER)
 	@status=0; \
-	THREADS=$(HANDOFF_THREADS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) BLOCK_LEF=$(HANDOFF_LEF) \
-	WRAPPER=$(TRIAL_WRAPPER) TRACKS_SCRIPT=flow/common/tracks.tcl REPORTS=$(HANDOFF_LOGS)/trial $(PART_SETTINGS) \
+	THREADS=$(HANDOFF_THREADS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) CELL_LIB=$(CELL_LIB) \
+	BLOCK_LEF=$(HANDOFF_LEF) BLOCK_LIB=$(call HANDOFF_LIB,slow) WRAPPER=$(TRIAL_WRAPPER) TRACKS_SCRIPT=flow/common/tracks.tcl \
+	REPORTS=$(HANDOFF_LOGS)/trial $(PART_SETTINGS) $(TRIAL_RULES) \
 	$(PNR) scripts/trial_integration.tcl > $(HANDOFF_LOGS)/trial.log 2>&1 || status=1; \
 	$(call show_check,$(HANDOFF_LOGS)/trial.log); \
 	exit $$status

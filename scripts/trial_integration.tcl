@@ -18,12 +18,17 @@ proc give_up {name text} {
   exit 1
 }
 
-foreach file [list $::env(TECH_LEF) $::env(CELL_LEF) $::env(BLOCK_LEF) $::env(WRAPPER)] {
+foreach file [list $::env(TECH_LEF) $::env(CELL_LEF) $::env(CELL_LIB) $::env(BLOCK_LEF) $::env(BLOCK_LIB) $::env(WRAPPER) \
+                $::env(CLOCK_LAYERS)] {
   if {![file readable $file]} {
     give_up inputs "no file $file"
   }
 }
 
+# The block's timing view makes its clock pins register clocks, so the router
+# counts the nets into them as leaves, as the scanner's router will.
+read_liberty $::env(CELL_LIB)
+read_liberty $::env(BLOCK_LIB)
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 read_lef $::env(BLOCK_LEF)
@@ -38,6 +43,16 @@ if {$block_inst eq "NULL"} {
   give_up inputs "the wrapper has no instance u_block"
 }
 set master [$block_inst getMaster]
+
+# CLOCKS
+create_clock -name clk_core -period 8.51 [get_ports clk_core]
+create_clock -name clk_bf -period 12.5 [get_ports clk_bf]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    lappend clock_ports [get_full_name $port]
+  }
+}
 
 proc microns {value} {
   format %.2f [expr {$value / double($::dbu)}]
@@ -68,8 +83,12 @@ puts "wrapper [format %.2f $die_width] x [format %.2f $die_height] um, block at 
 
 # BLOCK PORTS
 # Each port of the block goes straight out to a wrapper port at its own height,
-# on the same layer and the edge that its pin touches.
+# on the same layer and the edge that its pin touches. The clocks come in on
+# Metal2 at the south edge instead, 100 um east of the block's west edge and
+# 10 um apart, as the scanner's clock tree could arrive. Clock ports beside the
+# block's Metal5 clock pins would route on Metal5 whatever the layer rule says.
 set pin_ports 0
+set clock_x [expr {$margin_x + 100.0}]
 foreach iterm [$block_inst getITerms] {
   set net [$iterm getNet]
   if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
@@ -86,14 +105,20 @@ foreach iterm [$block_inst getITerms] {
       set layer [[$shape getTechLayer] getName]
     }
   }
+  set port [[lindex $bterms 0] getName]
+  if {$port in $clock_ports} {
+    place_pin -pin_name $port -layer Metal2 -location [list $clock_x 0] -pin_size {0.2 0.72} -force_to_die_boundary
+    set clock_x [expr {$clock_x + 10.0}]
+    incr pin_ports
+    continue
+  }
   set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   if {[$box xMin] - $block_west < $block_east - [$box xMax]} {
     set x 0
   } else {
     set x $die_width
   }
-  place_pin -pin_name [[lindex $bterms 0] getName] -layer $layer -location [list $x $y] -pin_size {0.72 0.2} \
-    -force_to_die_boundary
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size {0.72 0.2} -force_to_die_boundary
   incr pin_ports
 }
 
@@ -268,12 +293,17 @@ if {![llength $straps]} {
 }
 
 # ROUTING
-# The scanner's signals may use Metal2 to TopMetal1. Over the block only what
-# the abstract leaves open is usable, which should be the reserved Metal5
-# tracks alone. The global router counts one open track in four too coarsely
-# per gcell and sends nets around the block, so it routes without a capacity
-# limit and the detailed router alone decides.
-set_routing_layers -signal Metal2-TopMetal1
+# The scanner's signals may use Metal2 to TopMetal1 (TOP_ROUTING_LAYER), and
+# the hand-off's clock rule holds the upper clock nets on Metal4 and Metal5.
+# Over the block only what the abstract leaves open is usable, which should be
+# the reserved Metal5 tracks alone. The global router counts one open track in
+# four too coarsely per gcell and sends nets around the block, so it routes
+# without a capacity limit and the detailed router alone decides.
+if {[catch {source $::env(CLOCK_LAYERS)} message]} {
+  report "clock layers" 0 "the clock rule script stopped: $message"
+  puts "trial integration: $failures of $items items failed, and nothing was routed"
+  exit 1
+}
 global_route -infinite_cap -verbose
 set drc_report [file join $::env(REPORTS) trial_drc.rpt]
 file delete -force $drc_report
@@ -312,15 +342,14 @@ proc wire_shapes {net} {
 
 # FEED-THROUGHS OVER THE BLOCK
 # A feed-through passes when every shape it has over the block is a Metal5
-# wire centred on a reserved track, and those wires span the block from edge
-# to edge.
-set crossed 0
+# wire centred on a reserved track that no other feed-through uses there, and
+# those wires span the block from edge to edge.
+set crossing [dict create]
+set track_users [dict create]
 set unrouted {}
 set strays {}
 set gaps {}
 set moved 0
-set regions [dict create south 0 strip 0 north 0]
-set partition_height $::env(PARTITION_HEIGHT)
 dict for {net_name placement} $feed_tracks {
   lassign $placement track y
   set net [$block findNet $net_name]
@@ -330,6 +359,7 @@ dict for {net_name placement} $feed_tracks {
     continue
   }
   set spans {}
+  set used [dict create]
   set stray ""
   foreach shape $shapes {
     lassign $shape kind layer x0 y0 x1 y1
@@ -349,10 +379,14 @@ dict for {net_name placement} $feed_tracks {
       incr moved
     }
     lappend spans [list $x0 $x1]
+    dict set used [expr {round($offset)}] 1
   }
   if {$stray ne ""} {
     lappend strays $stray
     continue
+  }
+  foreach used_track [dict keys $used] {
+    dict lappend track_users $used_track $net_name
   }
   set reach $block_west
   foreach span [lsort -integer -index 0 $spans] {
@@ -366,7 +400,25 @@ dict for {net_name placement} $feed_tracks {
     lappend gaps "$net_name stops at x [microns $reach]"
     continue
   }
-  incr crossed
+  dict set crossing $net_name $y
+}
+
+# Over the block no feed-through can change tracks, so two on one track are
+# shorted there.
+set shared {}
+dict for {used_track users} $track_users {
+  if {[llength $users] > 1} {
+    lappend shared "track $used_track: [join $users {, }]"
+    foreach net_name $users {
+      dict unset crossing $net_name
+    }
+  }
+}
+
+set crossed [dict size $crossing]
+set regions [dict create south 0 strip 0 north 0]
+set partition_height $::env(PARTITION_HEIGHT)
+dict for {net_name y} $crossing {
   set height [expr {($y - $block_south) / double($dbu)}]
   if {$height < $partition_height} {
     dict incr regions south
@@ -389,6 +441,9 @@ if {[llength $strays]} {
 if {[llength $gaps]} {
   report "feed spans" 0 "[llength $gaps] nets do not span the block on Metal5: [join [lrange $gaps 0 4] {; }]"
 }
+if {[llength $shared]} {
+  report "feed sharing" 0 "[llength $shared] reserved tracks carry more than one net over the block: [join [lrange $shared 0 4] {; }]"
+}
 
 # BLOCK PORTS ROUTED
 set port_routed 0
@@ -406,6 +461,21 @@ foreach iterm [$block_inst getITerms] {
 }
 report "block ports" [expr {[llength $port_open] == 0 && $port_routed == $pin_ports}] \
   "$port_routed of $pin_ports block ports routed to the wrapper edge[expr {[llength $port_open] ? ", open: [join [lrange $port_open 0 4] {, }]" : ""}]"
+
+# CLOCK LAYERS
+# Every upper clock net must be routed, with no wire below Metal4 but pin stubs.
+set upper_nets [upper_clock_nets]
+set upper_routed 0
+foreach name $upper_nets {
+  if {[[$block findNet $name] getWire] ne "NULL"} {
+    incr upper_routed
+  }
+}
+set low_pieces {}
+set low_count [check_upper_clock_layers low_pieces]
+report "clock layers" [expr {[llength $upper_nets] > 0 && $upper_routed == [llength $upper_nets] && $low_count == 0}] \
+  "[llength $upper_nets] upper clock nets ([join [lrange [lsort $upper_nets] 0 4] {, }]), $upper_routed routed,\
+  $low_count wire pieces below Metal4 outside pin stubs[expr {$low_count ? ": [join [lrange $low_pieces 0 4] {; }]" : ""}]"
 
 write_def [file join $::env(REPORTS) trial.def]
 

@@ -1,6 +1,6 @@
 include = ["signoff/gate_partition.limits.toml", "signoff/gate_partition.release$release.toml"]
 name = "gate_partition$suffix"
-design = "designs/gate_partition.json"
+design = "$design"
 
 # Every file that the flow builds lies under $build: build for release 1.1,
 # build/diecost for release 2.0, which also names its runs and their record
@@ -9,11 +9,15 @@ design = "designs/gate_partition.json"
 # releases 1.1 and 2.0 share the default file, release 2.1 gives the reset a
 # budget of its own (-D build=build/lowpower -D suffix=-lowpower -D release=-2.1),
 # and release 2.2 keeps that budget and adds its corners and its outline's goal
-# (-D build=build/compact -D suffix=-compact -D release=-2.2).
+# (-D build=build/compact -D suffix=-compact -D release=-2.2). Releases 2.3
+# and 2.4 sign off release 2.2's partition; release 2.4's bench runs it inside
+# release 2.4's top RTL and bench, the patched copy
+# (-D design=designs/gate_partition.release-2.4.json).
 [vars]
 build = "build"
 suffix = ""
 release = ""
+design = "designs/gate_partition.json"
 
 [files]
 synth = "$build/gate_partition/synth.v"
