@@ -463,7 +463,8 @@ report "block ports" [expr {[llength $port_open] == 0 && $port_routed == $pin_po
   "$port_routed of $pin_ports block ports routed to the wrapper edge[expr {[llength $port_open] ? ", open: [join [lrange $port_open 0 4] {, }]" : ""}]"
 
 # CLOCK LAYERS
-# Every upper clock net must be routed, with no wire below Metal4 but pin stubs.
+# Every upper clock net must be routed, with no wire off Metal4 and Metal5 but
+# pin stubs.
 set upper_nets [upper_clock_nets]
 set upper_routed 0
 foreach name $upper_nets {
@@ -475,7 +476,7 @@ set low_pieces {}
 set low_count [check_upper_clock_layers low_pieces]
 report "clock layers" [expr {[llength $upper_nets] > 0 && $upper_routed == [llength $upper_nets] && $low_count == 0}] \
   "[llength $upper_nets] upper clock nets ([join [lrange [lsort $upper_nets] 0 4] {, }]), $upper_routed routed,\
-  $low_count wire pieces below Metal4 outside pin stubs[expr {$low_count ? ": [join [lrange $low_pieces 0 4] {; }]" : ""}]"
+  $low_count wire pieces off Metal4 and Metal5 outside pin stubs[expr {$low_count ? ": [join [lrange $low_pieces 0 4] {; }]" : ""}]"
 
 write_def [file join $::env(REPORTS) trial.def]
 
