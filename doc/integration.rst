@@ -773,8 +773,21 @@ runs the checks of the hand-off scripts on spoiled inputs.
        chains as the flow made them
    * - ``rules/``
      - the padding, reserved grid and clock layer scripts for the scanner's
-       level, the padded cells of the block's run and a note on their inputs
-       and outputs
+       level, the router's per-net layer command that the clock layer script
+       takes as a hook, the padded cells of the block's run and a note on
+       their inputs and outputs
+
+The clock rule covers every clock net of the scanner's level that reaches no
+register or memory clock pin, so the nets that drive ``clk_core`` and
+``clk_bf`` must run on Metal4 and Metal5 as well. ``rules/clock_layers.tcl``
+selects these nets, holds each one on Metal4 and Metal5 through a per-net
+layer command given as a hook (``rules/net_layers.tcl`` for the router that
+built the block) and defines ``check_upper_clock_layers``, which must return
+0 after routing. OpenROAD's own commands give a layer range only to all
+clock or all signal nets, and count a net into a hardened block's clock pin
+as a leaf. With a router that has no per-net layer command the script names
+the nets in a warning, and they must be routed first on Metal4 and Metal5 by
+other means. This is a known gap of the hand-off.
 
 The abstract is written only when no Metal5 shape of the merged layout, in
 the partitions and memories too, comes nearer to a wire on a reserved track

@@ -666,12 +666,18 @@ builds nothing, and a missing view fails it.
      - 1,224 tracks open, no difference
    * - ``check-trial-integration``
      - a wrapper die 20.16 um and 15.12 um larger on each side than the
-       block, with one feed-through from the west to the east edge on each
-       reserved track and every port of the block led out to the wrapper's
-       edge. The router may use Metal2 to TopMetal1. TopMetal2 straps of the
-       wrapper lie over every supply pin of the block. The feed-throughs must
-       cross on Metal5 on the tracks alone, from edge to edge of the block
-     - 1,224 nets across, no router violation, supplies connected
+       block, read from its abstract and slow timing view, with one
+       feed-through from the west to the east edge on each reserved track,
+       every port of the block led out to the wrapper's edge and the two
+       clocks brought in on Metal2 at the south edge. The router may use
+       Metal2 to TopMetal1 under the hand-off's clock layer script.
+       TopMetal2 straps of the wrapper lie over every supply pin of the
+       block. The feed-throughs must cross on Metal5 on the tracks alone, one
+       net a track, from edge to edge of the block, and the nets into the
+       block's clock pins must keep every wire but pin stubs on Metal4 and
+       Metal5
+     - 1,224 nets across, no router violation, supplies connected, no clock
+       wire off Metal4 and Metal5
    * - ``check-liberty-timing``
      - setup and hold arcs of every ``s_axis`` and ``m_axis`` input, and the
        latest and earliest clock-to-output delays of every output, in the
@@ -726,6 +732,10 @@ passes only when its check fails with the expected line.
    * - ``trial_track_blocked``
      - the obstruction of ``abstract_track_blocked``
      - ``FAIL feed-throughs``
+   * - ``trial_clock_unheld``
+     - the hand-off's rules without ``net_layers.tcl``, the per-net layer
+       command
+     - ``FAIL clock layers``
    * - ``liberty_setup_shifted``
      - the slow setup arc of ``s_axis_tvalid`` 40 ps larger
      - ``FAIL slow setup``
