@@ -6,6 +6,18 @@ source [file join [file dirname [info script]] report.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# SUPPLY CONNECTIONS
+# A database read from DEF, as an earlier ECO's is, keeps its cells' supply
+# connections but not the rules of the top's grid stage that made them, and
+# the new cells and fill need those rules.
+if {![llength [$block getGlobalConnects]]} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDD!$} -power
+  add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDDARRAY!$} -power
+  add_global_connection -net VSS -inst_pattern {.*u_macro} -pin_pattern {^VSS!$} -ground
+}
+
 # Netlist names as the database keeps them
 proc net_pins {net} {
   set pins {}
