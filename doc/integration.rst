@@ -50,6 +50,15 @@ change is the register, one top chain 16 flops longer (Scan), and the
 block's timing views. With ``WALL_BINS`` at its reset value of 0 the block's
 output is release 2.2's bit for bit.
 
+Release 2.4 is release 2.3's block with ``s_axis_tready`` cleared at once by
+either reset (Resets). It was added by a second ECO on release 2.3's routed
+top, one gate and one buffer, so everything the scanner places and routes
+against is release 2.3's. What the scanner sees change is the port's
+behaviour around a core reset, the clock layer script of ``rules/`` with the
+per-net layer command beside it (Hand-off views), and the block's timing
+views. Its figures come from run 50, ``make signoff SIGNOFF_FLAGS=--record``
+in a clean clone of ``eb7949d``.
+
 Placement inside the block
 --------------------------
 

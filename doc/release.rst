@@ -9,11 +9,88 @@ display line sends the log power of a windowed 64-point FFT of every gate.
 The block is built on IHP SG13G2 at 117.5 MHz as one top level with four
 copies of the hardened partition ``gate_partition`` and 18 SRAMs.
 
+Release 2.4
+-----------
+
+Release 2.4 is commit ``eb7949d``, built by name with ``VARIANT=readyclear``,
+the default. Its ``make signoff SIGNOFF_FLAGS=--record RUN=50`` from a clean
+clone is run 50 of the run table, and the figures below come from that run.
+It is release 2.3 with ``s_axis_tready`` closed at once by either reset
+(specification, Resets). In release 2.3 a core reset reached the ready
+register only through the write side's synchronizer, so the port still took
+beats at the first two or three ``clk_bf`` edges of the reset, and the flush
+then lost them. After a core reset of the least length the port could even
+take a beat after the reset had ended and lose it. Release 2.4 mends both:
+
+* The register behind ``s_axis_tready`` takes its asynchronous clear from
+  both synchronized resets. The write side's synchronizer still holds its
+  data input low until the flush is over, so the port opens as before, about
+  524 ``clk_core`` cycles after a core reset ends. No beat is taken while
+  either reset is low or before the flush that follows it is over. The
+  minimum core reset stays 3 ``clk_core`` cycles.
+* The RTL change is one more patch in ``eco/``. The ECO stage of release 2.3
+  runs once more on release 2.3's routed top and rewires the register's clear
+  to one AND gate of the two synchronized resets, each taken from the net
+  that already carries it to its synchronizer. The repair adds one buffer on
+  the clear's wire. No released cell moves, and 4 nets are routed again.
+* The clear's path from the core's reset synchronizer is bounded like the
+  other clock crossings (8.0 ns, no hold check) and listed to sign-off's
+  crossing check.
+* The hand-off's clock layer script now holds every clock net above the leaf
+  level at the scanner's level, the nets into ``clk_core`` and ``clk_bf``
+  included, through the router's per-net layer command, handed over with it,
+  and checks the routed wires (integration notes, Hand-off views). OpenROAD's
+  own commands cannot give one net a layer range, so with a router that
+  lacks such a command these nets must be routed by other means.
+
+The interface note also states three outcomes that it had left open: a
+line's windows include every sample decoded before the line start, a gap
+start with ``F = 0`` waits for a running refill, and a further sample of a gate
+during its window read lands at the next slot.
+
+Both levels have SIGNOFF PASS (29 and 31 checks), the project's checks pass 13 of 13 and the hand-off checks 3 of 3 (run 50).
+The partition is release 2.2's GDS (``4bf0b310``), and the top's GDS is
+``c57fbc99``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 26 26
+
+   * - target
+     - limit
+     - release 2.4 (run 50)
+     - release 2.3 (run 46)
+   * - ECO cells added, cells moved
+     - at most 10, 0
+     - 2 (the AND gate and a repair buffer), 0 moved, 0 removed, 4 nets
+       routed again
+     - 218, 0 moved, 1 removed
+   * - top setup, slow; hold, fast (sign-off)
+     - +0.109, +0.042 ns
+     - +0.1110 ns, +0.0528 ns
+     - +0.1115 ns, +0.0529 ns
+   * - flat setup, hold
+     - 0
+     - +0.110 ns, +0.037 ns
+     - +0.111 ns, +0.037 ns
+   * - power on the workload, typical corner
+     - 112 mW
+     - 110.66 mW
+     - 110.66 mW
+   * - die area
+     - below 6,568,389 um2
+     - 6,374,553 um2, release 2.2's outline
+     - 6,374,553 um2
+   * - skew, memory clock slew, IR drop
+     - 0.6 ns, 0.19 ns, 2% + 1%
+     - 0.193 ns, 0.064 ns, VDD 0.071% + 0.049%
+     - 0.193 ns, 0.064 ns, VDD 0.071% + 0.049%
+
 Release 2.3
 -----------
 
 Release 2.3 is commit ``67691db``, built by name with ``VARIANT=wallblank``,
-the default. Its ``make signoff SIGNOFF_FLAGS=--record RUN=46`` from a
+the default until release 2.4 passed. Its ``make signoff SIGNOFF_FLAGS=--record RUN=46`` from a
 clean clone is run 46 of the run table, and the figures below come from
 that run. It is release 2.2 with one new register, ``WALL_BINS`` at address
 0x03, which blanks every bin k with min(k, 64 - k) below its value, sampled

@@ -531,6 +531,45 @@ means the stage was not reached.
      - 0
      - as run 46
 
+   * - 48
+     - release 2.4's second ECO on release 2.3's routed top, development
+       build; bench, mutants, coverage and gatesim on the patched copy;
+       the hand-off's clock rule on a stand-in timing view
+     - ECO with 2 cells and 4 nets (top GDS ``c57fbc99``); bench 15 of 15,
+       gatesim 22 of 22, mutants and coverage passed; release 2.3's RTL
+       fails the locked reset run (90 errors)
+     - +0.1789 (the stage's own, slow), after -0.315 with synthesis' cone
+       and -0.009 with the bound written from ``clk_core``
+     - 0
+     - +0.0779 (the stage's own, fast)
+     - ECO route 0
+     - 0
+     - trial integration 7 of 7 on the stand-in view; without the per-net
+       hook 3 clock wire pieces off Metal4 and Metal5
+   * - 49
+     - both levels of release 2.4, clean clone of ``7703aeb``, ``--record``,
+       stopped in the project's checks
+     - partition FAIL (bench, coverage, mutants, gatesim: the released top
+       RTL around it); top FAIL (grid, IR: the second ECO's new cells off
+       the supplies; levels)
+     - as run 50
+     - 0
+     - as run 50
+     - 0
+     - 0
+     - records not kept
+   * - 50
+     - both levels of release 2.4, the default, clean clone of ``eb7949d``,
+       ``--record``
+     - GDS (``4bf0b310``, top ``c57fbc99``); SIGNOFF PASS at both levels (29
+       and 31 checks, frozen and goals included); project checks 13 of 13; hand-off checks 3 of 3, cases 7 of 7
+     - partition +0.322, top +0.1110 (sign-off, kit's Liberty); flat +0.110
+     - 0
+     - partition +0.037, top +0.0528 (sign-off, fast); flat +0.037
+     - partition 2 tracks; ECO route 0
+     - 0
+     - block 110.66 mW (goal 112); 2 cells added, 0 moved, 4 nets routed
+       again; strip 57.6%
 Records
 -------
 
@@ -555,3 +594,4 @@ Records
    17-power-recovery
    18-area-recovery
    19-wall-blank-eco
+   20-ready-clear

@@ -67,6 +67,23 @@ doppler_gapfill-lowpower,setup_slack_ns,0.48385
 doppler_gapfill-lowpower,synth_cells,23326
 doppler_gapfill-lowpower,timed_endpoints,18844
 doppler_gapfill-lowpower,wire_length_um,1.95997e+06
+doppler_gapfill-readyclear,bench_refill_cycles,778
+doppler_gapfill-readyclear,bench_spectrum_cycles,211
+doppler_gapfill-readyclear,bench_workload_end_ns,547955
+doppler_gapfill-readyclear,bench_workload_start_ns,107971
+doppler_gapfill-readyclear,cell_area_um2,515213
+doppler_gapfill-readyclear,core_area_um2,1.03828e+06
+doppler_gapfill-readyclear,die_area_um2,6.37455e+06
+doppler_gapfill-readyclear,excepted_endpoints,1208
+doppler_gapfill-readyclear,exceptions,16
+doppler_gapfill-readyclear,hold_slack_ns,0.05278
+doppler_gapfill-readyclear,max_delays_ns,8
+doppler_gapfill-readyclear,period_ns,8.51
+doppler_gapfill-readyclear,power_mw,110.66
+doppler_gapfill-readyclear,setup_slack_ns,0.111027
+doppler_gapfill-readyclear,synth_cells,23046
+doppler_gapfill-readyclear,timed_endpoints,18936
+doppler_gapfill-readyclear,wire_length_um,2.00317e+06
 doppler_gapfill-wallblank,bench_refill_cycles,778
 doppler_gapfill-wallblank,bench_spectrum_cycles,211
 doppler_gapfill-wallblank,bench_workload_end_ns,547955
@@ -148,6 +165,22 @@ gate_partition-lowpower,setup_slack_ns,0.351481
 gate_partition-lowpower,synth_cells,26276
 gate_partition-lowpower,timed_endpoints,14770
 gate_partition-lowpower,wire_length_um,2.11306e+06
+gate_partition-readyclear,bench_refill_cycles,778
+gate_partition-readyclear,bench_spectrum_cycles,211
+gate_partition-readyclear,bench_workload_end_ns,547955
+gate_partition-readyclear,bench_workload_start_ns,107971
+gate_partition-readyclear,cell_area_um2,463383
+gate_partition-readyclear,core_area_um2,1.30132e+06
+gate_partition-readyclear,die_area_um2,1.31965e+06
+gate_partition-readyclear,excepted_endpoints,0
+gate_partition-readyclear,exceptions,4
+gate_partition-readyclear,hold_slack_ns,0.036931
+gate_partition-readyclear,period_ns,8.51
+gate_partition-readyclear,power_mw,21.6586
+gate_partition-readyclear,setup_slack_ns,0.321841
+gate_partition-readyclear,synth_cells,26276
+gate_partition-readyclear,timed_endpoints,14770
+gate_partition-readyclear,wire_length_um,2.06202e+06
 gate_partition-wallblank,bench_refill_cycles,778
 gate_partition-wallblank,bench_spectrum_cycles,211
 gate_partition-wallblank,bench_workload_end_ns,547955

@@ -14,21 +14,36 @@ copies of the hardened partition `gate_partition` (history writer, Burg
 estimator on two complex 16x14 MAC lanes, forward extrapolator, sequencer,
 four memories each), 18 SRAMs in all. From release 2.3 a register,
 `WALL_BINS`, blanks the bins next to DC that the wall filter leaves cluttered.
+From release 2.4 `s_axis_tready` falls at once with either reset, so no beat
+is taken while the logic behind the port is in reset.
 
-![routed top of release 2.3 with the ECO's cells, run 46 of runs/index.rst](runs/wallblank_top_eco.png)
+![routed top of release 2.4 with the second ECO's cells, run 50 of runs/index.rst](runs/readyclear_top_eco.png)
 
-The routed top of release 2.3 (run 46): the four partitions 2x2 (blue),
-the strip of top logic between the rows, the stream in on the west edge and
-the spectrum out on the east edge. Release 2.3 is release 2.2's routed top
-with the wall-filter blanking added by an ECO: its 218 new cells are marked
-red and the 307 nets that it routed orange.
+The routed top of release 2.4 (run 50): the four partitions 2x2 (blue), the
+strip of top logic between the rows, the stream in on the west edge and the
+spectrum out on the east edge. Release 2.4 is release 2.3's routed top with
+the ready register's clear rewired by a second ECO: its 2 new cells are
+marked red and the 4 nets that it routed orange. Release 2.3's own ECO
+picture is `runs/wallblank_top_eco.png` (218 cells, 307 nets).
 
 ## Targets and results
 
-Four designs build from the same RTL, frozen at `1861a41`, and a fifth from
-that RTL with a patch, each by name (`VARIANT` in the Makefile):
+Four designs build from the same RTL, frozen at `1861a41`, a fifth from
+that RTL with a patch and a sixth with one more, each by name (`VARIANT` in
+the Makefile):
 
-- **Release 2.3**, the default (`VARIANT=wallblank`, built in
+- **Release 2.4**, the default (`VARIANT=readyclear`, built in
+  `build/readyclear/`): release 2.3 rebuilt with its own settings, and the
+  register behind `s_axis_tready` cleared by either synchronized reset,
+  added to release 2.3's routed top by a second ECO (specification, Resets).
+  The RTL change is one more patch in `eco/` (`eco/ready_clear.patch`); the
+  ECO stage (`flow/eco/eco2.mk`) is release 2.3's, run on release 2.3's
+  routed database, and rewires the register's clear to one AND gate of the
+  two synchronized resets (`flow/eco/ready_clear.cone`). The partition is
+  release 2.2's byte for byte. Its figures come from run 50 of
+  `runs/index.rst`, `make signoff SIGNOFF_FLAGS=--record RUN=50` in a clean
+  clone of `eb7949d` (runs/20-ready-clear.rst).
+- **Release 2.3**, `make signoff VARIANT=wallblank` (built in
   `build/wallblank/`): release 2.2 rebuilt with its own settings, and the
   register `WALL_BINS` with its bin blanking added to its routed top by an
   ECO (architecture plan, Functional ECO after release 2.2). The RTL, model
@@ -64,6 +79,21 @@ that RTL with a patch, each by name (`VARIANT` in the Makefile):
 - **Release 1.1**, `make signoff VARIANT=release-1.1`: partition 1634.88 x
   861.84 um, die 3289.92 x 2056.32 um (6.765 mm2), commit `f1c2035`, run 18.
 
+In run 50 both levels of release 2.4 have SIGNOFF PASS from the sign-off
+command: `gate_partition-readyclear` with 29 checks (release 2.2's partition,
+GDS `4bf0b310`, its bench run inside release 2.4's top RTL) and
+`doppler_gapfill-readyclear` with 31, lock, levels, equivalence of the ECO's
+netlist with the patched RTL's netlist, the frozen table against release
+2.3's routed top and the goals included (2 cells added, 0 removed, 0 moved, 4
+nets routed again, the top's setup +0.1110 ns and hold +0.0528 ns against at
+least +0.109 and +0.042, 110.66 mW against at most 112). The
+project's checks passed 13 of 13, the new check of resets of one domain
+included, and the hand-off checks 3 of 3 (abstract with the 1,188 reserved
+tracks, trial integration under the clock rule, Liberty within 18.7 ps of
+flat timing); each of the 7 hand-off cases then failed its check as it
+should. Release
+2.4's top GDS is `c57fbc99`.
+
 In run 46 both levels of release 2.3 have SIGNOFF PASS from the sign-off
 command: `gate_partition-wallblank` with 29 checks (the partition is release
 2.2's, GDS `4bf0b310`) and `doppler_gapfill-wallblank` with 31, lock, levels,
@@ -91,8 +121,8 @@ run 18).
 
 Sign-off reads the cells from the flow platform's copy of the kit's Liberty
 (revision 0.1.3) unless its configuration names another, while the flow, the
-timing views and the flat checks read the kit's own (0.1.4). Releases 2.3
-and 2.2 are signed off on the kit's Liberty at slow and fast and on
+timing views and the flat checks read the kit's own (0.1.4). Releases 2.4,
+2.3 and 2.2 are signed off on the kit's Liberty at slow and fast and on
 sign-off's own at the typical corner, where power is read. The figures of
 releases 2.1, 2.0 and 1.1 below are on revision 0.1.3. On the kit's Liberty
 release 2.1's partition reads +0.172 ns of setup at slow (run 36), under its
@@ -103,32 +133,32 @@ partition (at an input, inside its port budget) and +0.651 ns at the top,
 +0.067 ns of hold at both, release 1.1 +0.310 and +0.561 ns of setup, +0.037
 and +0.030 ns of hold.
 
-| target | limit | release 2.3 (run 46) | release 2.2 (run 41) | release 2.1 (run 33) | release 2.0 (run 26) | release 1.1 (run 18) |
-|---|---|---|---|---|---|---|
-| refill of one gate (partition) | 900 cycles | 778 (bench `workload`) | 778 (bench `workload`) | 778 (bench `workload`) | 778 | 778 |
-| all 128 gates refilled | 29,375 cycles (0.25 ms) | 24,674 (bench `workload`) | 24,674 (bench `workload`) | 24,674 (bench `workload`) | 24,674 | 24,674 |
-| spectrum of one gate (top) | 256 cycles | 211 (bench `workload`) | 211 (bench `workload`) | 211 (bench `workload`) | 211 | 211 |
-| power on the workload, typical corner | 118 mW for release 2.1, 112 mW for releases 2.2 and 2.3 (goals) | 110.7 mW: 21.7 mW a partition (clock 3.8), top's own 24.0 (goal 112 mW) | 110.5 mW: 21.7 mW a partition (clock 3.8), top's own 23.9 (goal 112 mW) | 110.7 mW: 21.7 mW a partition (clock 3.8), top's own 23.9 | 131.5 mW: 26.9 a partition (clock 8.7), top's own 24.1 | 119.7 mW: 23.9 a partition (clock 5.8) |
-| setup at 8.51 ns, slow corner, 5% OCV, 0.26 ns uncertainty | 0; partition +0.2 ns for releases 2.1 to 2.3; top +0.109 ns for release 2.3 | partition +0.322 ns, top +0.1115 ns (sign-off, kit's Liberty; goal +0.109); flat +0.111 ns | partition +0.322 ns, top +0.119 ns (sign-off, kit's Liberty); flat +0.118 ns; partition alone and flat +0.321 ns at `g_lane[1].u_lane/y_reg[31]` | partition +0.351 ns, top +0.484 ns (sign-off); flat +0.172 ns | partition +0.075, top +0.957; flat +0.293 ns | partition +0.410, top +0.819; flat +0.310 ns |
-| partition reset recovery, slow | +0.2 ns for releases 2.1 and 2.2 | +0.772 ns (release 2.2's partition) | +0.772 ns (sign-off) | +0.639 ns (sign-off) | +0.280 ns | |
-| hold, slow and fast corners, 0.05 ns uncertainty | 0; top +0.042 ns for release 2.3 | partition +0.037 ns, top +0.0529 ns (sign-off; goal +0.042); flat +0.037 ns at fast | partition +0.037 ns, top +0.052 ns (sign-off); flat +0.037 ns at fast | partition +0.066 ns, top +0.049 ns (sign-off); flat +0.038 ns at fast | partition +0.090, top +0.076; flat +0.033 ns | partition +0.059, top +0.041; flat +0.028 ns |
-| skew within a domain, all sinks flat | 0.6 ns | `clk_core` 0.193 ns slow, 0.096 ns fast; `clk_bf` 0.073 ns | `clk_core` 0.193 ns slow, 0.096 ns fast; `clk_bf` 0.073 ns | `clk_core` 0.231 ns slow, 0.111 ns fast; `clk_bf` 0.071 ns | `clk_core` 0.190 ns slow, 0.141 ns fast; `clk_bf` 0.077 ns | `clk_core` 0.284, 0.127; `clk_bf` 0.062 ns |
-| clock slew at the memory clock pins, slow | 0.19 ns | 0.064 ns in the partition and at the top (flat skew check) | 0.064 ns in the partition and at the top (flat skew check) | 0.063 ns in the partition, 0.064 ns at the top (flat skew check) | 0.094 ns (partition, flow's timer) | |
-| partition utilization (routed floorplan check) | 56%; 56 to 59% for release 2.2, strip 53 to 59% | 58.9% (strip 57.6%) | 58.9% (strip 57.2%) | 55.4% (strip 55.7%), listed miss | 56.7% (strip 55.5%) | 53.3% (strip 55.1%) |
-| channels between partitions | at most 40 um | 20.16 um | 20.16 um | 20.16 um | 20.16 um | 20.16 um |
-| outline, 1.6:1, within the locked die_area bound | 6,765,129 um2 | release 2.2's: 3193.92 x 1995.84 um, 6,374,553 um2 | 3193.92 x 1995.84 um, 1.60029, 6,374,553 um2 (goal: below 6,568,389) | 3241.92 x 2026.08 um, 1.60009, 6,568,389 um2 | same | 3289.92 x 2056.32 um, 1.59991, 6,765,128 um2 |
-| static IR drop | 3% per rail: 2% partition, 1% top | VDD 0.071% + 0.049%, VSS 0.067% + 0.051% | VDD 0.071% + 0.048%, VSS 0.067% + 0.051% | VDD 0.056% + 0.062%, VSS 0.052% + 0.055% | VDD 0.067% + 0.058%, VSS 0.071% + 0.060% | VDD 0.062% + 0.070%, VSS 0.060% + 0.060% |
-| reserved Metal5 tracks, padding | none used, every listed cell padded | pass at both levels (1,188 tracks, all four copies on the top's) | pass at both levels (1,188 tracks, all four copies on the top's) | pass at both levels (1,206 tracks, all four copies on the top's) | pass at both levels (1,206 tracks) | pass (1,224 tracks) |
-| clock nets above the leaf level on Metal4 and Metal5 only | none below Metal4 | 0 wire pieces below Metal4 at both levels | 0 wire pieces below Metal4 at both levels | 0 wire pieces below Metal4 at both levels | 0 | 0 |
-| global route overflow | none; for releases 2.1 and 2.2 no worse than 3 tracks | partition 2 tracks (release 2.2's); top 0 in release 2.2's route and 0 in the ECO's route of its 307 changed nets (0 router violations) | partition 2 tracks, top 0 (0 router violations) | partition 2 tracks, top 0 (0 router violations) | partition 3 tracks, top 0 | partition 3, top 0 |
-| antenna rules, diodes counted only on a gate's own net | no marker | 0 markers in the top's merged GDS | 0 markers in the top's merged GDS | 0 markers in the top's merged GDS | 0 markers in the top's merged GDS | 0 markers |
-| TopMetal2 spacing (TM2.bR) | 5 um | no line over 5 um wide (2 of 2 checks) | no line over 5 um wide (2 of 2 checks) | no line over 5 um wide (2 of 2 checks) | no line over 5 um wide | same |
-| hand-off views against the layout | | abstract, trial integration on all 1,188 reserved tracks, Liberty within 18.6 ps of flat timing | abstract, trial integration on all 1,188 reserved tracks, Liberty within 18.7 ps of flat timing | abstract, trial integration on all 1,206 reserved tracks, Liberty within 9.4 ps of flat timing | 1,206 tracks, Liberty within 7.3 ps of flat timing | 1,224 tracks, within 10.3 ps |
-| partition cells | about 17,000 (estimate) | release 2.2's: 26,280 at synthesis, 31,878 routed, 463,383 um2 | 26,280 at synthesis (the same netlist as release 2.1), 31,878 routed, 463,383 um2 | 26,280 at synthesis, 31,683 routed, 460,010 um2 | 26,280, 31,460, 470,699 um2 | 26,280, 31,660 |
-| top cells | about 14,000 (estimate) | 23,414 at synthesis of the patched RTL, 29,852 routed (218 added by the ECO, 1 removed), 515,190 um2 | 23,332 at synthesis (the same netlist), 29,635 routed, 512,252 um2 | 23,332 at synthesis, 28,777 routed, 506,858 um2 | 23,332, 28,431, 505,064 um2 | 23,332, 28,806 |
-| wire length | | partition 2.062 m, top 2.003 m | partition 2.062 m, top 1.966 m | partition 2.113 m, top 1.960 m | 2.114 m, 1.955 m | 2.121 m, 1.964 m |
-| ECO cells added, cells moved (frozen check) | at most 300, 0 (release 2.3) | 218 added (138 copied gates, 16 registers, 2 leaf buffers, 2 fanout buffers, 60 repair buffers), 1 removed, 0 resized, 0 moved, 308 nets routed again | | | | |
-| top setup and hold against release 2.2 | within 10 ps (release 2.3) | setup 7.2 ps under release 2.2's (+0.1115 against +0.1187 ns), hold 1.2 ps over (+0.0529 against +0.0517 ns) | | | | |
+| target | limit | release 2.4 (run 50) | release 2.3 (run 46) | release 2.2 (run 41) | release 2.1 (run 33) | release 2.0 (run 26) | release 1.1 (run 18) |
+|---|---|---|---|---|---|---|---|
+| refill of one gate (partition) | 900 cycles | 778 (bench `workload`) | 778 (bench `workload`) | 778 (bench `workload`) | 778 (bench `workload`) | 778 | 778 |
+| all 128 gates refilled | 29,375 cycles (0.25 ms) | 24,674 (bench `workload`) | 24,674 (bench `workload`) | 24,674 (bench `workload`) | 24,674 (bench `workload`) | 24,674 | 24,674 |
+| spectrum of one gate (top) | 256 cycles | 211 (bench `workload`) | 211 (bench `workload`) | 211 (bench `workload`) | 211 (bench `workload`) | 211 | 211 |
+| power on the workload, typical corner | 118 mW for release 2.1, 112 mW for releases 2.2 to 2.4 (goals) | 110.7 mW: 21.7 mW a partition (clock 3.8), top's own 24.0 (goal 112 mW) | 110.7 mW: 21.7 mW a partition (clock 3.8), top's own 24.0 (goal 112 mW) | 110.5 mW: 21.7 mW a partition (clock 3.8), top's own 23.9 (goal 112 mW) | 110.7 mW: 21.7 mW a partition (clock 3.8), top's own 23.9 | 131.5 mW: 26.9 a partition (clock 8.7), top's own 24.1 | 119.7 mW: 23.9 a partition (clock 5.8) |
+| setup at 8.51 ns, slow corner, 5% OCV, 0.26 ns uncertainty | 0; partition +0.2 ns for releases 2.1 to 2.4; top +0.109 ns for releases 2.3 and 2.4 | partition +0.322 ns, top +0.1110 ns (sign-off, kit's Liberty; goal +0.109); flat +0.110 ns | partition +0.322 ns, top +0.1115 ns (sign-off, kit's Liberty; goal +0.109); flat +0.111 ns | partition +0.322 ns, top +0.119 ns (sign-off, kit's Liberty); flat +0.118 ns; partition alone and flat +0.321 ns at `g_lane[1].u_lane/y_reg[31]` | partition +0.351 ns, top +0.484 ns (sign-off); flat +0.172 ns | partition +0.075, top +0.957; flat +0.293 ns | partition +0.410, top +0.819; flat +0.310 ns |
+| partition reset recovery, slow | +0.2 ns for releases 2.1 and 2.2 | +0.772 ns (release 2.2's partition) | +0.772 ns (release 2.2's partition) | +0.772 ns (sign-off) | +0.639 ns (sign-off) | +0.280 ns | |
+| hold, slow and fast corners, 0.05 ns uncertainty | 0; top +0.042 ns for releases 2.3 and 2.4 | partition +0.037 ns, top +0.0528 ns (sign-off; goal +0.042); flat +0.037 ns at fast | partition +0.037 ns, top +0.0529 ns (sign-off; goal +0.042); flat +0.037 ns at fast | partition +0.037 ns, top +0.052 ns (sign-off); flat +0.037 ns at fast | partition +0.066 ns, top +0.049 ns (sign-off); flat +0.038 ns at fast | partition +0.090, top +0.076; flat +0.033 ns | partition +0.059, top +0.041; flat +0.028 ns |
+| skew within a domain, all sinks flat | 0.6 ns | `clk_core` 0.193 ns slow, 0.096 ns fast; `clk_bf` 0.073 ns | `clk_core` 0.193 ns slow, 0.096 ns fast; `clk_bf` 0.073 ns | `clk_core` 0.193 ns slow, 0.096 ns fast; `clk_bf` 0.073 ns | `clk_core` 0.231 ns slow, 0.111 ns fast; `clk_bf` 0.071 ns | `clk_core` 0.190 ns slow, 0.141 ns fast; `clk_bf` 0.077 ns | `clk_core` 0.284, 0.127; `clk_bf` 0.062 ns |
+| clock slew at the memory clock pins, slow | 0.19 ns | 0.064 ns in the partition and at the top (flat skew check) | 0.064 ns in the partition and at the top (flat skew check) | 0.064 ns in the partition and at the top (flat skew check) | 0.063 ns in the partition, 0.064 ns at the top (flat skew check) | 0.094 ns (partition, flow's timer) | |
+| partition utilization (routed floorplan check) | 56%; 56 to 59% for release 2.2, strip 53 to 59% | 58.9% (strip 57.6%) | 58.9% (strip 57.6%) | 58.9% (strip 57.2%) | 55.4% (strip 55.7%), listed miss | 56.7% (strip 55.5%) | 53.3% (strip 55.1%) |
+| channels between partitions | at most 40 um | 20.16 um | 20.16 um | 20.16 um | 20.16 um | 20.16 um | 20.16 um |
+| outline, 1.6:1, within the locked die_area bound | 6,765,129 um2 | release 2.2's: 3193.92 x 1995.84 um, 6,374,553 um2 | release 2.2's: 3193.92 x 1995.84 um, 6,374,553 um2 | 3193.92 x 1995.84 um, 1.60029, 6,374,553 um2 (goal: below 6,568,389) | 3241.92 x 2026.08 um, 1.60009, 6,568,389 um2 | same | 3289.92 x 2056.32 um, 1.59991, 6,765,128 um2 |
+| static IR drop | 3% per rail: 2% partition, 1% top | VDD 0.071% + 0.049%, VSS 0.067% + 0.051% | VDD 0.071% + 0.049%, VSS 0.067% + 0.051% | VDD 0.071% + 0.048%, VSS 0.067% + 0.051% | VDD 0.056% + 0.062%, VSS 0.052% + 0.055% | VDD 0.067% + 0.058%, VSS 0.071% + 0.060% | VDD 0.062% + 0.070%, VSS 0.060% + 0.060% |
+| reserved Metal5 tracks, padding | none used, every listed cell padded | pass at both levels (1,188 tracks, all four copies on the top's) | pass at both levels (1,188 tracks, all four copies on the top's) | pass at both levels (1,188 tracks, all four copies on the top's) | pass at both levels (1,206 tracks, all four copies on the top's) | pass at both levels (1,206 tracks) | pass (1,224 tracks) |
+| clock nets above the leaf level on Metal4 and Metal5 only | none below Metal4 | 0 wire pieces below Metal4 at both levels; in the trial integration the nets into `clk_core` and `clk_bf` held on Metal4 and Metal5 by the hand-off's rule script | 0 wire pieces below Metal4 at both levels | 0 wire pieces below Metal4 at both levels | 0 wire pieces below Metal4 at both levels | 0 | 0 |
+| global route overflow | none; for releases 2.1 and 2.2 no worse than 3 tracks | partition 2 tracks (release 2.2's); top 0 in release 2.2's route and 0 in the ECOs' routes of their 307 and 4 changed nets (0 router violations) | partition 2 tracks (release 2.2's); top 0 in release 2.2's route and 0 in the ECO's route of its 307 changed nets (0 router violations) | partition 2 tracks, top 0 (0 router violations) | partition 2 tracks, top 0 (0 router violations) | partition 3 tracks, top 0 | partition 3, top 0 |
+| antenna rules, diodes counted only on a gate's own net | no marker | 0 markers in the top's merged GDS | 0 markers in the top's merged GDS | 0 markers in the top's merged GDS | 0 markers in the top's merged GDS | 0 markers in the top's merged GDS | 0 markers |
+| TopMetal2 spacing (TM2.bR) | 5 um | no line over 5 um wide (2 of 2 checks) | no line over 5 um wide (2 of 2 checks) | no line over 5 um wide (2 of 2 checks) | no line over 5 um wide (2 of 2 checks) | no line over 5 um wide | same |
+| hand-off views against the layout | | abstract, trial integration on all 1,188 reserved tracks with the nets into the clock pins on Metal4 and Metal5, Liberty within 18.7 ps of flat timing | abstract, trial integration on all 1,188 reserved tracks, Liberty within 18.6 ps of flat timing | abstract, trial integration on all 1,188 reserved tracks, Liberty within 18.7 ps of flat timing | abstract, trial integration on all 1,206 reserved tracks, Liberty within 9.4 ps of flat timing | 1,206 tracks, Liberty within 7.3 ps of flat timing | 1,224 tracks, within 10.3 ps |
+| partition cells | about 17,000 (estimate) | release 2.2's: 26,280 at synthesis, 31,878 routed, 463,383 um2 | release 2.2's: 26,280 at synthesis, 31,878 routed, 463,383 um2 | 26,280 at synthesis (the same netlist as release 2.1), 31,878 routed, 463,383 um2 | 26,280 at synthesis, 31,683 routed, 460,010 um2 | 26,280, 31,460, 470,699 um2 | 26,280, 31,660 |
+| top cells | about 14,000 (estimate) | 23,052 at synthesis of the patched RTL, 29,854 routed (2 added by the second ECO), 515,213 um2 | 23,414 at synthesis of the patched RTL, 29,852 routed (218 added by the ECO, 1 removed), 515,190 um2 | 23,332 at synthesis (the same netlist), 29,635 routed, 512,252 um2 | 23,332 at synthesis, 28,777 routed, 506,858 um2 | 23,332, 28,431, 505,064 um2 | 23,332, 28,806 |
+| wire length | | partition 2.062 m, top 2.003 m | partition 2.062 m, top 2.003 m | partition 2.062 m, top 1.966 m | partition 2.113 m, top 1.960 m | 2.114 m, 1.955 m | 2.121 m, 1.964 m |
+| ECO cells added, cells moved (frozen check) | at most 300, 0 (release 2.3); at most 10, 0 (release 2.4) | 2 added (the AND gate of the clear and a repair buffer), 0 removed, 0 resized, 0 moved, 4 nets routed again | 218 added (138 copied gates, 16 registers, 2 leaf buffers, 2 fanout buffers, 60 repair buffers), 1 removed, 0 resized, 0 moved, 308 nets routed again | | | | |
+| top setup and hold against release 2.2 | within 10 ps (releases 2.3 and 2.4) | setup 7.7 ps under release 2.2's (+0.1110 against +0.1187 ns), hold 1.1 ps over (+0.0528 against +0.0517 ns) | setup 7.2 ps under release 2.2's (+0.1115 against +0.1187 ns), hold 1.2 ps over (+0.0529 against +0.0517 ns) | | | | |
 
 The IR drop figures are static, with ideal supplies on each level's own supply
 pins (TopMetal1 straps of the partition, TopMetal2 straps of the top), so the
@@ -141,6 +171,25 @@ release; runs/16 and runs/17 break it down by group and by unit.
 
 Closed:
 
+- Release 2.4's mend of the core reset at `s_axis`: on the testbench as
+  locked, which wants `s_axis_tready` low at every `clk_bf` edge while
+  `rst_core_n` is low and every beat taken after a reset kept, release 2.3's
+  RTL fails `+test=resets +domain=core` (90 errors) and `+test=wall_bins` (6);
+  with the ready register cleared by either synchronized reset
+  (`eco/ready_clear.patch`) all 15 runs pass, and gatesim (22 of 22),
+  mutants (93.3% and 95%), coverage (97.7% of lines) and the crossing of the
+  clear pass in sign-off. The minimum core reset stays 3 `clk_core` cycles
+  (specification, Resets). The second ECO on release 2.3's routed top adds 2
+  cells, moves none and routes 4 nets again; sign-off of both levels (run 50).
+  The mutant with `rst_bf_n` stuck at 0 in the FIFO's reset, which the
+  bench's reset runs no longer tell from the design, is killed by the new
+  `check-reset-domains` (verification note, Project checks).
+- The hand-off's clock rule: `rules/clock_layers.tcl` selects the clock nets
+  above the leaf level, the nets into the block's clock pins included, holds
+  each one on Metal4 and Metal5 through a per-net layer hook
+  (`rules/net_layers.tcl`) and checks the routed wires; the trial integration
+  applies it with the block's timing view and fails on a clock wire off
+  Metal4 and Metal5, as the case `trial_clock_unheld` shows without the hook.
 - Release 2.3's functional ECO: `WALL_BINS` and the bin blanking as patches
   of the RTL, model and testbench in `eco/` (the new `wall_bins` test; every
   mutant that sign-off drew in the new logic killed, and 77 of 78 made for
@@ -226,6 +275,24 @@ Open (the first four with their figures in `signoff/pending`):
 - Cell counts well above the plan's estimates, within the ceilings.
 - Not in `signoff/pending`, since no target names it: no constraint mode covers
   a scan capture cycle, and no capture pattern has been simulated.
+- Not in `signoff/pending`, since no target names it: OpenROAD's own
+  commands give a layer range only to all clock or all signal nets, so an
+  integrator whose router has no per-net layer command cannot apply the
+  hand-off's clock rule by script. The rule script then names the nets that
+  must be routed on Metal4 and Metal5 by other means, and its routed check
+  still judges them (integration notes, Hand-off views).
+- Releases 2.3, 2.2, 2.1, 2.0 and 1.1 keep the fault that release 2.4 mends,
+  so on the testbench as now locked their `make signoff` by name fails the
+  bench, mutants, coverage and gatesim checks at both levels (the partition's
+  bench runs inside the top RTL). Their recorded runs stand as they were.
+- Written down as weaknesses of release 2.4: its top keeps +0.1110 ns of
+  setup at slow, 2.0 ps above its +0.109 ns goal and 0.5 ps under release
+  2.3's, on the same FFT butterfly path. The ready register's clear crosses
+  from `clk_core` and is listed to sign-off's crossing check with its reason,
+  which that check does not verify; the bench's core resets at the minimum
+  length test it, and the margin behind it is 34 ns against about 25 ns
+  (specification, Resets). The ECO stage's own timing still does not see the
+  coupling that sign-off reads.
 - Written down as weaknesses of release 2.3: its top keeps +0.1115 ns of
   setup at slow on the FFT butterfly path, 7.2 ps under release 2.2's and
   2.5 ps inside the 10 ps window, from a launch clock 5.8 ps later and wires
@@ -252,7 +319,27 @@ Open (the first four with their figures in `signoff/pending`):
 
 ## Releases
 
-Release 2.3 is commit `67691db`, the default. Its figures come from run 46:
+Release 2.4 is commit `eb7949d`, the default. Its figures come from run 50:
+`make signoff SIGNOFF_FLAGS=--record RUN=50` in a clean clone of it, which
+rebuilt release 2.2's databases in `build/readyclear/` byte for byte
+(`4bf0b310`, `232c2904`) and release 2.3's ECO, ran the second ECO (top GDS
+`c57fbc99`) and gave:
+
+- SIGNOFF PASS for `gate_partition-readyclear` (29 checks) and for
+  `doppler_gapfill-readyclear` (31 checks), frozen against release 2.3's
+  routed top (2 cells added, 0 removed, 0 resized, 0 moved, 4 nets routed
+  again) and goals (8 of 8) included.
+- The project's checks: 13 of 13.
+- The hand-off views and their checks: 3 of 3 (abstract with the 1,188
+  reserved tracks, trial integration under the clock rule, Liberty within
+  18.7 ps of flat timing). After the run, `make check-handoff-cases` passed 7
+  of 7 on its views and `make handoff-test` 6 of 6. Its hand-off manifest is
+  `runs/handoff_manifest_readyclear.txt`.
+
+The commits after `eb7949d` change records and documents only.
+
+Release 2.3 is commit `67691db`, the default from the commit after its run
+until release 2.4 passed. Its figures come from run 46:
 `make signoff SIGNOFF_FLAGS=--record RUN=46` in a clean clone of `4a7370c`,
 pulled to `67691db` after the clone's first sign-off had run without the
 levels' variables (runs/19-wall-blank-eco.rst); every flow and ECO stage was
@@ -283,7 +370,8 @@ build, and `make timing-kitlib` found releases 2.0 and 1.1 up to date at
 `4a7370c`. At `f875d44` every stage of the four was found up to date with
 the same files.
 
-This README's figures come from run 46 (release 2.3), run 41 (release 2.2),
+This README's figures come from run 50 (release 2.4), run 46 (release 2.3),
+run 41 (release 2.2),
 runs 33 and 36 (release 2.1), runs 26 and 28 (release 2.0), run 18 (release
 1.1) and run 43 (releases 2.0 and 1.1 on the kit's Liberty).
 
@@ -383,20 +471,25 @@ and coverage checks on both levels, the partition flow through placement, the
 equivalence check of the placed partition netlist against the RTL, the early
 sign-off of both levels, the placed-design check, and the stricter antenna
 check failing its bad input, and closes with a line `N passed, M failed`.
-It works on the default design, release 2.3, whose bench, mutants and coverage
-run on the patched copy of the RTL and testbench. `.ci/run` installs what it
-needs and calls it.
+It also runs the check of resets of one domain and sees it fail on its bad
+input. It works on the default design, release 2.4, whose bench, mutants and
+coverage run on the patched copy of the RTL and testbench. `.ci/run` installs
+what it needs and calls it.
 
-Every target builds the default design, release 2.3, in `build/wallblank/`:
-release 2.2's databases with its settings, then `make eco` (the patched copy
-in `build/wallblank/eco/src`, its synthesis, the trial cone extraction, the
-ECO stage and its GDS in `build/wallblank/eco/`). With `VARIANT=compact` it
+Every target builds the default design, release 2.4, in `build/readyclear/`:
+release 2.2's databases with its settings, release 2.3's ECO (`make eco`, in
+`build/readyclear/eco/`), then `make eco2` (the patched copy with both
+patches in `build/readyclear/eco2/src`, its synthesis, the trial cone
+extraction, the second ECO stage and its GDS in `build/readyclear/eco2/`).
+With `VARIANT=wallblank` it builds release 2.3 in `build/wallblank/`, with
+`VARIANT=compact` it
 builds release 2.2 in `build/compact/`, with `VARIANT=lowpower` release 2.1
 in `build/lowpower/`, with `VARIANT=diecost` release 2.0 in `build/diecost/`,
 with
 `VARIANT=release-1.1` release 1.1 in `build/`. `make signoff` rebuilds both
-levels to GDS (and for release 2.3 runs the ECO), runs the sign-off command
-on each (named
+levels to GDS (and for releases 2.3 and 2.4 runs their ECOs), runs the
+sign-off command on each (named `gate_partition-readyclear` and
+`doppler_gapfill-readyclear` for release 2.4,
 `gate_partition-wallblank` and `doppler_gapfill-wallblank` for release 2.3,
 `gate_partition-compact` and `doppler_gapfill-compact` for release 2.2,
 `-lowpower` for release 2.1, `-diecost` for release 2.0), then the project's
@@ -436,7 +529,7 @@ layout pictures; KLayout with its Python module; Verilator; and the machine's
 | folder | content |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, as frozen |
-| eco/ | release 2.3's patches of the RTL, model and testbench |
+| eco/ | the patches of the RTL, model and testbench of releases 2.3 and 2.4 |
 | tb/ | reference model, model sweep, top-level testbench, four-state bench |
 | constraints/ | SDC by level and mode |
 | flow/ | layout scripts by stage (common, partition, top, eco) |
