@@ -482,11 +482,9 @@ release 2.2's databases with its settings, release 2.3's ECO (`make eco`, in
 patches in `build/readyclear/eco2/src`, its synthesis, the trial cone
 extraction, the second ECO stage and its GDS in `build/readyclear/eco2/`).
 With `VARIANT=wallblank` it builds release 2.3 in `build/wallblank/`, with
-`VARIANT=compact` it
-builds release 2.2 in `build/compact/`, with `VARIANT=lowpower` release 2.1
-in `build/lowpower/`, with `VARIANT=diecost` release 2.0 in `build/diecost/`,
-with
-`VARIANT=release-1.1` release 1.1 in `build/`. `make signoff` rebuilds both
+`VARIANT=compact` release 2.2 in `build/compact/`, with `VARIANT=lowpower`
+release 2.1 in `build/lowpower/`, with `VARIANT=diecost` release 2.0 in
+`build/diecost/`, and with `VARIANT=release-1.1` release 1.1 in `build/`. `make signoff` rebuilds both
 levels to GDS (and for releases 2.3 and 2.4 runs their ECOs), runs the
 sign-off command on each (named `gate_partition-readyclear` and
 `doppler_gapfill-readyclear` for release 2.4,
@@ -501,7 +499,8 @@ with both clock networks expanded, from the sign-off runs' parasitics.
 `make timing-kitlib VARIANT=diecost` (or `release-1.1`) times a release's
 rebuilt databases at slow and fast on the kit's Liberty, timing only.
 Other targets: `make synth-partition`, `place-partition`, `gds-partition`,
-`views-partition`, `synth-top`, `place-top`, `gds-top`, `checks`, `clean`.
+`views-partition`, `synth-top`, `place-top`, `gds-top`, `eco`, `eco2`,
+`checks`, `check-reset-domains`, `clean`.
 `make check-handoff` judges the hand-off views in the build folder's
 `handoff/` as the scanner will use them, and `make check-handoff-cases` shows
 each of those checks failing on a bad view (verification note, Hand-off
