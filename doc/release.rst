@@ -86,6 +86,12 @@ The partition is release 2.2's GDS (``4bf0b310``), and the top's GDS is
      - 0.193 ns, 0.064 ns, VDD 0.071% + 0.049%
      - 0.193 ns, 0.064 ns, VDD 0.071% + 0.049%
 
+A plain ``make signoff`` from a clean checkout of ``4c3175c``, where release
+2.4 is the default (run 51, 47 minutes), rebuilt all three GDS files byte for
+byte (``4bf0b310``, ``232c2904``, ``c57fbc99``) and gave SIGNOFF PASS with 30
+and 32 checks (the record check against run 50's figures included), the
+project's checks 13 of 13 and the hand-off checks 3 of 3.
+
 Release 2.3
 -----------
 

@@ -227,3 +227,21 @@ the rules without ``net_layers.tcl``, failed as it should:
 The check judges only what the scanner's router made. An integrator whose
 router has no per-net layer command gets the nets named in a warning, and
 this gap stands open in the README.
+
+Run 51: a plain make signoff
+----------------------------
+
+A plain ``make signoff`` from a clean checkout of ``4c3175c``, where release
+2.4 is the default, took 47 minutes. It rebuilt the three GDS files byte for
+byte (partition ``4bf0b310``, release 2.2's top ``232c2904``, release 2.4's
+top ``c57fbc99``) and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS gate_partition-readyclear: 30 passed; not applicable: frozen,
+     rebuilt, levels, faults
+   SIGNOFF PASS doppler_gapfill-readyclear: 32 passed; not applicable:
+     rebuilt, faults
+   PASS  record       19 of 19 items passed
+   checks: 13 passed, 0 failed
+   hand-off checks: 3 passed, 0 failed

@@ -570,6 +570,18 @@ means the stage was not reached.
      - 0
      - block 110.66 mW (goal 112); 2 cells added, 0 moved, 4 nets routed
        again; strip 57.6%
+   * - 51
+     - both levels of release 2.4, the default, ``4c3175c``, clean clone,
+       plain ``make signoff``
+     - GDS equal to run 50's; SIGNOFF PASS at both levels (30 and 32 checks,
+       record against run 50 included); project checks 13 of 13; hand-off
+       checks 3 of 3
+     - as run 50
+     - 0
+     - as run 50
+     - as run 50
+     - 0
+     - as run 50, in 47 minutes
 Records
 -------
 

@@ -336,7 +336,12 @@ rebuilt release 2.2's databases in `build/readyclear/` byte for byte
   of 7 on its views and `make handoff-test` 6 of 6. Its hand-off manifest is
   `runs/handoff_manifest_readyclear.txt`.
 
-The commits after `eb7949d` change records and documents only.
+The commits after `eb7949d` change records and documents only. A plain `make
+signoff` from a clean checkout of `4c3175c`, where release 2.4 is the default
+(run 51, 47 minutes), rebuilt all three GDS files byte for byte (`4bf0b310`,
+`232c2904`, `c57fbc99`) and gave SIGNOFF PASS with 30 and 32 checks (the
+record check against run 50's figures included), the project's checks 13 of
+13 and the hand-off checks 3 of 3.
 
 Release 2.3 is commit `67691db`, the default from the commit after its run
 until release 2.4 passed. Its figures come from run 46:
@@ -370,7 +375,8 @@ build, and `make timing-kitlib` found releases 2.0 and 1.1 up to date at
 `4a7370c`. At `f875d44` every stage of the four was found up to date with
 the same files.
 
-This README's figures come from run 50 (release 2.4), run 46 (release 2.3),
+This README's figures come from run 50 (release 2.4, repeated by run 51), run
+46 (release 2.3),
 run 41 (release 2.2),
 runs 33 and 36 (release 2.1), runs 26 and 28 (release 2.0), run 18 (release
 1.1) and run 43 (releases 2.0 and 1.1 on the kit's Liberty).
